@@ -1,0 +1,186 @@
+Grackle-DPD plan
+================
+
+Grackle-DPD is the adaptation engine of one transmit chain's subband predistorter. It captures 1,024 samples of
+the transmit reference and of the observation-receiver feedback, splits both into four critically sampled
+subbands, forms 20 basis terms per subband from the feedback, and builds each subband's Hermitian Gram matrix and
+cross-correlation vector. A conjugate-gradient solve, warm-started from the current coefficients, then gives 20
+complex coefficients per subband, and the 80 coefficients leave on the coefficient port. The predistorter itself
+is outside the block. Learning is indirect: the basis comes from the feedback and the target is the reference
+subband sample at the same time index.
+
+The block is one flat level, ``grackle_dpd``, in ASAP7, with about 50,000 cells and nine SRAMs. This page is the
+specification of its structure, floorplan and clocking. :doc:`interface` gives what is seen at the ports,
+:doc:`numerics` and :doc:`solver` the arithmetic, :doc:`units` the unit boundaries, and :doc:`design_review` the
+faults found in the plan and the tests that cover them.
+
+Data flow
+---------
+
+An adaptation runs in steps, each owned by one unit, and only one step uses a memory at a time.
+
+=====================  ===================================================================  ============
+step                   work                                                                 cycles
+=====================  ===================================================================  ============
+clear (after reset)    zero the four Gram memories and the vector memory                    256
+capture                512 valid cycles a stream into ``u_raw_ref`` and ``u_raw_fb``        about 1,100
+analysis               one raw word in and one subband word out every 8 cycles, per stream  2 x 2,048
+build, per subband     115 passes of 246 samples on 8 lanes, write-back overlapped          about 29,000
+solve, per subband     warm start, n iterations of at most 300 cycles, final x update       about 1,600
+write-out              20 coefficients per subband on the coefficient port                  20
+=====================  ===================================================================  ============
+
+At 8 lanes and 4 iterations one adaptation takes about 125,000 cycles (127 us at 983.04 MHz).
+
+Units and size
+--------------
+
+===================  ================================================================  =================
+unit                 contents                                                          cells (estimate)
+===================  ================================================================  =================
+``ctl_link``         packet port, skid buffers, framing, packet FIFOs, parser,         3,500
+                     register file, status, debug reads
+``ref_capture``,     port registers, feedback FIFO, drop counter, pair packing,        3,000
+``fb_capture``       capture offset
+``analysis_bank``    polyphase bank, 8 real 16x16 multipliers, DFT                     9,000
+``basis_gen``        three terms a cycle, delay line, envelope multipliers, clamp      10,000
+``mac_array``        8 lanes of 16x16 multiply and 40-bit accumulate, recirculation    12,500
+                     store
+``cg_solver``        sequencer, r and p files, two multipliers, reciprocal, scales     9,000
+``adapt_seq``        sequencing, clear, bounded waits, write-back, pass table          2,500
+``coef_port``        coefficient registers                                             1,000
+===================  ================================================================  =================
+
+The first synthesis decides the real count, which is recorded in ``runs/``. If it is far from 50,000 the planned
+size is corrected here, and nothing is padded or cut.
+
+The lane count is 8. One CG iteration on a 20-term block may take at most 1,600/LANES + 100 cycles (300 at 8
+lanes), and the schedule in :doc:`solver` takes fewer. Above 8 lanes the 210 triangle reads bind: 12 lanes would
+need about 282 cycles against a bound of 233. Four lanes were not chosen, because the block would shrink well
+below the planned size for a bound of 500 cycles that the solve does not need.
+
+Memories
+--------
+
+==========================  ================  ==========================================================
+instances                   master            use
+==========================  ================  ==========================================================
+``u_raw_ref``, ``u_raw_fb`` fakeram_256x128   raw capture, word w holds samples 4w to 4w + 3
+``u_sub_ref``, ``u_sub_fb`` fakeram_256x128   subband samples, word m holds subbands 0 to 3 at index m
+``u_gram0`` to ``u_gram3``  fakeram_256x64    Gram triangle, c, x, scales of one subband each
+``u_vec``                   fakeram7_128x64   solver working vectors
+==========================  ================  ==========================================================
+
+Every memory is single-port, with 218 ps from clock to data and 50 ps of setup and hold. Only a typical view
+exists, so a 10% derate is applied to the macros at every corner, and every figure that rests on it is an
+estimate. The kit ships no simulation model of fakeram7_128x64, and its models of the other two OR the write
+data into the word, so the project keeps its own models of all three in ``sim/``.
+
+Clocks
+------
+
+==========  ============  ==================================================================================
+clock       period        contents
+==========  ============  ==================================================================================
+clk_tx      1,017.25 ps   the core: capture, bank, basis, lanes, solver, register file, coefficient port,
+                          every SRAM
+clk_orx     1,017.25 ps   feedback port register, FIFO write side, drop counter
+clk_ctl     2,500 ps      packet port registers, skid buffers, framing, one side of each packet FIFO
+scan_clk    10,000 ps     every register in shift mode
+==========  ============  ==================================================================================
+
+Each functional clock enters through a ``clock_mux`` next to its port, which selects ``scan_clk`` in test mode.
+Four clock gates stop the bank, basis generator, lanes and solver outside their steps.
+
+Each tree is built from its mux output with SLVT buffers, and clock wiring on M5 and M6, because an LVT tree
+across this die leaves no margin under the 350 ps insertion limit. SRAM clock pins are taken off the macro tree
+and hung on the register tree, at most 40 ps ahead of their interface registers at SS (about 24 ps at FF). The
+80 ps skew limit counts every sink, SRAM clock pins included. The rest of each SRAM input's hold need comes from
+one or two hold buffers an input (about 1,400 cells), so the halos on the pin side leave room for them.
+
+Setup uncertainty is 30 ps on clk_tx and clk_orx and 75 ps on clk_ctl, hold uncertainty 10 ps. Port budgets
+count from the mean clock arrival at the port registers.
+
+Crossings
+---------
+
+===================================  ===========================================  =======
+crossing                             scheme                                       bound
+===================================  ===========================================  =======
+feedback, clk_orx to clk_tx          dual-clock FIFO, 16 x 65 bits, Gray pointers 1.0 ns
+command packets, clk_ctl to clk_tx   dual-clock FIFO, 8 x 33 bits                 1.0 ns
+response packets, clk_tx to clk_ctl  dual-clock FIFO, 8 x 33 bits                 1.0 ns
+dropped-sample count                 Gray-coded counter, two-flop synchronizer    1.0 ns
+each reset into each domain          reset synchronizer                           1.0 ns
+===================================  ===========================================  =======
+
+Every pointer and counter bus is bounded by ``set_max_delay`` of 1.0 ns, the shorter period of its two clocks,
+with ``set_false_path -hold``, so no two bits of a Gray code can arrive a source period apart. The register file
+lives in clk_tx, so no configuration bit crosses as a quasi-static signal.
+
+Floorplan
+---------
+
+The outline is 1.25:1 (width to height) at 53% starting utilization, counting cells and macros over the core.
+With about 7,000 um2 of cells and 8,788 um2 of macros (four 16.72 x 84 um, four 16.72 x 42 um and one
+16.72 x 21.6 um), the core is (7,000 + 8,788) / 0.53 = 29,800 um2, about 193 x 154 um. The outline is set from
+the first synthesized area and frozen with the RTL.
+
+::
+
+            north: pkt_in_*, pkt_out_*, clk_ctl, rst_ctl_n (over ctl_link)
+   +--------------------------------------------------------------------------+
+   | coef | G0 >|ch| G1 >|  lanes, solver  |< G2 |ch|< G3 |     ctl_link       |
+   | port |     |  |     |                 |< vec|  |     |                    |
+   |  ...............................................................28 um    |
+   |             lanes, solver, sequencer, register file                       |
+   | ref  |< RR | RS >|   basis generator, analysis bank     |< FS | FR >|  fb  |
+   | capt |     |     |                                      |     |     | FIFO |
+   +--------------------------------------------------------------------------+
+     west: ref_*, coef_*,         south: scan_*, test_mode          east: fb_*,
+     clk_tx, rst_tx_n                                               clk_orx, rst_orx_n
+
+Every fakeram pin lies on the macro's long west edge, so every macro stands upright, in R0 (pins west) or MY
+(pins east), facing the logic that it serves. The four 256x128 memories stand on the south edge (84 um tall) as
+two back-to-back pairs. Each raw memory faces its capture strip, so the capture bus into it is one register and a
+short wire. Each subband memory faces the south centre, where the bank writes it and the basis generator reads
+both in every cycle. The bank's raw reads, one word every 8 cycles, are registered at the raw memory and cross
+the pair on M6, the only horizontal layer free over a macro. The four Gram memories stand on the north edge
+(42 um tall) with channels of about 12 um for the outer pair's pins, all facing the lanes. The vector memory
+stands under G2, and that column (63.6 um) is placed over the south centre, clear of FS, so the band between the
+rows stays at least 28 um wide wherever a south macro lies below (154.4 - 84 - 42 = 28.4 um). The free area
+splits about evenly, about 22,000 cells in the south half and 28,000 in the north.
+
+Routing uses M2 to M7. One M7 track in three is left free over the whole block for buses that cross it, kept by
+obstructions that the flow adds before routing and leaves out of the LEF abstract. Power uses M1 and M2
+follow-pins, M5 and M6 straps over cells and macros, and M8 and M9 straps as the block's supply pins, with M6 to
+M8 via stacks placed off the reserved M7 tracks. Static drop must stay within 3% per rail with 5 mW per
+256x128, 3 mW per 256x64 and 2 mW for the 128x64 memory.
+
+Test
+----
+
+Full scan uses mux-D scan flip-flops on 16 chains, balanced by length and stitched by placement, with lockup
+latches where a chain changes clock domain and no chain ending on a synchronizer's first stage. The reset
+synchronizers' own-domain flip-flops have asynchronous resets, which no ASAP7 scan flip-flop has, so they are
+left out of the chains, and in test mode every synchronized reset is taken from its pin. In shift mode
+(``test_mode`` = 1, ``scan_en`` = 1) ``scan_clk`` drives all three trees through the clock muxes. Clock gates are
+ICGs with their test enable tied to ``scan_en``. The scan ports stand in the RTL with their outputs tied low,
+and are listed as inserted.
+
+Margins
+-------
+
+================================  ========================================================================
+item                              derivation
+================================  ========================================================================
+SRAM read path                    218 ps x 1.1 (typical-only derate) = 240 ps to the capturing register,
+                                  leaving about 700 ps for wire and setup at 1,017 ps
+port input budget (ref\_, fb\_)   460 ps and 510 ps of outside delay leave 557 ps and 507 ps to a register
+                                  a few microns from its pin
+coefficient output                410 ps outside leaves 607 ps from the clock to the pin
+packet link                       1,350 ps each way of 2,500 ps, across the die
+hold-fix area                     about 1,400 buffers at 0.29 um2 is 400 um2, against 10% of about
+                                  7,000 um2 (700 um2)
+SLVT share                        tree and repair only, at most 25% of cells
+================================  ========================================================================
