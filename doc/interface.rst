@@ -68,7 +68,8 @@ bits    header word
 ======  ===========================================================================================
 
 A write command is a header followed by ``length`` data words, written to ``address``, ``address + 1`` and so on.
-A read command is a header alone. The response is a header, ``N`` data words and a trailer. ``N`` is 0 for a
+A read command, and a command with an unknown opcode, is a header alone. Response headers copy the command's
+tag and address. The response is a header, ``N`` data words and a trailer. ``N`` is 0 for a
 write and ``length`` for a read. The trailer has opcode ``0xE``, the tag, a status code in bits 15:8 and zero in
 bits 7:0.
 
@@ -105,7 +106,7 @@ the ``clk_ctl`` side with zero data words up to its declared length and a traile
 
 ``rst_ctl_n`` restarts framing on both sides of the link. The ``clk_tx`` side discards a partly received command
 and any response that is not completely sent, and the first word that the fabric sends after the reset must be a
-header.
+header. Data words of a cut write that reached the register file before the reset may have been written.
 
 Registers
 ---------
@@ -126,10 +127,10 @@ address  name                 access  reset         contents
 0x08     ``DROP_COUNT``       RO      0             bits 15:0, feedback words lost because the feedback FIFO was full, since ``rst_orx_n``
 0x09     ``ADAPT_COUNT``      RO      0             bits 15:0, adaptations completed since ``rst_tx_n``
 0x0C     ``DEBUG_SELECT``     RW      0             bits 3:0 memory, bits 15:8 word address
-0x0D     ``DEBUG_DATA0``      RO      0             bits 31:0 of the selected memory word
-0x0E     ``DEBUG_DATA1``      RO      0             bits 63:32
-0x0F     ``DEBUG_DATA2``      RO      0             bits 95:64 (0 for a 64-bit memory)
-0x10     ``DEBUG_DATA3``      RO      0             bits 127:96 (0 for a 64-bit memory)
+0x0D     ``DEBUG_DATA0``      RO      \-            bits 31:0 of the selected memory word
+0x0E     ``DEBUG_DATA1``      RO      \-            bits 63:32
+0x0F     ``DEBUG_DATA2``      RO      \-            bits 95:64 (0 for a 64-bit memory)
+0x10     ``DEBUG_DATA3``      RO      \-            bits 127:96 (0 for a 64-bit memory)
 0x20-2F  ``PROTOTYPE0-15``    RW      table below   bits 15:0, prototype tap h(k) = h(31 - k), read sign-extended
 =======  ===================  ======  ============  ===================================================================
 
@@ -145,8 +146,9 @@ bit   name                 set by, cleared by
 1     ``CLEARING``         the post-reset clear runs (set during and after ``rst_tx_n`` for 256 + 2 cycles)
 2     ``DONE``             sticky: an adaptation sent its coefficients; cleared by CONTROL bit 2 or a start
 3     ``ABORTED``          sticky: an abort command ended an adaptation; cleared by CONTROL bit 2 or a start
-4     ``CAPTURE_TIMEOUT``  sticky: a capture did not finish within ``CAPTURE_TIMEOUT`` cycles
-5     ``FEEDBACK_BROKEN``  sticky: the feedback FIFO was reset, dropped a word or ran empty during a capture
+4     ``CAPTURE_TIMEOUT``  sticky: a capture did not finish within ``CAPTURE_TIMEOUT`` cycles; cleared by CONTROL bit 2 or a start
+5     ``FEEDBACK_BROKEN``  sticky: the feedback FIFO was reset, dropped a word or ran empty during a capture that
+                           finished; cleared by CONTROL bit 2 or a start
 6     ``ALIGN_STALE``      sticky: set at every feedback FIFO reset and underflow; cleared by a write of ``CAPTURE_OFFSET``
 7     ``TX_RESET_SEEN``    sticky: set by ``rst_tx_n``; cleared by CONTROL bit 2
 11:8  ``SOLVE_STOPPED``    sticky, one bit a subband: a solve met p^H A p <= 0 or r^H r <= 0; cleared by CONTROL bit 2 or a start
@@ -188,7 +190,8 @@ coefficient port at the end of step 8+s, one per strobe, at ``coef_addr`` = 20 x
 The reference capture starts with the first ``ref_valid`` cycle after the start is accepted. The feedback capture
 starts ``CAPTURE_OFFSET`` feedback samples after the first feedback sample that arrives after the reference
 capture started. The capture step must end within ``CAPTURE_TIMEOUT`` cycles of its start. Otherwise the
-adaptation ends with ``CAPTURE_TIMEOUT`` set, and nothing is built or sent. If the feedback FIFO is reset, drops a
+adaptation ends with ``CAPTURE_TIMEOUT`` set (and ``FEEDBACK_BROKEN`` left as it was), and nothing is built or
+sent. A ``rst_orx_n`` held low or a stopped ``clk_orx`` through the capture therefore ends in a time-out. If the feedback FIFO is reset, drops a
 word or runs empty during the capture, the adaptation ends at the end of the capture step with ``FEEDBACK_BROKEN``
 set, and nothing is built or sent.
 
