@@ -149,7 +149,8 @@ bit   name                 set by, cleared by
 4     ``CAPTURE_TIMEOUT``  sticky: a capture did not finish within ``CAPTURE_TIMEOUT`` cycles; cleared by CONTROL bit 2 or a start
 5     ``FEEDBACK_BROKEN``  sticky: the feedback FIFO was reset, dropped a word or ran empty during a capture that
                            finished; cleared by CONTROL bit 2 or a start
-6     ``ALIGN_STALE``      sticky: set at every feedback FIFO reset and underflow; cleared by a write of ``CAPTURE_OFFSET``
+6     ``ALIGN_STALE``      sticky: set at every feedback FIFO reset, dropped word and underflow; cleared by a write
+                           of ``CAPTURE_OFFSET``
 7     ``TX_RESET_SEEN``    sticky: set by ``rst_tx_n``; cleared by CONTROL bit 2
 11:8  ``SOLVE_STOPPED``    sticky, one bit a subband: a solve met p^H A p <= 0 or r^H r <= 0; cleared by CONTROL bit 2 or a start
 15:12 ``STEP``             the step that runs, as in the adaptation table; 0 when idle
@@ -263,7 +264,9 @@ first ``clk_ctl`` cycle after ``rst_ctl_n`` and ``rst_tx_n`` have both been rele
 
 The feedback FIFO is written in every ``clk_orx`` cycle with the feedback word and its valid bit, and after a
 reset its read side waits until it holds 4 entries and then reads one in every ``clk_tx`` cycle. Its latency is
-then fixed while both clocks run, and may differ by one entry from one reset to the next.
+then fixed while both clocks run, and may differ by one entry from one reset to the next. A dropped word (the FIFO
+was full, for example while ``clk_tx`` was stopped) or an underflow changes the latency, so both set
+``ALIGN_STALE``, and the latency stays changed until the next reset of the FIFO.
 
 Test mode
 ---------

@@ -77,7 +77,7 @@ Units
 
 ``ref_capture`` (clk_tx)
   ``ref_data[63:0]``, ``ref_valid`` (pins, registered at once); ``start`` (pulse), ``cancel`` (pulse);
-  ``first_pair`` (pulse in the cycle the first pair is taken); ``done`` (pulse after word 255 is written);
+  ``first_pair`` (pulse in the cycle after the first pair is taken); ``done`` (pulse in the first cycle after word 255 is written);
   memory ``raw_req``, ``raw_write``, ``raw_addr[7:0]``, ``raw_wdata[127:0]``.
 
 ``fb_capture`` (clk_orx and clk_tx)
