@@ -34,31 +34,27 @@ through a synthesis bank. The reference is tapped at its output, as :doc:`interf
 error between the amplifier output and the transmit signal in subbands 0 and 1 (samples 10 to 255 of each),
 relative to the signal, measured on each capture before its adaptation.
 
-==========================================================  =================================================  ==========
-test                                                        specification's figure                             measured
-==========================================================  =================================================  ==========
-``test_two_band_accuracy_against_double_precision``         e <= -45 dB in both active subbands, in every      -19.7 dB
-                                                            adaptation from the fifth on (10 adaptations)
-``test_closed_loop_residual_falls_and_stays_down``          residual 10 dB below the uncorrected residual      -13.6 dB
-                                                            after every adaptation, and 20 dB below it from    (first),
-                                                            the fourth on (8 adaptations)                      -23.5 dB
-==========================================================  =================================================  ==========
+===================================================  =============================================  ===============
+test                                                 specification's figure                         measured
+===================================================  =============================================  ===============
+``test_two_band_accuracy_against_double_precision``  e <= -45 dB in both active subbands, in every  -51.5 dB
+                                                     adaptation from the fifth on (10 adaptations)
+``test_closed_loop_residual_falls_and_stays_down``   the residual is 10 dB below the uncorrected    -35.9 dB after
+                                                     residual after every adaptation, and 20 dB     the first,
+                                                     below it from the fourth on (8 adaptations)    -45.9 dB from
+                                                                                                    the fourth
+===================================================  =============================================  ===============
 
-The uncorrected in-band residual of this amplifier is -21.8 dB.
+The uncorrected in-band residual of this amplifier is -21.8 dB. The measured column is from
+``python3 -m pytest -s tests/test_model.py`` on the committed model.
 
-Both figures are missed with the arithmetic as specified. Two causes were found with the model:
-
-* After the post-reset clear the stored coefficients are zero, so the first solve starts far from the answer. Four
-  iterations from zero give x(0) near 0.4, and the first adaptation leaves the amplifier 8 dB worse than no
-  correction. A clear that leaves x(0) = 1.0 (the identity, which the predistorter runs before its first
-  coefficient) gives a residual of -35.9 dB after the first adaptation.
-* The term scales are taken from the stored diagonal alone. Cross-terms with an empty subband have a diagonal of
-  0 or 1, and the rounded averaging keeps each entry up to 2^(k-1) from its true value, so such rows are
-  indefinite and get a scale of 7. ``DIAG_LOAD`` then saturates in the 16-bit lane view, and without it the solve
-  often stops. Scales taken from the diagonal plus ``DIAG_LOAD`` remove both effects.
-
-With both changes the model measures e <= -51.5 dB from the fifth adaptation on, and closed-loop residuals of
--35.9 dB after the first adaptation and -45.9 dB or better from the fourth on.
+Two rules of the arithmetic come from these tests. The post-reset clear leaves x(0) = 1.0 in every subband
+(the identity, which the predistorter runs before its first coefficient), because four iterations from zero reach
+only x(0) near 0.4 and the first adaptation then left the amplifier 8 dB worse than no correction. The term scales
+are taken from the diagonal plus ``DIAG_LOAD``, because cross-terms with an empty subband have a diagonal of 0 or
+1 and rounded averaging leaves such rows slightly indefinite. With scales from the diagonal alone, the load
+saturated in the 16-bit lane view and the solve often stopped. Without the two rules the model measured -19.7 dB
+and a closed-loop residual of -13.6 dB after the first adaptation.
 
 Self-checks
 -----------
@@ -66,27 +62,33 @@ Self-checks
 The other tests in the file check the model against itself and against the RTL. Each was seen to fail once on a
 bad input, which was then removed.
 
-=========================================================  =======================================================  ==========================================================
-test                                                       check                                                    seen to fail with
-=========================================================  =======================================================  ==========================================================
-``test_tone_lands_in_its_subband``                         a tone 0.02 from a subband centre reaches that subband   the DFT sign reversed (the tone lands in the mirror
-                                                           with a gain within 0.5 dB and 40 dB above the others     subband)
-                                                           (measured 0.03 dB and 67.9 dB)
-``test_full_scale_input_saturates_symmetrically``          a -32768 - j32768 input gives terms within +-32,767      sat16 in place of the symmetric clamp
-``test_pass_table_covers_every_entry_once``                115 passes, each Gram and c entry once, at most three    the last pass left out
-                                                           distinct terms a pass
-``test_pass_sums_match_a_direct_product``                  lane sums of every pass equal a direct matrix product    I and Q swapped in the operands
-``test_sequencer_pass_table_matches_the_model``            ``adapt_pass_table`` (simulated with Icarus) gives the   the model's address of c(19) moved by one word
-                                                           model's operands, addresses and flags in every pass
-``test_stored_gram_is_hermitian_and_positive_semidefinite``  every stored block of every case has a real diagonal    the rejected averaging G - G/2^k + new with saturation
-                                                           and no eigenvalue below -20 sqrt(2) (2^(k-1) + 1)        (``fullscale``, lowest eigenvalue -2.5 x 10^9)
-``test_committed_cases_match_their_generator``             the committed vectors equal a fresh run of               one digit changed in ``basic/coef_0.hex``
-                                                           ``model/make_cases.py``
-``test_two_band_accuracy_against_double_precision``        the model error figure above                             one scale for the whole block (-43.6 dB), with both
-                                                                                                                    changes above applied
-``test_closed_loop_residual_falls_and_stays_down``         the closed-loop figure above                             the reference tapped ahead of the predistorter (-27.9 dB),
-                                                                                                                    with both changes above applied
-=========================================================  =======================================================  ==========================================================
+===========================================================  ============================================  ============================================
+test                                                         check                                         seen to fail with
+===========================================================  ============================================  ============================================
+``test_tone_lands_in_its_subband``                           a tone 0.02 from a subband centre reaches     the DFT sign reversed (the tone lands in the
+                                                             that subband with a gain within 0.5 dB and    mirror subband)
+                                                             40 dB above the others (measured 0.03 dB and
+                                                             67.9 dB)
+``test_full_scale_input_saturates_symmetrically``            a -32768 - j32768 input gives terms within    sat16 in place of the symmetric clamp
+                                                             plus or minus 32,767
+``test_pass_table_covers_every_entry_once``                  115 passes, each Gram and c entry once, at    the last pass left out
+                                                             most three distinct terms a pass
+``test_pass_sums_match_a_direct_product``                    lane sums of every pass equal a direct        I and Q swapped in the operands
+                                                             matrix product
+``test_sequencer_pass_table_matches_the_model``              ``adapt_pass_table``, simulated with Icarus,  the model's address of c(19) moved by one
+                                                             gives the model's operands, addresses and     word
+                                                             flags in every pass
+``test_stored_gram_is_hermitian_and_positive_semidefinite``  every stored block of every case has a real   the rejected averaging G - G/2^k + new with
+                                                             diagonal and no eigenvalue below -20 sqrt(2)  saturation (``fullscale``, lowest eigenvalue
+                                                             (2^(k-1) + 1)                                 -2.5 x 10^9)
+``test_committed_cases_match_their_generator``               the committed vectors equal a fresh run of    one digit changed in ``basic/coef_0.hex``
+                                                             ``model/make_cases.py``
+``test_two_band_accuracy_against_double_precision``          the model error figure above                  one scale for the whole block (-43.6 dB),
+                                                                                                           with both changes above applied
+``test_closed_loop_residual_falls_and_stays_down``           the closed-loop figure above                  the reference tapped ahead of the
+                                                                                                           predistorter (-27.9 dB), with both changes
+                                                                                                           above applied
+===========================================================  ============================================  ============================================
 
 The eigenvalue bound allows for rounding. A block built from an exact positive semidefinite sum can have
 eigenvalues slightly below zero after the rounding to 32 bits and the averaging, by at most the entry error times

@@ -247,8 +247,9 @@ clock. A FIFO side stops in the cycle that its reset arrives and clears its poin
 when the other side has stopped too. The minimum lengths cover this for the slowest clock involved.
 
 ``rst_tx_n`` alone: an adaptation in progress is lost, the coefficient port stops (``coef_strobe`` low), and the
-post-reset clear runs after the release (Gram, coefficients, scales and the solver memory become zero, and the
-next build replaces instead of averaging). The link stops taking words (``pkt_in_ready`` low) from the cycle in
+post-reset clear runs after the release (Gram, scales and the solver memory become zero, every subband's
+stored coefficients become the identity, x(0) = 1.0 and the rest zero, and the next build replaces instead of
+averaging). The link stops taking words (``pkt_in_ready`` low) from the cycle in
 which the reset reaches ``clk_ctl`` until it is released there. Commands and responses are cut as described under
 framing. The feedback FIFO is reset, so ``ALIGN_STALE`` is set, and software must estimate the loop delay again.
 

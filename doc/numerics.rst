@@ -84,8 +84,10 @@ The stored value settles at one capture's Gram, so nothing saturates.
 Term scales
 ~~~~~~~~~~~
 
-After the build each term i gets a power-of-two scale s(i) from its stored diagonal D = real part of G(i, i):
-with L the bit length of D (L = 0 for D <= 0), s(i) = (15 - L) >> 1, which lies in -8 to 7. Then
+After the build each term i gets a power-of-two scale s(i) from its loaded diagonal D = real part of G(i, i)
+plus ``DIAG_LOAD``: with L the bit length of D (L = 0 for D <= 0), s(i) = (15 - L) >> 1, which lies in -8 to 7.
+The load is counted because the solver adds it to the diagonal before scaling, and a scale taken without it lets
+the load of a weak term saturate in the 16-bit lane view. Then
 D 2^(2 s(i)) lies below 2^15, and so does every off-diagonal entry scaled by 2^(s(i) + s(j)).
 
 Gram memory word map
@@ -98,7 +100,8 @@ word    contents
 ======  =====================================================================================
 0-209   G(i, j) for i <= j, row by row, at 20 i - i (i - 1) / 2 + (j - i)
 210-229 c(i) = G(i, c), at 210 + i
-230-249 coefficient x(i), at 230 + i (format in :doc:`solver`)
+230-249 coefficient x(i), at 230 + i (format in :doc:`solver`); the post-reset clear leaves x(0) = 1.0
+        (word 230 = 2^24) and every other word zero
 250     s(0) to s(9), s(q) in bits 6q + 5 to 6q as a 6-bit signed number
 251     s(10) to s(19), likewise
 252     block exponent (see :doc:`solver`)

@@ -22,8 +22,8 @@ The conventions of :doc:`numerics` hold. In addition:
   vector the largest over its elements.
 * ``round(v, k)`` is v 2^k for k >= 0, and (v + 2^(-k-1)) >> -k for k < 0 (round half up).
 * ``clip(k, lo, hi)`` limits a shift count k to lo to hi. Every shift count in the solver is limited this way,
-  with the limits given at each step. At most limits the result is unchanged, because a larger right shift already
-  gives zero.
+  with the limits given at each step. A lower limit changes nothing, because a larger right shift gives zero as
+  well. Where an upper limit changes a result, its step says so.
 * ``sat16(v)`` and ``sat32(v)`` limit v symmetrically to plus or minus 32,767 and plus or minus 2^31 - 1, so that
   every operand can be negated.
 * A vector is held as integer mantissas with one shared exponent: element i has the value V(i) 2^e.
@@ -218,28 +218,41 @@ so it has no copy.
 Schedule
 --------
 
-The schedule does not depend on the data. Cycle 0 is the cycle in which ``solve_start`` is high. The product of
-iteration k starts (its first Gram read is requested) in cycle 295 + 281 (k - 1), and ``solve_done`` is high in
-cycle 615 + 281 (n - 1). One iteration at 8 lanes therefore takes 281 cycles, against the specification's bound
-of 1,600 / 8 + 100 = 300.
+The schedule does not depend on the data. Cycle 0 is the cycle in which ``solve_start`` is high.
 
-==================================================================  ====================  ========
-step, with its pipeline                                             cycles from product   cycles
-==================================================================  ====================  ========
-210 Gram reads, 2-cycle SRAM latency, scaling, lanes, store         0 to 219              220
-largest q element, shift of lane(q)                                 220                   1
-pAp on the lanes, 4 elements a cycle, adder tree                    221 to 233            13
-reciprocal (normalize, seed, two Newton-Raphson steps), alpha       234 to 250            17
-residual update, 4 elements a cycle                                 251 to 262            12
-residual norm on the lanes                                          263 to 277            15
-normalize rr, beta                                                  278 to 280            3
-next product starts, its direction streamed into row 0              281                   0
-total                                                                                     281
-==================================================================  ====================  ========
+=========  =====================================================================================
+cycles     warm start
+=========  =====================================================================================
+1-42       Gram reads of words 250, 251, 230 to 249 and 210 to 229
+43-262     start vector streamed from the vector memory into the product of W
+265-290    start residual (c from the Gram memory, W from the store)
+291-304    rr of the start residual on the lanes
+295        first Gram read of the product of iteration 1, with the first direction streamed in
+=========  =====================================================================================
 
-The coefficient update of the previous iteration, the reciprocal of the previous rr and the record write all
-fall inside the product. Row 0 of the next product needs P(j) six cycles after its read of word (0, j), which is
-when the direction stream delivers it, so the stream adds no cycles.
+The product of iteration k starts in cycle 295 + 280 (k - 1), and ``solve_done`` is high in cycle
+616 + 280 (n - 1). One iteration at 8 lanes therefore takes 280 cycles, against the specification's bound of
+1,600 / 8 + 100 = 300. The table counts from the first Gram read of the product.
+
+==================================================================  ==========  ========
+step, with its pipeline                                             cycles      length
+==================================================================  ==========  ========
+210 Gram reads, 2-cycle SRAM latency, scaling, lanes, store         0-219       220
+largest q element, shift of lane(q)                                 220         1
+pAp on the lanes, 4 elements a cycle, adder tree                    221-233     13
+reciprocal (normalize, seed, two Newton-Raphson steps), alpha       234-250     17
+residual update, 4 elements a cycle                                 251-262     12
+residual norm on the lanes                                          263-275     13
+normalize rr, beta                                                  276-279     4
+next product starts, its direction streamed into row 0              280         0
+total                                                                           280
+==================================================================  ==========  ========
+
+The exponent of the next direction is formed in its first two cycles. The coefficient update of the previous
+iteration (cycles 26 to 94), the record write (cycle 100) and the reciprocal of the previous rr (cycles 109 to
+122) all fall inside the product. Row 0 of the next product needs P(j) six cycles after its read of word (0, j),
+which is when the direction stream delivers it, so the stream adds no cycles. The last iteration ends with the
+final coefficient update in cycles 252 to 320 instead of the residual update.
 
 At the ports, T(n + 1) - T(n) in the measurement of :doc:`interface` is four iterations, one for each subband.
 
@@ -247,7 +260,8 @@ Lane interface
 --------------
 
 ``cg_solver`` drives the lanes of ``mac_array`` in three solve modes besides the build mode. Every signal is
-driven from a register. Cycle t below is the cycle in which the operands are at the multiplier inputs. Each lane
+driven from a register. Cycle t below is the cycle in which the operands are at the multiplier inputs. The solve
+modes are written for ``LANES`` = 8, the only value that the design supports. Each lane
 multiplier takes two cycles, the pair pre-adder one and the accumulator one, so products are accumulated in cycle
 t + 3.
 
@@ -262,8 +276,8 @@ signal                   dir  bits  function
 ``lane_gram``            in   32    A(i, j), complex 16-bit
 ``lane_row``             in   32    P(j)
 ``lane_mirror``          in   32    P(i)
-``lane_group_read``      in   1     read store entries 4g to 4g + 3 (g = ``lane_group``) for cycle t + 3
-``lane_group``           in   3     group g
+``lane_group_read``      in   1     read store entries 4g to 4g + 3; their q16 reach the multipliers 3 cycles later
+``lane_group``           in   3     group g, with ``lane_group_read``
 ``lane_shift``           in   5     shift k of lane(q), used one cycle after ``lane_group_read``
 ``lane_dot``             in   1     a reduction group is at the multiplier inputs
 ``lane_dot_first``       in   1     the first group of a reduction (accumulators start from zero)
@@ -272,8 +286,8 @@ signal                   dir  bits  function
 ``lane_factor``          in   16    alpha mantissa am
 ``lane_u``               in   128   four complex 16-bit first operands (P or r16), element 4g + e in bits 32e + 31:32e
 ``lane_v``               in   128   four complex 16-bit second operands (r16)
-``lane_read``            in   1     read store entry ``lane_index`` onto ``lane_read_data`` in cycle t + 1
-``lane_magnitude``       out  38    OR of (v XOR its sign) over every row sum written since the product began
+``lane_read``            in   1     read store entry ``lane_index`` onto ``lane_read_data`` in the next cycle
+``lane_magnitude``       out  40    OR of (v XOR its sign) over every row sum written since the product began
 ``lane_dot_sum``         out  40    the reduction, valid from cycle t + 6 of its last group until the next
 ``lane_products``        out  256   eight products, lane l in bits 32l + 31:32l, valid in cycle t + 2 only
 ``lane_read_data``       out  80    store entry, real part in bits 39:0, imaginary in 79:40
@@ -308,7 +322,7 @@ port                     dir  bits  function
 ``solve_subband``        in   2     sampled with ``solve_start``
 ``iterations``           in   4     1 to 15, sampled with ``solve_start``
 ``diag_load``            in   31    sampled with ``solve_start``
-``solve_done``           out  1     pulse, cycle 615 + 281 (n - 1)
+``solve_done``           out  1     pulse, cycle 616 + 280 (n - 1)
 ``solve_stopped``        out  1     level, valid with ``solve_done`` until the next ``solve_start``
 ``coef_valid``           out  1     pulse for each coefficient
 ``coef_index``           out  7     20 x subband + term
