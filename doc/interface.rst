@@ -48,7 +48,8 @@ the second adaptation fit the feedback to a target that it already matches, so t
 
 A transfer on ``pkt_in`` or ``pkt_out`` happens in a ``clk_ctl`` cycle in which both valid and ready are high.
 ``pkt_out_valid`` stays high and ``pkt_out_data`` stays unchanged until the word is taken. ``pkt_in_ready`` does
-not depend on ``pkt_in_valid`` in the same cycle.
+not depend on ``pkt_in_valid`` in the same cycle. ``pkt_out_ready`` is the one input that is not registered at its pin: it
+enables the load of the output registers, because a registered ready would let the fabric take a word twice.
 
 Packets
 -------
