@@ -201,6 +201,9 @@ An abort (CONTROL bit 1) ends the adaptation at the end of the step that runs. `
 clears, and nothing further is built or sent. Subbands already sent keep their new coefficients. An abort while
 idle has no effect and gets ``OK``.
 
+Every other step has a bound too (analysis 8,192 cycles, build 131,072, solve 16,384, each well above its
+nominal length). A step that overruns its bound ends the adaptation as an abort does, with ``ABORTED`` set.
+
 The schedule depends on the configuration and never on the data. A solve that meets p^H A p <= 0 or r^H r <= 0
 stops changing its x, keeps running for its programmed iterations, sets its ``SOLVE_STOPPED`` bit, and sends the
 last x.
@@ -218,6 +221,9 @@ case                                              outcome
 start while BUSY                                  refused with ``BUSY``; the running adaptation is unchanged
 start during the post-reset clear                 refused with ``BUSY``
 abort and start in one CONTROL write              abort is done first, then start; while BUSY the start is refused
+abort during the last solve                       the solve ends and sends its coefficients, then the adaptation
+                                                  ends with ``ABORTED`` instead of ``DONE``, uncounted
+abort during a capture that times out or breaks   only ``CAPTURE_TIMEOUT`` or ``FEEDBACK_BROKEN`` is set
 debug read while BUSY or CLEARING                 refused with ``BUSY``, data 0; the engine is unchanged
 configuration write while BUSY or CLEARING        refused with ``BUSY``
 coefficient write-out and any packet access       independent; the coefficient port never waits for the link

@@ -85,7 +85,8 @@ Term scales
 ~~~~~~~~~~~
 
 After the build each term i gets a power-of-two scale s(i) from its loaded diagonal D = real part of G(i, i)
-plus ``DIAG_LOAD``: with L the bit length of D (L = 0 for D <= 0), s(i) = (15 - L) >> 1, which lies in -8 to 7.
+plus ``DIAG_LOAD``: with L the bit length of D (L = 0 for D <= 0), s(i) = max((15 - L) >> 1, -8), which lies in
+-8 to 7. The limit binds only for a loaded diagonal of 2^31 or more, whose scaled value then saturates.
 The load is counted because the solver adds it to the diagonal before scaling, and a scale taken without it lets
 the load of a weak term saturate in the 16-bit lane view. Then
 D 2^(2 s(i)) lies below 2^15, and so does every off-diagonal entry scaled by 2^(s(i) + s(j)).

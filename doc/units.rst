@@ -28,10 +28,10 @@ instance           module                    function
 ``u_clk_tx_mux``   ``clock_mux``             ``clk_tx`` or ``scan_clk`` (``test_mode``) to ``clk_tx_root``
 ``u_clk_orx_mux``  ``clock_mux``             likewise ``clk_orx_root``
 ``u_clk_ctl_mux``  ``clock_mux``             likewise ``clk_ctl_root``
-``u_cg_bank``      ``clock_gate``            ``clk_bank`` for ``analysis_bank``
-``u_cg_basis``     ``clock_gate``            ``clk_basis`` for ``basis_gen``
-``u_cg_lanes``     ``clock_gate``            ``clk_lanes`` for ``mac_array``
-``u_cg_solver``    ``clock_gate``            ``clk_solver`` for ``cg_solver``
+``u_gate_bank``    ``clock_gate``            ``clk_bank`` for ``analysis_bank``
+``u_gate_basis``   ``clock_gate``            ``clk_basis`` for ``basis_gen``
+``u_gate_lanes``   ``clock_gate``            ``clk_lanes`` for ``mac_array``
+``u_gate_solver``  ``clock_gate``            ``clk_solver`` for ``cg_solver``
 =================  ========================  ===========================================================
 
 Each gate's enable comes from ``adapt_seq`` and its test enable is ``scan_en``. ``adapt_seq`` holds a unit's
@@ -100,7 +100,7 @@ Units
   file and response sender.
 
 ``adapt_seq`` (clk_tx)
-  ``cmd_start``, ``cmd_abort``, the ``cfg_*`` values it needs, the status outputs above; clock enables
+  ``cmd_start``, ``cmd_abort``, the ``cfg_*`` values it needs (``cfg_diag_load`` among them, for the term scales), the status outputs above; clock enables
   ``bank_clk_en``, ``basis_clk_en``, ``lanes_clk_en``, ``solver_clk_en``; capture ``cap_start``, ``cap_cancel``,
   ``ref_done``, ``fb_done``, ``fb_broken``; analysis ``bank_start``, ``bank_stream`` (0 reference, 1 feedback),
   ``bank_done``; build ``pass_start`` (pulse), ``pass_subband[1:0]``, ``pass_u0[4:0]``, ``pass_v0[4:0]``,

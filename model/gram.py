@@ -86,7 +86,7 @@ def unpack(word):
 
 def term_scale(diagonal):
     length = diagonal.bit_length() if diagonal > 0 else 0
-    return (15 - length) >> 1
+    return max((15 - length) >> 1, -8)
 
 
 def pack_scales(scales):

@@ -1,0 +1,362 @@
+// Basis term generator
+
+module basis_gen (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pass_start,
+  input  logic [1:0]   pass_subband,
+  input  logic [4:0]   pass_u0,
+  input  logic [4:0]   pass_v0,
+  input  logic [4:0]   pass_u1,
+  input  logic [4:0]   pass_v1,
+  output logic         sub_ref_req,
+  output logic         sub_ref_write,
+  output logic [7:0]   sub_ref_addr,
+  input  logic [127:0] sub_ref_rdata,
+  output logic         sub_fb_req,
+  output logic         sub_fb_write,
+  output logic [7:0]   sub_fb_addr,
+  input  logic [127:0] sub_fb_rdata,
+  output logic         op_valid,
+  output logic         op_first,
+  output logic         op_last,
+  output logic [31:0]  op_u0,
+  output logic [31:0]  op_v0,
+  output logic [31:0]  op_u1,
+  output logic [31:0]  op_v1
+);
+
+  // A pass reads feedback words 7 to 255 and streams samples 10 to 255. Stage n of the tag pipeline holds the
+  // word whose feedback read was requested n cycles earlier.
+  localparam int STAGES = 11;
+  localparam logic [4:0] TARGET = 5'd20;
+  localparam logic [4:0] NO_TERM = 5'd31;
+  localparam logic [1:0] ROUTE_TARGET = 2'd3;
+
+  logic [4:0]      selector [4];
+  logic [2:0][4:0] slot_term;
+  logic [3:0][1:0] route;
+  logic [1:0]      slots_used;
+  logic            matched;
+  logic [2:0][4:0] pending_term;
+  logic [3:0][1:0] pending_route;
+  logic [1:0]      issue_band;
+  logic            issue_target;
+  logic            head_issue;
+  logic            valid_issue;
+  logic            first_issue;
+  logic            last_issue;
+  logic [STAGES:1] head_tag;
+  logic [STAGES:1] valid_tag;
+  logic [STAGES:1] first_tag;
+  logic [STAGES:1] last_tag;
+  logic [6:1]      target_tag;
+  logic [10:1][1:0] band_tag;
+  logic [7:0]      ref_count;
+  logic [7:0]      ref_word;
+  logic            ref_next;
+
+  logic [127:0]    fb_q;
+  logic [127:0]    ref_q;
+  logic [31:0]     square [4][2];
+  logic [3:0][14:0] energy;
+  logic [3:0][14:0] energy_delayed;
+  logic [31:0]     energy_square;
+  logic [31:0]     sample_delay [4];
+  logic [31:0]     history_sample [4];
+  logic [1:0][3:0][14:0] history_energy;
+  logic [14:0]     history_own_energy [2:3];
+  logic [14:0]     quartic;
+  logic [14:0]     history_quartic [1:3];
+  logic [14:0]     history_other [2:3];
+  logic [16:0]     other_sum;
+  logic [127:0]    samples;
+  logic [239:0]    factors;
+  logic [3:0]      sample_select [3];
+  logic [16:0]     factor_select [3];
+  logic [3:0][1:0] term_route;
+  logic [3:0][1:0] output_route;
+  logic [31:0]     term [3];
+  logic [31:0]     target;
+  logic [31:0]     source [4];
+
+  function automatic logic [15:0] clamp(input logic [15:0] value);
+    return value == 16'h8000 ? 16'h8001 : value;
+  endfunction
+
+  function automatic logic [14:0] energy_limit(input logic [31:0] value);
+    return value[31:15] > 17'd32767 ? 15'h7fff : value[29:15];
+  endfunction
+
+  // Decode a term into its sample delay and factor source. Factor sources, by select bit: 0 unity, 1-4 the
+  // energy of each band at delay 0, 5-8 at delay 1, 9-10 the own band at delay 2 and 3, 11-14 the quartic
+  // envelope at delays 0 to 3, 15-16 the other-band envelope at delays 2 and 3.
+  function automatic logic [20:0] term_decode(input logic [4:0] k, input logic [1:0] band);
+    logic [3:0]  sample_bits;
+    logic [16:0] factor_bits;
+    logic [1:0]  other;
+    sample_bits = '0;
+    factor_bits = '0;
+    if (k < 5'd4) begin
+      sample_bits[k[1:0]] = 1'b1;
+      factor_bits[0] = 1'b1;
+    end else if (k < 5'd8) begin
+      sample_bits[k[1:0]] = 1'b1;
+      case (k[1:0])
+        2'd0: factor_bits[1 + band] = 1'b1;
+        2'd1: factor_bits[5 + band] = 1'b1;
+        2'd2: factor_bits[9] = 1'b1;
+        default: factor_bits[10] = 1'b1;
+      endcase
+    end else if (k < 5'd12) begin
+      sample_bits[k[1:0]] = 1'b1;
+      factor_bits[11 + int'(k[1:0])] = 1'b1;
+    end else if (k < 5'd15) begin
+      other = 2'(k - 5'd11) + band;
+      sample_bits[0] = 1'b1;
+      factor_bits[1 + other] = 1'b1;
+    end else if (k < 5'd18) begin
+      other = 2'(k - 5'd14) + band;
+      sample_bits[1] = 1'b1;
+      factor_bits[5 + other] = 1'b1;
+    end else if (k < 5'd20) begin
+      sample_bits[k[1:0]] = 1'b1;
+      factor_bits[15 + k[0]] = 1'b1;
+    end
+    return {sample_bits, factor_bits};
+  endfunction
+
+  // Give each distinct basis term of the pass its own slot, in operand order
+  assign selector[0] = pass_u0;
+  assign selector[1] = pass_v0;
+  assign selector[2] = pass_u1;
+  assign selector[3] = pass_v1;
+
+  always_comb begin
+    slots_used = 2'd0;
+    for (int s = 0; s < 3; s++)
+      slot_term[s] = NO_TERM;
+    for (int o = 0; o < 4; o++) begin
+      route[o] = ROUTE_TARGET;
+      matched = 1'b0;
+      if (selector[o] != TARGET) begin
+        for (int s = 0; s < 3; s++) begin
+          if (!matched && 2'(s) < slots_used && slot_term[s] == selector[o]) begin
+            route[o] = 2'(s);
+            matched = 1'b1;
+          end
+        end
+        if (!matched) begin
+          for (int s = 0; s < 3; s++) begin
+            if (2'(s) == slots_used)
+              slot_term[s] = selector[o];
+          end
+          route[o] = slots_used;
+          slots_used = slots_used + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      pending_term <= slot_term;
+      pending_route <= route;
+      issue_band <= pass_subband;
+      issue_target <= pass_v0 == TARGET || pass_v1 == TARGET || pass_u0 == TARGET || pass_u1 == TARGET;
+    end
+  end
+
+  // Read feedback words 7 to 255
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sub_fb_req <= 1'b0;
+      sub_fb_addr <= '0;
+    end else if (pass_start) begin
+      sub_fb_req <= 1'b1;
+      sub_fb_addr <= 8'd7;
+    end else if (sub_fb_req && sub_fb_addr != 8'd255) begin
+      sub_fb_addr <= sub_fb_addr + 1'b1;
+    end else begin
+      sub_fb_req <= 1'b0;
+      sub_fb_addr <= '0;
+    end
+  end
+
+  assign sub_fb_write = 1'b0;
+
+  // Tag each word and carry the tags along the pipeline
+  assign head_issue = sub_fb_req && sub_fb_addr == 8'd7;
+  assign valid_issue = sub_fb_req && sub_fb_addr >= 8'd10;
+  assign first_issue = sub_fb_req && sub_fb_addr == 8'd10;
+  assign last_issue = sub_fb_req && sub_fb_addr == 8'd255;
+
+  // Tags need no reset, because reset lasts far longer than the pipeline and flushes it
+  always_ff @(posedge clk) begin
+    head_tag <= {head_tag[STAGES-1:1], head_issue};
+    valid_tag <= {valid_tag[STAGES-1:1], valid_issue};
+    first_tag <= {first_tag[STAGES-1:1], first_issue};
+    last_tag <= {last_tag[STAGES-1:1], last_issue};
+    target_tag <= {target_tag[5:1], issue_target};
+    band_tag <= {band_tag[9:1], issue_band};
+  end
+
+  // Read the reference word of each streamed sample so that it arrives with its terms
+  assign ref_next = valid_tag[6] && target_tag[6];
+  assign ref_word = first_tag[6] ? 8'd10 : ref_count;
+
+  always_ff @(posedge clk) begin
+    ref_count <= ref_word + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sub_ref_req <= 1'b0;
+      sub_ref_addr <= '0;
+    end else begin
+      sub_ref_req <= ref_next;
+      sub_ref_addr <= ref_next ? ref_word : '0;
+    end
+  end
+
+  assign sub_ref_write = 1'b0;
+
+  // Register read data at the memories
+  always_ff @(posedge clk) begin
+    fb_q <= sub_fb_rdata;
+    ref_q <= sub_ref_rdata;
+  end
+
+  // Square both parts of every band
+  for (genvar b = 0; b < 4; b++) begin : g_band
+    squarer u_square_i (
+      .clk    (clk),
+      .value  (fb_q[32*b +: 16]),
+      .square (square[b][0])
+    );
+
+    squarer u_square_q (
+      .clk    (clk),
+      .value  (fb_q[32*b+16 +: 16]),
+      .square (square[b][1])
+    );
+  end
+
+  // Form and limit the band energies
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++)
+      energy[b] <= energy_limit(square[b][0] + square[b][1]);
+  end
+
+  // Square the own band energy
+  squarer u_square_energy (
+    .clk    (clk),
+    .value  ({1'b0, energy[band_tag[6]]}),
+    .square (energy_square)
+  );
+
+  // Delay the own band sample to meet its envelopes
+  always_ff @(posedge clk) begin
+    sample_delay[0] <= fb_q[32*band_tag[3] +: 32];
+    for (int n = 1; n < 4; n++)
+      sample_delay[n] <= sample_delay[n - 1];
+    energy_delayed <= energy;
+  end
+
+  // Keep the history of the last four words
+  always_ff @(posedge clk) begin
+    history_sample[0] <= sample_delay[3];
+    history_energy[0] <= energy_delayed;
+    history_quartic[1] <= quartic;
+    for (int n = 1; n < 4; n++)
+      history_sample[n] <= history_sample[n - 1];
+    for (int n = 2; n < 4; n++)
+      history_quartic[n] <= history_quartic[n - 1];
+    history_energy[1] <= history_energy[0];
+    history_own_energy[2] <= history_energy[1][band_tag[9]];
+    history_own_energy[3] <= history_own_energy[2];
+    history_other[2] <= other_sum > 17'd32767 ? 15'h7fff : other_sum[14:0];
+    history_other[3] <= history_other[2];
+  end
+
+  assign quartic = energy_square[29:15];
+
+  always_comb begin
+    other_sum = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (2'(b) != band_tag[9])
+        other_sum = other_sum + {2'd0, history_energy[1][b]};
+    end
+  end
+
+  // Gather the slot inputs
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      samples[32*n +: 32] = history_sample[n];
+      factors[15*n +: 15] = history_energy[0][n];
+      factors[15*(n+4) +: 15] = history_energy[1][n];
+    end
+    factors[15*10 +: 15] = quartic;
+    for (int n = 1; n < 4; n++)
+      factors[15*(n+10) +: 15] = history_quartic[n];
+    factors[15*8 +: 15] = history_own_energy[2];
+    factors[15*9 +: 15] = history_own_energy[3];
+    factors[15*14 +: 15] = history_other[2];
+    factors[15*15 +: 15] = history_other[3];
+  end
+
+  // Switch the slots to the new pass when its first word reaches them
+  always_ff @(posedge clk) begin
+    if (head_tag[8]) begin
+      for (int s = 0; s < 3; s++)
+        {sample_select[s], factor_select[s]} <= term_decode(pending_term[s], issue_band);
+      term_route <= pending_route;
+    end
+    if (head_tag[11])
+      output_route <= term_route;
+  end
+
+  // Form three terms a cycle
+  for (genvar s = 0; s < 3; s++) begin : g_slot
+    basis_term u_term (
+      .clk           (clk),
+      .sample_select (sample_select[s]),
+      .factor_select (factor_select[s]),
+      .samples       (samples),
+      .factors       (factors),
+      .term          (term[s])
+    );
+  end
+
+  // Clamp the target
+  always_ff @(posedge clk) begin
+    target[15:0] <= clamp(ref_q[32*band_tag[10] +: 16]);
+    target[31:16] <= clamp(ref_q[32*band_tag[10]+16 +: 16]);
+  end
+
+  // Route terms and target to the operands
+  assign source[0] = term[0];
+  assign source[1] = term[1];
+  assign source[2] = term[2];
+  assign source[3] = target;
+
+  always_ff @(posedge clk) begin
+    op_u0 <= source[output_route[0]];
+    op_v0 <= source[output_route[1]];
+    op_u1 <= source[output_route[2]];
+    op_v1 <= source[output_route[3]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      op_first <= 1'b0;
+      op_last <= 1'b0;
+    end else begin
+      op_valid <= valid_tag[STAGES];
+      op_first <= first_tag[STAGES];
+      op_last <= last_tag[STAGES];
+    end
+  end
+
+endmodule
