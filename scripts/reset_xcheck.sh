@@ -1,0 +1,105 @@
+#!/bin/bash
+# Four-state reset check
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+rtl_dir=rtl
+mode=elaborated
+design_file=""
+out=build/xcheck/reset
+time_limit=110
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --rtl) rtl_dir=$2; shift 2 ;;
+    --direct) mode=direct; shift ;;
+    --netlist) mode=netlist; design_file=$2; shift 2 ;;
+    --odb) mode=odb; design_file=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    *) echo "usage: $0 [--rtl FOLDER] [--direct] [--netlist FILE | --odb FILE] [--out FOLDER]"; exit 2 ;;
+  esac
+done
+
+fail() {
+  echo "FAIL reset_xcheck: $*"
+  exit 1
+}
+
+for tool in iverilog vvp; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+mkdir -p "$out"
+export TMPDIR=/tmp
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+
+# Make the cell models
+echo "reset_xcheck: kit cell models into $out/cells"
+models=$(scripts/sim_cell_models.sh "$out/cells") || fail "cannot make the kit cell models"
+
+# Prepare the design
+case $mode in
+  elaborated)
+    command -v yosys > /dev/null || fail "yosys not found"
+    sources=$(ls "$rtl_dir"/*.sv 2> /dev/null) || fail "no RTL in $rtl_dir"
+    libs="$platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+      $platform/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz
+      $platform/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz
+      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
+      $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+      $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+      $platform/lib/NLDM/fakeram7_128x64.lib"
+    design=$out/grackle_dpd_elaborated.v
+    echo "reset_xcheck: elaborating $rtl_dir with yosys read_slang"
+
+    # Keep every process as written and drop initial values, so that the simulation starts unknown
+    if ! yosys -q -l "$out/elaborate.log" -p "read_liberty -lib $(echo $libs);
+        read_slang --keep-hierarchy --ignore-assertions --top grackle_dpd $(echo $sources);
+        setattr -unset init; proc; opt_clean; write_verilog -noattr $design" > /dev/null 2>&1; then
+      tail -20 "$out/elaborate.log"
+      fail "elaboration failed (log $out/elaborate.log)"
+    fi
+    ;;
+  direct)
+    design=$(ls "$rtl_dir"/*.sv 2> /dev/null) || fail "no RTL in $rtl_dir"
+    ;;
+  netlist)
+    [ -f "$design_file" ] || fail "netlist $design_file not found"
+    design=$design_file
+    ;;
+  odb)
+    [ -f "$design_file" ] || fail "database $design_file not found"
+    command -v openroad > /dev/null || fail "openroad not found"
+    design=$out/grackle_dpd_from_odb.v
+    echo "reset_xcheck: writing the netlist of $design_file"
+    echo "read_db $design_file
+      write_verilog $design" > "$out/write_netlist.tcl"
+    openroad -no_init -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 || \
+      fail "openroad could not write the netlist (log $out/write_netlist.log)"
+    ;;
+esac
+
+# Compile
+echo "reset_xcheck: compiling the $mode design"
+if ! iverilog -g2012 -gno-specify -s reset_xcheck_tb -o "$out/reset_xcheck.vvp" tests/xcheck/reset_xcheck_tb.sv \
+    $design sim/*.sv $models > "$out/compile.log" 2>&1; then
+  grep -v "sorry: ifnone\|sorry: constant selects\|timescale" "$out/compile.log" | head -20
+  fail "the $mode design does not compile in Icarus (log $out/compile.log)"
+fi
+
+# Simulate
+echo "reset_xcheck: simulating"
+start=$SECONDS
+timeout $time_limit vvp -n "$out/reset_xcheck.vvp" > "$out/simulate.log" 2>&1
+status=$?
+grep -E "^(reset_xcheck|  |FAIL|PASS|ERROR)" "$out/simulate.log"
+echo "reset_xcheck: simulation took $((SECONDS - start)) s"
+[ $status -eq 124 ] && fail "simulation did not finish in $time_limit s"
+if [ $status -eq 0 ] && grep -q "^PASS reset_xcheck" "$out/simulate.log" \
+    && ! grep -q "^FAIL" "$out/simulate.log"; then
+  echo "PASS reset_xcheck ($mode)"
+  exit 0
+fi
+fail "$mode design (log $out/simulate.log)"
