@@ -1,0 +1,2567 @@
+// Grackle-DPD top-level testbench
+
+`timescale 1ns / 1ps
+
+module grackle_dpd_tb;
+  import grackle_dpd_tb_pkg::*;
+
+  // Design ports
+  logic        clk_tx = 1'b0;
+  logic        rst_tx_n = 1'b0;
+  logic [63:0] ref_data = '0;
+  logic        ref_valid = 1'b0;
+  logic [63:0] coef_data;
+  logic [6:0]  coef_addr;
+  logic        coef_strobe;
+  logic        clk_orx = 1'b0;
+  logic        rst_orx_n = 1'b0;
+  logic [63:0] fb_data = '0;
+  logic        fb_valid = 1'b0;
+  logic        clk_ctl = 1'b0;
+  logic        rst_ctl_n = 1'b0;
+  logic [31:0] pkt_in_data = '0;
+  logic        pkt_in_valid = 1'b0;
+  logic        pkt_in_ready;
+  logic [31:0] pkt_out_data;
+  logic        pkt_out_valid;
+  logic        pkt_out_ready = 1'b1;
+  logic        scan_clk = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  grackle_dpd dut (
+    .clk_tx        (clk_tx),
+    .rst_tx_n      (rst_tx_n),
+    .ref_data      (ref_data),
+    .ref_valid     (ref_valid),
+    .coef_data     (coef_data),
+    .coef_addr     (coef_addr),
+    .coef_strobe   (coef_strobe),
+    .clk_orx       (clk_orx),
+    .rst_orx_n     (rst_orx_n),
+    .fb_data       (fb_data),
+    .fb_valid      (fb_valid),
+    .clk_ctl       (clk_ctl),
+    .rst_ctl_n     (rst_ctl_n),
+    .pkt_in_data   (pkt_in_data),
+    .pkt_in_valid  (pkt_in_valid),
+    .pkt_in_ready  (pkt_in_ready),
+    .pkt_out_data  (pkt_out_data),
+    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_ready (pkt_out_ready),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  logic armed = 1'b0;
+  int checker_errors;
+
+  grackle_dpd_tb_checker u_checker (
+    .armed         (armed),
+    .clk_tx        (clk_tx),
+    .rst_tx_n      (rst_tx_n),
+    .clk_ctl       (clk_ctl),
+    .rst_ctl_n     (rst_ctl_n),
+    .pkt_in_ready  (pkt_in_ready),
+    .pkt_out_data  (pkt_out_data),
+    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_ready (pkt_out_ready),
+    .coef_data     (coef_data),
+    .coef_addr     (coef_addr),
+    .coef_strobe   (coef_strobe),
+    .error_count   (checker_errors)
+  );
+
+  // Stimulus and expectations
+
+  logic [63:0] ref_words [0:511];
+  logic [63:0] fb_words [0:1023];
+  bit ref_go = 1'b0;
+  int ref_index = 0;
+  int ref_gap_percent = 0;
+  longint ref_start_orx_cycle = 0;
+
+  localparam int FB_IDLE = 0;
+  localparam int FB_STREAM = 1;
+  localparam int FB_CODED = 2;
+  int fb_mode = FB_IDLE;
+  int fb_index = 0;
+  int fb_countdown = -1;
+  int fb_lead = 16;
+  int fb_gap_percent = 0;
+  int fb_burst_on = 0;
+  int fb_burst_off = 0;
+  int fb_burst_left = 0;
+  bit fb_burst_high = 1'b1;
+  bit fb_valid_cycles [longint];
+
+  logic [63:0] coef_expected [0:79];
+  bit coef_check_values = 1'b0;
+  int coef_seen = 0;
+  int coef_limit = 0;
+  longint coef_last_cycle = 0;
+
+  longint tx_release_cycle = 0;
+  real orx_reset_min_ns = 24.5;
+  longint planned_ref_start = -1000000;
+
+  // Run control
+
+  string test_name = "basic";
+  int errors = 0;
+  bit finishing = 1'b0;
+  logic [31:0] random_state = 32'h1234_5678;
+  real watchdog_ns = 100000.0;
+
+  task automatic finish_run();
+    int total;
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    total = errors + checker_errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", total, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0.3f ns [%s]: %s", $realtime, test_name, message);
+  endtask
+
+  // Stop after many errors
+  always @(errors or checker_errors) begin
+    if (errors + checker_errors >= 40) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+  end
+
+  task automatic progress(input string message);
+    $display("[%s] %0.3f us: %s", test_name, $realtime / 1000.0, message);
+  endtask
+
+  function automatic logic [31:0] random32();
+    random_state = xorshift32(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // Clocks
+
+  real tx_period_ns = 1.01725;
+  real orx_high_ns = 0.508625;
+  real orx_low_ns = 0.508625;
+  real orx_stretch_ns = 0.0;
+  real orx_phase_ns = 0.0;
+  real ctl_phase_ns = 0.0;
+  bit orx_stopped = 1'b0;
+  real tx_last_edge = 0.0;
+  real tx_next_edge = 0.0;
+  real orx_last_edge = 0.0;
+  real orx_next_edge = 0.0;
+  real ctl_last_edge = 0.0;
+  real ctl_next_edge = 0.0;
+  real ctl_last_rise = 0.0;
+  longint tx_cycle = 0;
+  longint orx_cycle = 0;
+
+  task automatic tx_clock();
+    real half;
+    half = tx_period_ns / 2.0;
+    forever begin
+      tx_last_edge = $realtime;
+      tx_next_edge = $realtime + half;
+      #(half);
+      if (!clk_tx) begin
+        tx_cycle++;
+      end
+      clk_tx = !clk_tx;
+    end
+  endtask
+
+  task automatic orx_clock();
+    orx_next_edge = orx_phase_ns;
+    #(orx_phase_ns);
+    forever begin
+      if (orx_stopped) begin
+        orx_next_edge = 1.0e12;
+        wait (!orx_stopped);
+      end
+      orx_cycle++;
+      clk_orx = 1'b1;
+      orx_last_edge = $realtime;
+      orx_next_edge = $realtime + orx_high_ns;
+      #(orx_high_ns);
+      clk_orx = 1'b0;
+      orx_last_edge = $realtime;
+      orx_next_edge = $realtime + orx_low_ns + orx_stretch_ns;
+      #(orx_low_ns + orx_stretch_ns);
+      orx_stretch_ns = 0.0;
+    end
+  endtask
+
+  task automatic ctl_clock();
+    ctl_next_edge = ctl_phase_ns;
+    #(ctl_phase_ns);
+    forever begin
+      clk_ctl = 1'b1;
+      ctl_last_edge = $realtime;
+      ctl_last_rise = $realtime;
+      ctl_next_edge = $realtime + CTL_PERIOD_NS / 2.0;
+      #(CTL_PERIOD_NS / 2.0);
+      clk_ctl = 1'b0;
+      ctl_last_edge = $realtime;
+      ctl_next_edge = $realtime + CTL_PERIOD_NS / 2.0;
+      #(CTL_PERIOD_NS / 2.0);
+    end
+  endtask
+
+  function automatic real distance(input real a, input real b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  function automatic bit near_clock_edge(input real now);
+    real margin;
+    margin = 0.006;
+    if (distance(now, tx_last_edge) < margin || distance(now, tx_next_edge) < margin) begin
+      return 1'b1;
+    end
+    if (!orx_stopped && (distance(now, orx_last_edge) < margin || distance(now, orx_next_edge) < margin)) begin
+      return 1'b1;
+    end
+    return distance(now, ctl_last_edge) < margin || distance(now, ctl_next_edge) < margin;
+  endfunction
+
+  // Move off every clock edge, so that a reset never changes in the time step of an edge
+  task automatic clear_of_edges();
+    while (near_clock_edge($realtime)) begin
+      #(0.007);
+    end
+  endtask
+
+  task automatic wait_tx(input int cycles);
+    repeat (cycles) @(posedge clk_tx);
+  endtask
+
+  task automatic wait_ctl(input int cycles);
+    repeat (cycles) @(posedge clk_ctl);
+  endtask
+
+  // Packet link: fabric side
+
+  typedef struct packed {
+    logic [3:0]  tag;
+    logic [3:0]  opcode;
+    logic [7:0]  address;
+    logic [7:0]  length;
+    logic [1:0]  kind;
+    logic [31:0] first_word;
+    logic [31:0] last_word;
+  } command_t;
+
+  localparam logic [1:0] KIND_NEEDED = 2'd0;
+  localparam logic [1:0] KIND_OPTIONAL = 2'd1;
+  localparam logic [1:0] KIND_SILENT = 2'd2;
+
+  logic [31:0] fabric_words[$];
+  command_t pending[$];
+  logic [3:0] next_tag = 4'd0;
+  int unsigned queued_words = 0;
+  int unsigned accepted_words = 0;
+  longint accept_cycle_log [0:255];
+  bit fabric_in_reset = 1'b0;
+  bit fabric_presenting = 1'b0;
+  bit fabric_paused = 1'b0;
+  int in_gap_percent = 0;
+  int out_stall_percent = 0;
+  bit out_budget_mode = 1'b0;
+  int out_budget = 0;
+  int response_limit = 4000;
+  bit ready_timing_check = 1'b0;
+
+  // Offer queued command words
+  always @(posedge clk_ctl) begin
+    if (pkt_in_valid && pkt_in_ready) begin
+      accept_cycle_log[accepted_words % 256] = tx_cycle;
+      accepted_words++;
+      if (!fabric_paused && fabric_words.size() > 0) begin
+        void'(fabric_words.pop_front());
+      end
+      fabric_presenting = 1'b0;
+    end
+    if (!fabric_paused) begin
+      if (fabric_in_reset) begin
+        pkt_in_valid <= 1'b0;
+        fabric_presenting = 1'b0;
+      end else if (fabric_presenting) begin
+        pkt_in_valid <= 1'b1;
+      end else if (fabric_words.size() > 0 && !(in_gap_percent > 0 && chance(in_gap_percent))) begin
+        pkt_in_valid <= 1'b1;
+        pkt_in_data <= fabric_words[0];
+        fabric_presenting = 1'b1;
+      end else begin
+        pkt_in_valid <= 1'b0;
+        pkt_in_data <= random32();
+      end
+    end
+  end
+
+  // Response parser state
+  localparam int PARSE_HEADER = 0;
+  localparam int PARSE_DATA = 1;
+  localparam int PARSE_TRAILER = 2;
+
+  typedef struct packed {
+    logic [7:0] status;
+    logic [1:0] kind;
+    logic [7:0] count;
+  } result_t;
+
+  int parse_state = PARSE_HEADER;
+  command_t parse_command;
+  int parse_left = 0;
+  logic [31:0] parse_words[$];
+  result_t results[$];
+  logic [31:0] result_words[$];
+  int words_received = 0;
+
+  // Check one response word against the oldest command that waits for it
+  task automatic parse_word(input logic [31:0] word);
+    logic [3:0] expected_opcode;
+    int expected_length;
+    case (parse_state)
+      PARSE_HEADER: begin
+        if (!check_passes(word)) begin
+          fail($sformatf("response header %08h fails its check byte", word));
+        end
+        while (pending.size() > 0 && pending[0].tag != word[19:16] && pending[0].kind != KIND_NEEDED) begin
+          void'(pending.pop_front());
+        end
+        if (pending.size() == 0) begin
+          fail($sformatf("response header %08h with no command waiting", word));
+          return;
+        end
+        parse_command = pending.pop_front();
+        if (word[19:16] != parse_command.tag) begin
+          fail($sformatf("response header %08h has tag %0d, expected %0d", word, word[19:16], parse_command.tag));
+        end
+        if (parse_command.kind == KIND_SILENT) begin
+          fail($sformatf("response %08h to a command that rst_tx_n cut", word));
+        end
+        expected_length = 0;
+        case (parse_command.opcode)
+          OP_WRITE: expected_opcode = OP_WRITE_RESPONSE;
+          OP_READ: begin
+            expected_opcode = OP_READ_RESPONSE;
+            expected_length = parse_command.length > 16 ? 0 : int'(parse_command.length);
+          end
+          default: expected_opcode = OP_UNKNOWN_RESPONSE;
+        endcase
+        if (word[23:20] != expected_opcode) begin
+          fail($sformatf("response header %08h has opcode %0h, expected %0h", word, word[23:20], expected_opcode));
+        end
+        if (int'(word[7:0]) != expected_length) begin
+          fail($sformatf("response header %08h has length %0d, expected %0d", word, word[7:0], expected_length));
+        end
+        if (word[15:8] != parse_command.address) begin
+          fail($sformatf("response header %08h has address %02h, expected %02h", word, word[15:8],
+                         parse_command.address));
+        end
+        parse_words.delete();
+        parse_left = int'(word[7:0]);
+        parse_state = parse_left > 0 ? PARSE_DATA : PARSE_TRAILER;
+      end
+      PARSE_DATA: begin
+        parse_words.push_back(word);
+        parse_left--;
+        if (parse_left == 0) begin
+          parse_state = PARSE_TRAILER;
+        end
+      end
+      default: begin
+        if (!check_passes(word) || word[23:20] != OP_TRAILER || word[19:16] != parse_command.tag
+            || word[7:0] != 8'h00) begin
+          fail($sformatf("bad trailer %08h for tag %0d", word, parse_command.tag));
+        end
+        if (word[15:8] == ST_CUT && parse_command.kind != KIND_OPTIONAL) begin
+          fail($sformatf("trailer status CUT for tag %0d, which no rst_tx_n cut", parse_command.tag));
+        end
+        if (parse_command.opcode == OP_READ && parse_command.address == REG_ID && parse_words.size() > 0
+            && parse_words[0] != ID_VALUE && !(word[15:8] == ST_CUT && parse_words[0] == 32'h0)) begin
+          fail($sformatf("read of ID with tag %0d returned %08h", parse_command.tag, parse_words[0]));
+        end
+        results.push_back('{status: word[15:8], kind: parse_command.kind, count: 8'(parse_words.size())});
+        foreach (parse_words[i]) begin
+          result_words.push_back(parse_words[i]);
+        end
+        parse_state = PARSE_HEADER;
+      end
+    endcase
+  endtask
+
+  // Take response words
+  always @(posedge clk_ctl) begin
+    if (rst_ctl_n && !fabric_in_reset && pkt_out_valid && pkt_out_ready) begin
+      words_received++;
+      parse_word(pkt_out_data);
+      if (out_budget_mode && out_budget > 0) begin
+        out_budget--;
+      end
+    end
+    if (out_budget_mode) begin
+      pkt_out_ready <= out_budget > 0;
+    end else if (out_stall_percent > 0) begin
+      pkt_out_ready <= !chance(out_stall_percent);
+    end else begin
+      pkt_out_ready <= 1'b1;
+    end
+  end
+
+  // Flag a pkt_in_ready change away from a clk_ctl edge
+  always @(pkt_in_ready) begin
+    if (ready_timing_check && rst_ctl_n && rst_tx_n && $realtime != ctl_last_rise) begin
+      fail("pkt_in_ready changed between clk_ctl edges, so it depends on pkt_in_valid");
+    end
+  end
+
+  task automatic push_word(input logic [31:0] word);
+    fabric_words.push_back(word);
+    queued_words++;
+  endtask
+
+  // Queue one command and remember the response it needs
+  task automatic issue(input logic [3:0] opcode, input logic [7:0] address, input logic [7:0] length,
+                       input logic [31:0] payload[$]);
+    command_t command;
+    command.tag = next_tag;
+    command.opcode = opcode;
+    command.address = address;
+    command.length = length;
+    command.kind = KIND_NEEDED;
+    command.first_word = queued_words;
+    next_tag = next_tag + 4'd1;
+    push_word(header_word(opcode, command.tag, address, length));
+    foreach (payload[i]) begin
+      push_word(payload[i]);
+    end
+    command.last_word = queued_words - 1;
+    pending.push_back(command);
+  endtask
+
+  task automatic issue_write(input logic [7:0] address, input logic [31:0] values[$]);
+    issue(OP_WRITE, address, 8'(values.size()), values);
+  endtask
+
+  task automatic issue_read(input logic [7:0] address, input int count);
+    logic [31:0] none[$];
+    issue(OP_READ, address, 8'(count), none);
+  endtask
+
+  // Results of the last collected response
+  logic [7:0] last_status = 8'h0;
+  logic [31:0] last_data[$];
+  bit last_ok = 1'b0;
+
+  // Take the next result of a command that needed a response
+  task automatic collect(input bit take_any = 1'b0);
+    result_t result;
+    int waited;
+    last_ok = 1'b0;
+    last_status = 8'hFF;
+    last_data.delete();
+    forever begin
+      waited = 0;
+      while (results.size() == 0 && waited < response_limit) begin
+        @(posedge clk_ctl);
+        waited++;
+      end
+      if (results.size() == 0) begin
+        fail("no response within the time limit");
+        return;
+      end
+      result = results.pop_front();
+      last_data.delete();
+      repeat (int'(result.count)) begin
+        last_data.push_back(result_words.pop_front());
+      end
+      if (result.kind == KIND_NEEDED || take_any) begin
+        break;
+      end
+    end
+    last_status = result.status;
+    last_ok = 1'b1;
+  endtask
+
+  // Register accesses are served by one process, so that the test thread stays small
+  localparam int CALL_WRITE = 0;
+  localparam int CALL_READ = 1;
+  localparam int CALL_EXPECT = 2;
+
+  int calls_made = 0;
+  int calls_done = 0;
+  int call_kind = CALL_EXPECT;
+  logic [7:0] call_address = 8'h0;
+  logic [31:0] call_value = 32'h0;
+  int call_count = 0;
+  logic [7:0] call_status = 8'h0;
+  bit call_check = 1'b0;
+  logic [31:0] call_expected = 32'h0;
+  string call_what = "";
+
+  task automatic link_call(input int kind, input logic [7:0] address, input logic [31:0] value, input int count,
+                           input logic [7:0] status, input bit check, input logic [31:0] expected,
+                           input string what);
+    call_kind = kind;
+    call_address = address;
+    call_value = value;
+    call_count = count;
+    call_status = status;
+    call_check = check;
+    call_expected = expected;
+    call_what = what;
+    calls_made++;
+    wait (calls_done == calls_made);
+  endtask
+
+  task automatic check_status_code(input string what);
+    if (last_ok && last_status != call_status) begin
+      fail($sformatf("%s: status %02h, expected %02h", what, last_status, call_status));
+    end
+  endtask
+
+  task automatic serve_call();
+    logic [31:0] values[$];
+    case (call_kind)
+      CALL_WRITE: begin
+        values.push_back(call_value);
+        issue_write(call_address, values);
+        collect();
+        check_status_code($sformatf("write %08h to register %02h", call_value, call_address));
+        if (call_check) begin
+          issue_read(call_address, 1);
+          collect();
+          if (last_ok && (last_status != ST_OK || last_data[0] !== call_expected)) begin
+            fail($sformatf("register %02h reads %08h with status %02h after writing %08h, expected %08h",
+                           call_address, last_data[0], last_status, call_value, call_expected));
+          end
+        end
+      end
+      CALL_READ: begin
+        issue_read(call_address, call_count);
+        collect();
+        check_status_code($sformatf("%s: read of %0d registers from %02h", call_what, call_count, call_address));
+        if (call_check && last_ok && last_data.size() > 0 && last_data[0] !== call_expected) begin
+          fail($sformatf("%s: register %02h reads %08h, expected %08h", call_what, call_address, last_data[0],
+                         call_expected));
+        end
+      end
+      default: begin
+        collect();
+        check_status_code(call_what);
+      end
+    endcase
+  endtask
+
+  initial begin
+    forever begin
+      wait (calls_done != calls_made);
+      serve_call();
+      calls_done++;
+    end
+  end
+
+  task automatic expect_response(input logic [7:0] expected_status, input string what);
+    link_call(CALL_EXPECT, 8'h0, 32'h0, 0, expected_status, 1'b0, 32'h0, what);
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value,
+                                input logic [7:0] expected_status);
+    link_call(CALL_WRITE, address, value, 0, expected_status, 1'b0, 32'h0, "");
+  endtask
+
+  task automatic read_registers(input logic [7:0] address, input int count, input logic [7:0] expected_status);
+    link_call(CALL_READ, address, 32'h0, count, expected_status, 1'b0, 32'h0, "");
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    link_call(CALL_READ, address, 32'h0, 1, ST_OK, 1'b0, 32'h0, "");
+    value = last_data.size() > 0 ? last_data[0] : 32'hDEAD_BEEF;
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
+    link_call(CALL_READ, address, 32'h0, 1, ST_OK, 1'b1, expected, what);
+  endtask
+
+  // Write, then read back what the register must hold
+  task automatic write_and_check(input logic [7:0] address, input logic [31:0] value,
+                                 input logic [7:0] expected_status, input logic [31:0] expected);
+    link_call(CALL_WRITE, address, value, 0, expected_status, 1'b1, expected, "");
+  endtask
+
+  task automatic control(input logic [31:0] value, input logic [7:0] expected_status);
+    link_call(CALL_WRITE, REG_CONTROL, value, 0, expected_status, 1'b0, 32'h0, "");
+  endtask
+
+  // Wait for the link to go quiet, then drop the results and check that no needed response is missing
+  task automatic drain_body(input int quiet_cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < quiet_cycles) begin
+      @(posedge clk_ctl);
+      if (fabric_words.size() > 0 || pkt_out_valid) begin
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    foreach (pending[i]) begin
+      if (pending[i].kind == KIND_NEEDED) begin
+        fail($sformatf("no response to tag %0d (opcode %0h, address %02h)", pending[i].tag, pending[i].opcode,
+                       pending[i].address));
+      end
+    end
+    pending.delete();
+    results.delete();
+    result_words.delete();
+  endtask
+
+  // Resets
+
+  task automatic tx_reset_assert();
+    clear_of_edges();
+    rst_tx_n = 1'b0;
+    stop_stimulus();
+    coef_limit = coef_seen + 1;
+    mark_cut_commands();
+  endtask
+
+  // Commands taken before rst_tx_n may lose their responses, and a partly taken one must get none
+  task automatic mark_cut_commands();
+    foreach (pending[i]) begin
+      if (pending[i].first_word < accepted_words) begin
+        pending[i].kind = pending[i].last_word < accepted_words ? KIND_OPTIONAL : KIND_SILENT;
+      end
+    end
+  endtask
+
+  // Release rst_tx_n and sort the commands it may have cut
+  task automatic tx_reset_release();
+    clear_of_edges();
+    rst_tx_n = 1'b1;
+    coef_limit = coef_seen;
+    mark_cut_commands();
+    tx_release_cycle = tx_cycle;
+  endtask
+
+  task automatic orx_reset_assert();
+    clear_of_edges();
+    rst_orx_n = 1'b0;
+  endtask
+
+  task automatic orx_reset_release();
+    clear_of_edges();
+    rst_orx_n = 1'b1;
+  endtask
+
+  // Reset the fabric with the link, as the control fabric shares rst_ctl_n
+  task automatic ctl_reset_assert();
+    clear_of_edges();
+    rst_ctl_n = 1'b0;
+    fabric_in_reset = 1'b1;
+    pkt_in_valid = 1'b0;
+    fabric_presenting = 1'b0;
+    fabric_words.delete();
+    pending.delete();
+    results.delete();
+    result_words.delete();
+    parse_state = PARSE_HEADER;
+    queued_words = accepted_words;
+  endtask
+
+  task automatic ctl_reset_release();
+    clear_of_edges();
+    rst_ctl_n = 1'b1;
+    fabric_in_reset = 1'b0;
+    queued_words = accepted_words;
+  endtask
+
+  task automatic pulse_tx_reset(input real length_ns);
+    tx_reset_assert();
+    #(length_ns);
+    tx_reset_release();
+  endtask
+
+  task automatic pulse_orx_reset(input real length_ns);
+    orx_reset_assert();
+    #(length_ns);
+    orx_reset_release();
+  endtask
+
+  task automatic pulse_ctl_reset(input real length_ns);
+    ctl_reset_assert();
+    #(length_ns);
+    ctl_reset_release();
+  endtask
+
+  // Poll STATUS until the post-reset clear has ended
+  task automatic wait_clear_end_body(input logic [31:0] expected_after, input string what);
+    logic [31:0] status;
+    longint accepted_at;
+    forever begin
+      issue_read(REG_STATUS, 1);
+      wait (accepted_words > pending[pending.size() - 1].last_word || fabric_in_reset);
+      accepted_at = tx_cycle;
+      collect();
+      if (!last_ok) begin
+        return;
+      end
+      status = last_data[0];
+      if (!status[BIT_CLEARING]) begin
+        if (tx_cycle < tx_release_cycle + 258) begin
+          fail($sformatf("%s: the clear ended %0d cycles after rst_tx_n released, before 258", what,
+                         tx_cycle - tx_release_cycle));
+        end
+        break;
+      end
+      if (accepted_at > tx_release_cycle + 340) begin
+        fail($sformatf("%s: CLEARING still set %0d cycles after rst_tx_n released", what,
+                       accepted_at - tx_release_cycle));
+        break;
+      end
+      wait_ctl(8);
+    end
+    if (status !== expected_after) begin
+      fail($sformatf("%s: STATUS %08h after the clear, expected %08h", what, status, expected_after));
+    end
+  endtask
+
+  // Offer a start and a STATUS read from the first cycle after rst_tx_n release, and a few refused accesses
+  task automatic first_access_after_tx_reset_body(input string what);
+    logic [31:0] values[$];
+    values.push_back(CONTROL_START);
+    issue_write(REG_CONTROL, values);
+    values.delete();
+    values.push_back(32'h9);
+    issue_write(REG_CG_ITERATIONS, values);
+    issue_read(REG_DEBUG_DATA0, 1);
+    issue_read(REG_STATUS, 1);
+    expect_response(ST_BUSY, {what, ": start during the post-reset clear"});
+    expect_response(ST_BUSY, {what, ": configuration write during the post-reset clear"});
+    expect_response(ST_BUSY, {what, ": debug read during the post-reset clear"});
+    if (last_ok && last_data[0] != 32'h0) begin
+      fail($sformatf("%s: refused debug read returned %08h", what, last_data[0]));
+    end
+    expect_response(ST_OK, {what, ": STATUS read during the post-reset clear"});
+    if (last_ok && last_data[0] != STATUS_AFTER_RESET_CLEARING) begin
+      fail($sformatf("%s: STATUS %08h right after rst_tx_n, expected %08h", what, last_data[0],
+                     STATUS_AFTER_RESET_CLEARING));
+    end
+  endtask
+
+  // Apply every reset at power-up and release them in a random order
+  task automatic startup_body();
+    int order;
+    progress($sformatf("clk_orx phase %0.3f ns, clk_ctl phase %0.3f ns", orx_phase_ns, ctl_phase_ns));
+    #20.0;
+    armed = 1'b1;
+    #100.0;
+    order = random_below(6);
+    for (int i = 0; i < 3; i++) begin
+      case ((order + (order < 3 ? i : 3 - i)) % 3)
+        0: orx_reset_release();
+        1: ctl_reset_release();
+        default: tx_reset_release();
+      endcase
+      if (i < 2) begin
+        #(0.1 + 0.001 * random_below(8000));
+      end
+    end
+    first_access_after_tx_reset_body("power-up");
+    wait_clear_end_body(STATUS_AFTER_RESET, "power-up");
+    progress("out of reset, clear ended");
+  endtask
+
+  // Reference and feedback stimulus
+
+  task automatic stop_stimulus();
+    ref_go = 1'b0;
+    fb_countdown = -1;
+  endtask
+
+  task automatic start_reference();
+    ref_index = 0;
+    ref_go = 1'b1;
+  endtask
+
+  // Drive the reference capture words
+  always @(posedge clk_tx) begin
+    if (ref_go && ref_index < 512) begin
+      if (ref_index > 0 && ref_gap_percent > 0 && chance(ref_gap_percent)) begin
+        ref_valid <= 1'b0;
+        ref_data <= {random32(), random32()};
+      end else begin
+        if (ref_index == 0) begin
+          ref_start_orx_cycle = orx_cycle;
+          fb_index = 0;
+          fb_countdown = fb_lead;
+        end
+        ref_valid <= 1'b1;
+        ref_data <= ref_words[ref_index];
+        ref_index++;
+      end
+    end else begin
+      ref_go = 1'b0;
+      ref_valid <= 1'b0;
+      ref_data <= {random32(), random32()};
+    end
+  end
+
+  // Drive the feedback port
+  always @(posedge clk_orx) begin
+    bit valid;
+    case (fb_mode)
+      FB_STREAM: begin
+        if (fb_countdown > 0) begin
+          fb_countdown--;
+          fb_valid <= 1'b0;
+          fb_data <= {random32(), random32()};
+        end else if (fb_countdown == 0 && fb_index < 1024) begin
+          if (fb_index > 0 && fb_gap_percent > 0 && chance(fb_gap_percent)) begin
+            fb_valid <= 1'b0;
+            fb_data <= {random32(), random32()};
+          end else begin
+            fb_valid <= 1'b1;
+            fb_data <= fb_words[fb_index];
+            fb_index++;
+          end
+        end else begin
+          fb_valid <= 1'b0;
+          fb_data <= {random32(), random32()};
+        end
+      end
+      FB_CODED: begin
+        if (fb_burst_on == 0) begin
+          valid = 1'b1;
+        end else if (tx_cycle >= planned_ref_start - 30 && tx_cycle < planned_ref_start - 8) begin
+          valid = 1'b0;
+        end else if (tx_cycle >= planned_ref_start - 8 && tx_cycle < planned_ref_start + 40) begin
+          valid = 1'b1;
+        end else begin
+          if (fb_burst_left <= 0) begin
+            fb_burst_high = !fb_burst_high;
+            fb_burst_left = fb_burst_high ? 1 + random_below(fb_burst_on) : 1 + random_below(fb_burst_off);
+          end
+          fb_burst_left--;
+          valid = fb_burst_high;
+        end
+        fb_valid <= valid;
+        fb_data <= {coded_sample(32'(2 * orx_cycle + 1)), coded_sample(32'(2 * orx_cycle))};
+        if (valid) begin
+          fb_valid_cycles[orx_cycle] = 1'b1;
+        end
+      end
+      default: begin
+        fb_valid <= 1'b0;
+        fb_data <= {random32(), random32()};
+      end
+    endcase
+  end
+
+  // Fill the reference words with counter-coded samples
+  task automatic coded_reference(input int base);
+    for (int i = 0; i < 512; i++) begin
+      ref_words[i] = {coded_sample(32'(base + 2 * i + 1)), coded_sample(32'(base + 2 * i))};
+    end
+  endtask
+
+  // Coefficient port
+
+  always @(posedge clk_tx) begin
+    if (armed && rst_tx_n && coef_strobe === 1'b1) begin
+      if (coef_seen >= coef_limit) begin
+        fail($sformatf("unexpected coefficient strobe, address %0d, after %0d strobes", coef_addr, coef_seen));
+      end else begin
+        if (coef_addr != 7'(coef_seen)) begin
+          fail($sformatf("coefficient strobe %0d has address %0d", coef_seen, coef_addr));
+        end else if (coef_check_values && coef_data !== coef_expected[coef_addr]) begin
+          fail($sformatf("coefficient %0d is %016h, expected %016h", coef_addr, coef_data,
+                         coef_expected[coef_addr]));
+        end
+      end
+      coef_seen++;
+      coef_last_cycle = tx_cycle;
+    end
+  end
+
+  // Model cases
+
+  logic [31:0] case_config [0:7];
+  logic [127:0] expected_wide [0:255];
+  logic [63:0] expected_narrow [0:252];
+  string case_name = "";
+
+  function automatic string case_file(input string name);
+    return {"tests/cases/", case_name, "/", name};
+  endfunction
+
+  task automatic load_case(input string name);
+    case_name = name;
+    foreach (case_config[i]) begin
+      case_config[i] = 32'hDEAD_BEEF;
+    end
+    $readmemh(case_file("config.hex"), case_config);
+    if (case_config[0] == 32'hDEAD_BEEF || case_config[0] == 32'h0) begin
+      fail($sformatf("case %s: config.hex missing or empty", name));
+    end
+    if (case_config[5] != 32'hDEAD_BEEF && case_config[5] > 0) begin
+      fb_lead = int'(case_config[5]);
+    end
+    progress($sformatf("case %s: %0d adaptations, offset %0d, %0d iterations, shift %0d, load %0h", name,
+                       case_config[0], case_config[1], case_config[2], case_config[3], case_config[4]));
+  endtask
+
+  task automatic load_vectors(input int index);
+    foreach (ref_words[i]) begin
+      ref_words[i] = 64'hDEAD_BEEF_DEAD_BEEF;
+    end
+    foreach (fb_words[i]) begin
+      fb_words[i] = 64'hDEAD_BEEF_DEAD_BEEF;
+    end
+    foreach (coef_expected[i]) begin
+      coef_expected[i] = 64'hDEAD_BEEF_DEAD_BEEF;
+    end
+    $readmemh(case_file($sformatf("ref_%0d.hex", index)), ref_words);
+    $readmemh(case_file($sformatf("fb_%0d.hex", index)), fb_words);
+    $readmemh(case_file($sformatf("coef_%0d.hex", index)), coef_expected);
+    if (ref_words[511] == 64'hDEAD_BEEF_DEAD_BEEF || fb_words[1023] == 64'hDEAD_BEEF_DEAD_BEEF
+        || coef_expected[79] == 64'hDEAD_BEEF_DEAD_BEEF) begin
+      fail($sformatf("case %s adaptation %0d: vector files missing or short", case_name, index));
+    end
+  endtask
+
+  // Write the case configuration registers
+  task automatic configure_case(input int iterations);
+    write_register(REG_CAPTURE_OFFSET, case_config[1], ST_OK);
+    write_register(REG_CG_ITERATIONS, 32'(iterations), ST_OK);
+    write_register(REG_AVERAGING_SHIFT, case_config[3], ST_OK);
+    write_register(REG_DIAG_LOAD, case_config[4], ST_OK);
+  endtask
+
+  function automatic int case_iterations(input int index);
+    return int'(case_config[2]) + index * int'(case_config[6]);
+  endfunction
+
+  function automatic logic [3:0] expected_stopped(input int index);
+    return 4'(case_config[7] >> (4 * index));
+  endfunction
+
+  // Adaptations
+
+  int poll_gap_cycles = 120;
+  bit adaptation_checked = 1'b1;
+  bit probe_busy_rules = 1'b0;
+  logic [31:0] final_status = 32'h0;
+  longint start_cycle = 0;
+
+  // Send a start, wait for OK, and begin the reference 100 cycles after the start packet was taken
+  task automatic start_and_feed_body(input bit feed);
+    logic [31:0] values[$];
+    int last;
+    values.push_back(CONTROL_START);
+    issue_write(REG_CONTROL, values);
+    last = int'(pending[pending.size() - 1].last_word);
+    wait (accepted_words > last);
+    start_cycle = accept_cycle_log[last % 256];
+    planned_ref_start = start_cycle + 100;
+    expect_response(ST_OK, "start");
+    if (!feed) begin
+      return;
+    end
+    if (tx_cycle >= start_cycle + 100) begin
+      progress("start response later than 100 cycles, so the reference starts late");
+    end
+    while (tx_cycle < start_cycle + 100) begin
+      @(posedge clk_tx);
+    end
+    start_reference();
+  endtask
+
+  // Refused accesses while an adaptation runs
+  task automatic check_busy_rules();
+    logic [31:0] values[$];
+    write_register(REG_CG_ITERATIONS, 32'h7, ST_BUSY);
+    write_register(REG_PROTOTYPE0 + 8'd5, 32'h1, ST_BUSY);
+    write_register(REG_DEBUG_SELECT, 32'h4, ST_BUSY);
+    read_registers(REG_DEBUG_DATA0, 2, ST_BUSY);
+    if (last_ok && (last_data[0] != 0 || last_data[1] != 0)) begin
+      fail("refused debug read returned data");
+    end
+    control(CONTROL_START, ST_BUSY);
+    expect_register(REG_PROTOTYPE0 + 8'd5, sign_extend16(default_tap(5)), "refused write while busy");
+  endtask
+
+  // Poll STATUS until BUSY clears, checking the order of the steps
+  task automatic wait_idle_body(input int limit_cycles, input string what);
+    logic [31:0] status;
+    longint begin_cycle;
+    int last_rank;
+    int rank;
+    begin_cycle = tx_cycle;
+    last_rank = 0;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (!last_ok) begin
+        break;
+      end
+      if (!status[BIT_BUSY]) begin
+        break;
+      end
+      rank = step_rank(int'(status[15:12]));
+      if (rank < 0) begin
+        fail($sformatf("%s: STATUS %08h, STEP %0d is no step", what, status, status[15:12]));
+      end else if (rank < last_rank) begin
+        fail($sformatf("%s: STEP %0d came after a later step", what, status[15:12]));
+      end else begin
+        last_rank = rank;
+      end
+      if (tx_cycle - begin_cycle > limit_cycles) begin
+        fail($sformatf("%s: still busy after %0d cycles, STATUS %08h", what, limit_cycles, status));
+        break;
+      end
+      wait_ctl(poll_gap_cycles);
+    end
+    if (status[15:12] != 4'h0) begin
+      fail($sformatf("%s: STEP %0d while idle", what, status[15:12]));
+    end
+    final_status = status;
+  endtask
+
+  // Check the sticky bits after an adaptation ended
+  task automatic check_end_status_body(input string what, input bit done, input bit aborted, input bit timeout,
+                                  input bit broken);
+    if (final_status[BIT_DONE] != done || final_status[BIT_ABORTED] != aborted
+        || final_status[BIT_CAPTURE_TIMEOUT] != timeout || final_status[BIT_FEEDBACK_BROKEN] != broken) begin
+      fail($sformatf("%s: STATUS %08h, expected DONE %0d ABORTED %0d CAPTURE_TIMEOUT %0d FEEDBACK_BROKEN %0d",
+                     what, final_status, done, aborted, timeout, broken));
+    end
+    if (final_status[BIT_CLEARING]) begin
+      fail($sformatf("%s: CLEARING set in STATUS %08h", what, final_status));
+    end
+  endtask
+
+  // Run one adaptation of the loaded case and compare every coefficient
+  task automatic adaptation_body(input int index, output longint duration);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    string what;
+    what = $sformatf("%s adaptation %0d", case_name, index);
+    load_vectors(index);
+    read_register(REG_ADAPT_COUNT, count_before);
+    coef_seen = 0;
+    coef_limit = 80;
+    coef_check_values = adaptation_checked;
+    fb_mode = FB_STREAM;
+    start_and_feed_body(1'b1);
+    if (probe_busy_rules) begin
+      probe_busy_rules = 1'b0;
+      check_busy_rules();
+    end
+    wait_idle_body(200000, what);
+    if (coef_seen != 80) begin
+      fail($sformatf("%s: %0d coefficient strobes, expected 80", what, coef_seen));
+    end
+    check_end_status_body(what, 1'b1, 1'b0, 1'b0, 1'b0);
+    if (adaptation_checked && final_status[11:8] != expected_stopped(index)) begin
+      fail($sformatf("%s: SOLVE_STOPPED %04b, expected %04b", what, final_status[11:8], expected_stopped(index)));
+    end
+    read_register(REG_ADAPT_COUNT, count_after);
+    if (count_after[15:0] != count_before[15:0] + 16'd1) begin
+      fail($sformatf("%s: ADAPT_COUNT went from %0d to %0d", what, count_before, count_after));
+    end
+    duration = coef_last_cycle - start_cycle;
+    progress($sformatf("%s: %0d strobes checked, %0d cycles from start to last strobe", what, coef_seen, duration));
+    coef_limit = coef_seen;
+  endtask
+
+  // Debug reads of the memories
+
+  logic [127:0] memory_word = '0;
+
+  task automatic read_memory_word(input int select, input int address);
+    write_register(REG_DEBUG_SELECT, {16'h0, 8'(address), 4'h0, 4'(select)}, ST_OK);
+    read_registers(REG_DEBUG_DATA0, 4, ST_OK);
+    memory_word = last_data.size() == 4 ? {last_data[3], last_data[2], last_data[1], last_data[0]} : 'x;
+  endtask
+
+  // Compare a memory with expected_wide or expected_narrow, with a few reads in flight
+  task automatic compare_memory_body(input int select, input int words, input bit wide, input string what);
+    logic [31:0] values[$];
+    logic [127:0] expected;
+    logic [127:0] got;
+    int issued;
+    int checked;
+    int mismatches;
+    issued = 0;
+    checked = 0;
+    mismatches = 0;
+    while (checked < words) begin
+      while (issued < words && issued - checked < 4) begin
+        values.delete();
+        values.push_back({16'h0, 8'(issued), 4'h0, 4'(select)});
+        issue_write(REG_DEBUG_SELECT, values);
+        issue_read(REG_DEBUG_DATA0, 4);
+        issued++;
+      end
+      expect_response(ST_OK, $sformatf("%s: DEBUG_SELECT write", what));
+      expect_response(ST_OK, $sformatf("%s: debug read", what));
+      if (!last_ok || last_data.size() != 4) begin
+        fail($sformatf("%s: debug read of word %0d failed", what, checked));
+        return;
+      end
+      got = {last_data[3], last_data[2], last_data[1], last_data[0]};
+      expected = wide ? expected_wide[checked] : {64'h0, expected_narrow[checked]};
+      if (got !== expected) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("%s word %0d: %032h, expected %032h", what, checked, got, expected));
+        end
+      end
+      checked++;
+    end
+    if (mismatches > 4) begin
+      fail($sformatf("%s: %0d of %0d words differ", what, mismatches, words));
+    end
+    progress($sformatf("%s: %0d words compared", what, words));
+  endtask
+
+  task automatic load_expected_wide(input string name);
+    foreach (expected_wide[i]) begin
+      expected_wide[i] = {4{32'hDEAD_BEEF}};
+    end
+    $readmemh(case_file(name), expected_wide);
+    if (expected_wide[255] == {4{32'hDEAD_BEEF}}) begin
+      fail($sformatf("case %s: %s missing or short", case_name, name));
+    end
+  endtask
+
+  task automatic load_expected_narrow(input string name);
+    foreach (expected_narrow[i]) begin
+      expected_narrow[i] = {2{32'hDEAD_BEEF}};
+    end
+    $readmemh(case_file(name), expected_narrow);
+    if (expected_narrow[252] == {2{32'hDEAD_BEEF}}) begin
+      fail($sformatf("case %s: %s missing or short", case_name, name));
+    end
+  endtask
+
+  function automatic logic [31:0] fb_sample(input int index);
+    logic [63:0] word;
+    word = fb_words[index / 2];
+    return index % 2 == 1 ? word[63:32] : word[31:0];
+  endfunction
+
+  // Expected raw captures from the driven words and CAPTURE_OFFSET
+  task automatic expect_raw_captures();
+    for (int w = 0; w < 256; w++) begin
+      expected_wide[w] = {ref_words[2 * w + 1], ref_words[2 * w]};
+    end
+  endtask
+
+  task automatic expect_raw_feedback(input int offset);
+    for (int w = 0; w < 256; w++) begin
+      expected_wide[w] = {fb_sample(offset + 4 * w + 3), fb_sample(offset + 4 * w + 2),
+                          fb_sample(offset + 4 * w + 1), fb_sample(offset + 4 * w)};
+    end
+  endtask
+
+  // Compare the memories of the last adaptation of the loaded case
+  task automatic compare_adaptation_memories(input int index, input bit raw);
+    if (raw) begin
+      expect_raw_captures();
+      compare_memory(MEM_RAW_REF, 256, 1'b1, "raw reference memory");
+      expect_raw_feedback(int'(case_config[1]));
+      compare_memory(MEM_RAW_FB, 256, 1'b1, "raw feedback memory");
+    end
+    load_expected_wide($sformatf("sub_ref_%0d.hex", index));
+    compare_memory(MEM_SUB_REF, 256, 1'b1, "reference subband memory");
+    load_expected_wide($sformatf("sub_fb_%0d.hex", index));
+    compare_memory(MEM_SUB_FB, 256, 1'b1, "feedback subband memory");
+    for (int s = 0; s < 4; s++) begin
+      load_expected_narrow($sformatf("gram_%0d_%0d.hex", index, s));
+      compare_memory(MEM_GRAM0 + s, 253, 1'b0, $sformatf("Gram memory %0d", s));
+    end
+    check_vector_memory(case_iterations(index));
+  endtask
+
+  // The x copy of the last solve equals subband 3's stored x, and unused upper bits are zero
+  task automatic check_vector_memory(input int iterations);
+    int mismatches;
+    mismatches = 0;
+    for (int w = 0; w < 128; w++) begin
+      if (w < 60 || (w >= 64 && (w - 64) % 16 < iterations)) begin
+        read_memory_word(MEM_VECTOR, w);
+        if (w < 20 && memory_word !== {64'h0, expected_narrow[230 + w]}) begin
+          mismatches++;
+          fail($sformatf("vector memory word %0d %016h, expected x(%0d) of subband 3 %016h", w, memory_word[63:0], w,
+                         expected_narrow[230 + w]));
+        end else if (w >= 20 && w < 60 && memory_word[127:32] !== 96'h0) begin
+          mismatches++;
+          fail($sformatf("vector memory word %0d %016h has upper bits set", w, memory_word[63:0]));
+        end else if (w >= 64 && memory_word[127:33] !== 95'h0) begin
+          mismatches++;
+          fail($sformatf("residual record word %0d %016h has upper bits set", w, memory_word[63:0]));
+        end
+      end
+      if (mismatches > 3) begin
+        break;
+      end
+    end
+    progress("vector memory checked against the stored x");
+  endtask
+
+  // Captures without a build, for alignment checks
+
+  // Start, abort at once, and let the capture end; the raw memories then hold the capture
+  task automatic capture_only_body(input bit send_abort, input string what);
+    coef_seen = 0;
+    coef_limit = 0;
+    start_and_feed_body(1'b0);
+    if (send_abort) begin
+      control(CONTROL_ABORT, ST_OK);
+    end
+    while (tx_cycle < start_cycle + 100) begin
+      @(posedge clk_tx);
+    end
+    start_reference();
+    wait_idle_body(20000, what);
+  endtask
+
+  int captured_first = 0;
+
+  // Read the raw feedback words and check that they are consecutive valid coded samples
+  task automatic check_coded_capture(input int words, input string what);
+    logic [31:0] index;
+    logic [31:0] expected;
+    int mismatches;
+    mismatches = 0;
+    for (int w = 0; w < words; w++) begin
+      read_memory_word(MEM_RAW_FB, w);
+      for (int i = 0; i < 4; i++) begin
+        index = sample_index(memory_word[32 * i +: 32]);
+        if (w == 0 && i == 0) begin
+          captured_first = int'(index);
+        end else if (index !== expected) begin
+          mismatches++;
+          if (mismatches <= 3) begin
+            fail($sformatf("%s: raw feedback word %0d sample %0d is sample %0d, expected %0d", what, w, i, index,
+                           expected));
+          end
+        end
+        expected = next_valid_sample(index);
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] next_valid_sample(input logic [31:0] index);
+    longint cycle;
+    if (index[0] == 1'b0) begin
+      return index + 1;
+    end
+    cycle = longint'(index >> 1) + 1;
+    for (int i = 0; i < 10000; i++) begin
+      if (fb_valid_cycles.exists(cycle)) begin
+        return 32'(2 * cycle);
+      end
+      cycle++;
+    end
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  // Latency of the feedback path: first captured sample against the orx cycle of the reference start
+  function automatic int capture_latency(input int offset);
+    return captured_first - offset - 2 * int'(ref_start_orx_cycle);
+  endfunction
+
+  // One coded capture, returning its latency measure
+  task automatic coded_capture_body(input int words, input string what, output int latency);
+    logic [31:0] offset;
+    fb_mode = FB_CODED;
+    coded_reference(0);
+    capture_only_body(1'b1, what);
+    check_end_status_body(what, 1'b0, 1'b1, 1'b0, 1'b0);
+    read_register(REG_CAPTURE_OFFSET, offset);
+    check_coded_capture(words, what);
+    latency = capture_latency(int'(offset));
+    progress($sformatf("%s: first sample %0d, reference start at orx cycle %0d, latency %0d samples", what,
+                       captured_first, ref_start_orx_cycle, latency));
+  endtask
+
+  task automatic check_status_bits_body(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] status;
+    read_register(REG_STATUS, status);
+    if ((status & mask) != expected) begin
+      fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", what, status, expected, mask));
+    end
+  endtask
+
+  // Long procedures are served by one process, so that each is compiled once
+
+  localparam int PROC_STARTUP = 0;
+  localparam int PROC_WAIT_IDLE = 1;
+  localparam int PROC_START_AND_FEED = 2;
+  localparam int PROC_CAPTURE_ONLY = 3;
+  localparam int PROC_CODED_CAPTURE = 4;
+  localparam int PROC_COMPARE_MEMORY = 5;
+  localparam int PROC_CHECK_RESET_VALUES = 6;
+  localparam int PROC_FIRST_ACCESS = 7;
+  localparam int PROC_WAIT_CLEAR_END = 8;
+  localparam int PROC_ADAPTATION = 9;
+  localparam int PROC_CHECK_STATUS_BITS = 10;
+  localparam int PROC_CHECK_END_STATUS = 11;
+  localparam int PROC_DRAIN = 12;
+
+  int procedures_made = 0;
+  int procedures_done = 0;
+  int procedure_id = PROC_DRAIN;
+  int procedure_a = 0;
+  int procedure_b = 0;
+  int procedure_c = 0;
+  logic [31:0] procedure_value = 32'h0;
+  logic [31:0] procedure_mask = 32'h0;
+  string procedure_text = "";
+  longint procedure_duration = 0;
+  int procedure_latency = 0;
+
+  task automatic procedure(input int id, input int a, input int b, input int c, input logic [31:0] value,
+                           input logic [31:0] mask, input string text);
+    procedure_id = id;
+    procedure_a = a;
+    procedure_b = b;
+    procedure_c = c;
+    procedure_value = value;
+    procedure_mask = mask;
+    procedure_text = text;
+    procedures_made++;
+    wait (procedures_done == procedures_made);
+  endtask
+
+  initial begin
+    forever begin
+      wait (procedures_done != procedures_made);
+      case (procedure_id)
+        PROC_STARTUP: startup_body();
+        PROC_WAIT_IDLE: wait_idle_body(procedure_a, procedure_text);
+        PROC_START_AND_FEED: start_and_feed_body(procedure_a != 0);
+        PROC_CAPTURE_ONLY: capture_only_body(procedure_a != 0, procedure_text);
+        PROC_CODED_CAPTURE: coded_capture_body(procedure_a, procedure_text, procedure_latency);
+        PROC_COMPARE_MEMORY: compare_memory_body(procedure_a, procedure_b, procedure_c != 0, procedure_text);
+        PROC_CHECK_RESET_VALUES: check_reset_values_body(procedure_text);
+        PROC_FIRST_ACCESS: first_access_after_tx_reset_body(procedure_text);
+        PROC_WAIT_CLEAR_END: wait_clear_end_body(procedure_value, procedure_text);
+        PROC_ADAPTATION: adaptation_body(procedure_a, procedure_duration);
+        PROC_CHECK_STATUS_BITS: check_status_bits_body(procedure_mask, procedure_value, procedure_text);
+        PROC_CHECK_END_STATUS: check_end_status_body(procedure_text, procedure_a[0], procedure_a[1], procedure_a[2],
+                                                     procedure_a[3]);
+        default: drain_body(procedure_a);
+      endcase
+      procedures_done++;
+    end
+  end
+
+  task automatic startup();
+    procedure(PROC_STARTUP, 0, 0, 0, 32'h0, 32'h0, "");
+  endtask
+
+  task automatic wait_idle(input int limit_cycles, input string what);
+    procedure(PROC_WAIT_IDLE, limit_cycles, 0, 0, 32'h0, 32'h0, what);
+  endtask
+
+  task automatic start_and_feed(input bit feed);
+    procedure(PROC_START_AND_FEED, int'(feed), 0, 0, 32'h0, 32'h0, "");
+  endtask
+
+  task automatic capture_only(input bit send_abort, input string what);
+    procedure(PROC_CAPTURE_ONLY, int'(send_abort), 0, 0, 32'h0, 32'h0, what);
+  endtask
+
+  task automatic coded_capture(input int words, input string what, output int latency);
+    procedure(PROC_CODED_CAPTURE, words, 0, 0, 32'h0, 32'h0, what);
+    latency = procedure_latency;
+  endtask
+
+  task automatic compare_memory(input int select, input int words, input bit wide, input string what);
+    procedure(PROC_COMPARE_MEMORY, select, words, int'(wide), 32'h0, 32'h0, what);
+  endtask
+
+  task automatic check_reset_values(input string what);
+    procedure(PROC_CHECK_RESET_VALUES, 0, 0, 0, 32'h0, 32'h0, what);
+  endtask
+
+  task automatic first_access_after_tx_reset(input string what);
+    procedure(PROC_FIRST_ACCESS, 0, 0, 0, 32'h0, 32'h0, what);
+  endtask
+
+  task automatic wait_clear_end(input logic [31:0] expected_after, input string what);
+    procedure(PROC_WAIT_CLEAR_END, 0, 0, 0, expected_after, 32'h0, what);
+  endtask
+
+  task automatic adaptation(input int index, output longint duration);
+    procedure(PROC_ADAPTATION, index, 0, 0, 32'h0, 32'h0, "");
+    duration = procedure_duration;
+  endtask
+
+  task automatic check_status_bits(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    procedure(PROC_CHECK_STATUS_BITS, 0, 0, 0, expected, mask, what);
+  endtask
+
+  task automatic check_end_status(input string what, input bit done, input bit aborted, input bit timeout,
+                                  input bit broken);
+    procedure(PROC_CHECK_END_STATUS, int'({broken, timeout, aborted, done}), 0, 0, 32'h0, 32'h0, what);
+  endtask
+
+  task automatic drain(input int quiet_cycles);
+    procedure(PROC_DRAIN, quiet_cycles, 0, 0, 32'h0, 32'h0, "");
+  endtask
+
+  // Run: basic
+
+  task automatic check_reset_values_body(input string what);
+    logic [31:0] expected[$];
+    expected = '{ID_VALUE, 32'h0, STATUS_AFTER_RESET, 32'h0, CAPTURE_TIMEOUT_RESET, 32'h4, 32'h2, 32'h0, 32'h0,
+                 32'h0};
+    read_registers(REG_ID, 10, ST_OK);
+    foreach (expected[i]) begin
+      if (last_data.size() > i && last_data[i] != expected[i]) begin
+        fail($sformatf("%s: register %02h resets to %08h, expected %08h", what, i, last_data[i], expected[i]));
+      end
+    end
+    expect_register(REG_DEBUG_SELECT, 32'h0, what);
+    read_registers(REG_PROTOTYPE0, 16, ST_OK);
+    for (int k = 0; k < 16; k++) begin
+      if (last_data.size() > k && last_data[k] != sign_extend16(default_tap(k))) begin
+        fail($sformatf("%s: PROTOTYPE%0d resets to %08h", what, k, last_data[k]));
+      end
+    end
+  endtask
+
+  task automatic check_register_access();
+    logic [31:0] values[$];
+
+    // Read-write registers, their widths and their refused values
+    write_and_check(REG_CAPTURE_OFFSET, 32'hFFFF_FFFF, ST_OK, 32'h0000_0FFF);
+    write_and_check(REG_CAPTURE_OFFSET, 32'h0000_05A5, ST_OK, 32'h0000_05A5);
+    write_and_check(REG_CAPTURE_TIMEOUT, 32'hFFFF_FFFF, ST_OK, 32'h000F_FFFF);
+    write_and_check(REG_CAPTURE_TIMEOUT, 32'h0, ST_BAD_VALUE, 32'h000F_FFFF);
+    write_and_check(REG_CAPTURE_TIMEOUT, 32'h0001_2345, ST_OK, 32'h0001_2345);
+    write_and_check(REG_CG_ITERATIONS, 32'h0, ST_BAD_VALUE, 32'h4);
+    write_and_check(REG_CG_ITERATIONS, 32'hFFFF_FFF1, ST_OK, 32'h1);
+    write_and_check(REG_CG_ITERATIONS, 32'hF, ST_OK, 32'hF);
+    write_and_check(REG_AVERAGING_SHIFT, 32'hFFFF_FFFF, ST_OK, 32'h7);
+    write_and_check(REG_AVERAGING_SHIFT, 32'h0, ST_OK, 32'h0);
+    write_and_check(REG_DIAG_LOAD, 32'h7FFF_FFFF, ST_OK, 32'h7FFF_FFFF);
+    write_and_check(REG_DIAG_LOAD, 32'h8000_0000, ST_BAD_VALUE, 32'h7FFF_FFFF);
+    write_and_check(REG_DIAG_LOAD, 32'h1234_5678, ST_OK, 32'h1234_5678);
+    write_and_check(REG_DEBUG_SELECT, 32'hFFFF_FF08, ST_OK, 32'h0000_FF08);
+    write_register(REG_DEBUG_SELECT, 32'h0000_0009, ST_BAD_VALUE);
+    write_register(REG_DEBUG_SELECT, 32'h0000_000F, ST_BAD_VALUE);
+    write_and_check(REG_DEBUG_SELECT, 32'h0, ST_OK, 32'h0);
+
+    // Several words in one write, with the first failure in the trailer
+    values = '{32'h0, 32'h7, 32'h1, 32'h8000_0000, 32'h5};
+    issue_write(REG_CAPTURE_TIMEOUT, values);
+    expect_response(ST_BAD_VALUE, "write 04 to 08 with two bad values and a read-only register");
+    read_registers(REG_CAPTURE_TIMEOUT, 4, ST_OK);
+    if (last_data.size() == 4 && (last_data[0] != 32'h0001_2345 || last_data[1] != 32'h7 || last_data[2] != 32'h1
+                                  || last_data[3] != 32'h1234_5678)) begin
+      fail($sformatf("partly refused write left %08h %08h %08h %08h", last_data[0], last_data[1], last_data[2],
+                     last_data[3]));
+    end
+    values = '{32'h0000_0010, 32'h4, 32'h2, 32'h0};
+    issue_write(REG_CAPTURE_TIMEOUT, values);
+    expect_response(ST_OK, "restore 04 to 07");
+    write_and_check(REG_CAPTURE_TIMEOUT, CAPTURE_TIMEOUT_RESET, ST_OK, CAPTURE_TIMEOUT_RESET);
+
+    // Read-only and unmapped registers
+    write_and_check(REG_ID, 32'h0, ST_BAD_ADDRESS, ID_VALUE);
+    write_register(REG_STATUS, 32'hFFFF_FFFF, ST_BAD_ADDRESS);
+    write_register(REG_DROP_COUNT, 32'h1, ST_BAD_ADDRESS);
+    write_register(REG_ADAPT_COUNT, 32'h1, ST_BAD_ADDRESS);
+    write_register(REG_DEBUG_DATA0, 32'h1, ST_BAD_ADDRESS);
+    write_register(REG_DEBUG_DATA0 + 8'd3, 32'h1, ST_BAD_ADDRESS);
+    write_register(8'h0A, 32'h1, ST_BAD_ADDRESS);
+    write_register(8'h30, 32'h1, ST_BAD_ADDRESS);
+    read_registers(8'h11, 15, ST_BAD_ADDRESS);
+    foreach (last_data[i]) begin
+      if (last_data[i] != 32'h0) begin
+        fail($sformatf("unmapped register %02h reads %08h", 8'h11 + i, last_data[i]));
+      end
+    end
+    read_registers(8'hFF, 1, ST_BAD_ADDRESS);
+    read_registers(8'h30, 1, ST_BAD_ADDRESS);
+    read_registers(REG_DROP_COUNT, 5, ST_BAD_ADDRESS);
+    if (last_data.size() == 5 && (last_data[2] != 0 || last_data[3] != 0)) begin
+      fail("unmapped registers 0A and 0B read nonzero");
+    end
+    expect_register(REG_CONTROL, 32'h0, "CONTROL reads 0");
+
+    // Prototype taps are 16 bits, read sign-extended
+    values.delete();
+    for (int k = 0; k < 16; k++) begin
+      values.push_back({16'hA5A5 ^ 16'(k), k % 2 == 1 ? 16'h8000 | 16'(k * 1021) : 16'h0123 + 16'(k * 517)});
+    end
+    issue_write(REG_PROTOTYPE0, values);
+    expect_response(ST_OK, "write 16 prototype taps");
+    read_registers(REG_PROTOTYPE0, 16, ST_OK);
+    foreach (values[k]) begin
+      if (last_data.size() > k && last_data[k] != sign_extend16(values[k][15:0])) begin
+        fail($sformatf("PROTOTYPE%0d reads %08h after writing %08h", k, last_data[k], values[k]));
+      end
+    end
+
+    // A write over 16 words is taken off the link and changes nothing
+    values.delete();
+    for (int k = 0; k < 17; k++) begin
+      values.push_back(32'h0000_1111);
+    end
+    issue_write(REG_PROTOTYPE0, values);
+    expect_response(ST_BAD_LENGTH, "write of 17 words");
+    read_registers(REG_PROTOTYPE0, 1, ST_OK);
+    if (last_data.size() == 1 && last_data[0] == 32'h0000_1111) begin
+      fail("a write of 17 words changed PROTOTYPE0");
+    end
+    read_registers(REG_ID, 17, ST_BAD_LENGTH);
+    read_registers(REG_ID, 255, ST_BAD_LENGTH);
+    read_registers(REG_ID, 0, ST_OK);
+    values.delete();
+    issue_write(REG_PROTOTYPE0, values);
+    expect_response(ST_OK, "write of 0 words");
+
+    // Restore the default taps
+    values.delete();
+    for (int k = 0; k < 16; k++) begin
+      values.push_back(sign_extend16(default_tap(k)));
+    end
+    issue_write(REG_PROTOTYPE0, values);
+    expect_response(ST_OK, "restore the default taps");
+
+    // Unknown opcodes
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] none[$];
+      logic [3:0] opcode;
+      opcode = k == 0 ? 4'h0 : k == 1 ? 4'h3 : k == 2 ? 4'hA : 4'hF;
+      issue(opcode, REG_ID, 8'h0, none);
+      expect_response(ST_BAD_OPCODE, $sformatf("opcode %0h", opcode));
+    end
+
+    // Sticky bits: ALIGN_STALE clears on an offset write, TX_RESET_SEEN on CONTROL bit 2
+    check_status_bits(32'hFFFF_FFFF, 32'h0000_0080, "after CAPTURE_OFFSET writes");
+    control(CONTROL_ABORT, ST_OK);
+    check_status_bits(32'hFFFF_FFFF, 32'h0000_0080, "after an abort while idle");
+    control(CONTROL_CLEAR, ST_OK);
+    check_status_bits(32'hFFFF_FFFF, 32'h0000_0000, "after CONTROL clear");
+    write_and_check(REG_CAPTURE_OFFSET, 32'h0, ST_OK, 32'h0);
+
+    // The clear leaves zeros, but x(0) = 1.0 in every Gram memory
+    for (int s = 0; s < 4; s++) begin
+      write_register(REG_DEBUG_SELECT, {16'h0, 8'd230, 4'h0, 4'(MEM_GRAM0 + s)}, ST_OK);
+      read_registers(REG_DEBUG_DATA0, 4, ST_OK);
+      if (last_ok && (last_data[0] != 32'h0100_0000 || last_data[1] != 0 || last_data[2] != 0 || last_data[3] != 0)) begin
+        fail($sformatf("Gram memory %0d word 230 after the clear: %08h %08h %08h %08h, expected x(0) = 1.0", s,
+                       last_data[3], last_data[2], last_data[1], last_data[0]));
+      end
+    end
+    write_register(REG_DEBUG_SELECT, {16'h0, 8'd252, 8'h07}, ST_OK);
+    read_registers(REG_DEBUG_DATA0, 4, ST_OK);
+    foreach (last_data[i]) begin
+      if (last_data[i] != 32'h0) begin
+        fail($sformatf("Gram memory 3 word 252 not cleared, DEBUG_DATA%0d %08h", i, last_data[i]));
+      end
+    end
+    write_register(REG_DEBUG_SELECT, {16'h0, 8'd127, 4'h0, 4'(MEM_VECTOR)}, ST_OK);
+    read_registers(REG_DEBUG_DATA0, 4, ST_OK);
+    foreach (last_data[i]) begin
+      if (last_data[i] != 32'h0) begin
+        fail($sformatf("vector memory word 127 not cleared, DEBUG_DATA%0d %08h", i, last_data[i]));
+      end
+    end
+    write_register(REG_DEBUG_SELECT, 32'h0, ST_OK);
+  endtask
+
+  task automatic run_basic();
+    longint duration;
+    startup();
+    check_reset_values("after power-up");
+    check_register_access();
+    progress("registers, errors and refusals checked");
+    load_case("basic");
+    configure_case(case_iterations(0));
+    probe_busy_rules = 1'b1;
+    adaptation(0, duration);
+    compare_adaptation_memories(0, 1'b1);
+  endtask
+
+  // Run: workload
+
+  task automatic run_workload();
+    longint durations[$];
+    longint duration;
+    int iterations[$];
+    longint difference;
+    longint first_difference;
+    real figure;
+    startup();
+    load_case("workload");
+    configure_case(case_iterations(0));
+    for (int a = 0; a < int'(case_config[0]); a++) begin
+      iterations.push_back(case_iterations(a));
+      if (a > 0) begin
+        write_register(REG_CG_ITERATIONS, 32'(iterations[a]), ST_OK);
+      end
+      adaptation(a, duration);
+      durations.push_back(duration);
+      progress($sformatf("T(%0d) = %0d cycles", iterations[a], duration));
+    end
+    if (durations.size() < 3 || iterations[1] == iterations[0]) begin
+      fail("the workload case needs three adaptations at different iteration counts");
+      return;
+    end
+
+    // Check that T(n) is linear in n, then print one iteration's cycles
+    first_difference = (durations[1] - durations[0]) / (iterations[1] - iterations[0]);
+    for (int a = 1; a < durations.size(); a++) begin
+      difference = durations[a] - durations[a - 1];
+      if (difference != first_difference * (iterations[a] - iterations[a - 1])) begin
+        fail($sformatf("T(n) is not linear: T(%0d) - T(%0d) = %0d, expected %0d", iterations[a],
+                       iterations[a - 1], difference, first_difference * (iterations[a] - iterations[a - 1])));
+      end
+    end
+
+    // Time 15 iterations on the same data; the model gives no values for it, so only T is checked
+    write_register(REG_CG_ITERATIONS, 32'd15, ST_OK);
+    adaptation_checked = 1'b0;
+    adaptation(int'(case_config[0]) - 1, duration);
+    adaptation_checked = 1'b1;
+    progress($sformatf("T(15) = %0d cycles", duration));
+    difference = duration - durations[durations.size() - 1];
+    if (difference != first_difference * (15 - iterations[iterations.size() - 1])) begin
+      fail($sformatf("T(n) is not linear: T(15) - T(%0d) = %0d, expected %0d", iterations[iterations.size() - 1],
+                     difference, first_difference * (15 - iterations[iterations.size() - 1])));
+    end
+    figure = real'(durations[1] - durations[0]) / (4.0 * real'(iterations[1] - iterations[0]));
+    progress($sformatf("one CG iteration takes %0.2f cycles, bound 1600/8 + 100 = 300", figure));
+    $display("FIGURE cg_iteration_cycles %0.2f", figure);
+    $display("FIGURE lanes 8");
+  endtask
+
+  // Runs: average and fullscale
+
+  task automatic run_case_series(input string name, input int gap_percent);
+    longint duration;
+    int last;
+    startup();
+    load_case(name);
+    configure_case(case_iterations(0));
+    ref_gap_percent = gap_percent;
+    fb_gap_percent = gap_percent;
+    for (int a = 0; a < int'(case_config[0]); a++) begin
+      if (a > 0 && case_config[6] != 0) begin
+        write_register(REG_CG_ITERATIONS, 32'(case_iterations(a)), ST_OK);
+      end
+      adaptation(a, duration);
+    end
+    ref_gap_percent = 0;
+    fb_gap_percent = 0;
+    last = int'(case_config[0]) - 1;
+    compare_adaptation_memories(last, 1'b0);
+  endtask
+
+  // Run: reset_tx
+
+  // Cut a write command after some of its words, with data words that would pass as headers
+  task automatic cut_command_by_tx_reset(input int words_before);
+    logic [31:0] values[$];
+    int base;
+    for (int k = 0; k < 8; k++) begin
+      values.push_back(header_word(OP_READ, 4'(k + 8), REG_ID, 8'd1));
+    end
+    base = int'(queued_words);
+    issue_write(REG_PROTOTYPE0, values);
+    wait (accepted_words >= base + words_before);
+    #(0.1 + 0.001 * random_below(2000));
+    pulse_tx_reset(RESET_TX_MIN_NS);
+    first_access_after_tx_reset($sformatf("command cut after %0d words", words_before));
+    drain(200);
+    wait_clear_end(STATUS_AFTER_RESET, "after a cut command");
+    read_registers(REG_PROTOTYPE0, 8, ST_OK);
+    for (int k = 0; k < 8; k++) begin
+      if (last_data.size() > k && last_data[k] != sign_extend16(default_tap(k))) begin
+        fail($sformatf("PROTOTYPE%0d is %08h after a write cut by rst_tx_n", k, last_data[k]));
+      end
+    end
+  endtask
+
+  // Cut a stalled 16-word read response with rst_tx_n
+  task automatic cut_response_by_tx_reset(input int words_out);
+    int cut;
+    int base;
+    out_budget_mode = 1'b1;
+    out_budget = words_out;
+    base = words_received;
+    issue_read(REG_PROTOTYPE0, 16);
+    pending[pending.size() - 1].kind = KIND_OPTIONAL;
+    wait (words_received >= base + words_out);
+    wait_ctl(20);
+    pulse_tx_reset(RESET_TX_MIN_NS);
+    out_budget_mode = 1'b0;
+    collect(1'b1);
+    if (!last_ok) begin
+      return;
+    end
+    if (last_status != ST_CUT) begin
+      fail($sformatf("response cut by rst_tx_n after %0d words has status %02h, expected CUT", words_out,
+                     last_status));
+    end
+    cut = 0;
+    foreach (last_data[k]) begin
+      if (cut == 0 && last_data[k] != sign_extend16(default_tap(k))) begin
+        cut = 1;
+      end
+      if (cut == 1 && last_data[k] != 32'h0) begin
+        fail($sformatf("cut response word %0d is %08h, neither the tap nor a completion zero", k, last_data[k]));
+      end
+    end
+    wait_clear_end(STATUS_AFTER_RESET, "after a cut response");
+  endtask
+
+  // Reset in a chosen step of an adaptation
+  task automatic reset_in_step(input int step, input int extra_cycles, input int strobes, input string what);
+    logic [31:0] status;
+    int polls;
+    coef_seen = 0;
+    coef_limit = 80;
+    coef_check_values = 1'b1;
+    fb_mode = FB_STREAM;
+    start_and_feed(1'b1);
+    polls = 0;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (int'(status[15:12]) == step || !status[BIT_BUSY] || polls > 2000) begin
+        break;
+      end
+      polls++;
+      wait_ctl(20);
+    end
+    if (int'(status[15:12]) != step) begin
+      fail($sformatf("%s: step %0d never seen, STATUS %08h", what, step, status));
+    end
+    wait_tx(extra_cycles);
+    if (strobes > 0) begin
+      wait (coef_seen >= strobes);
+    end
+    pulse_tx_reset(RESET_TX_MIN_NS);
+    progress($sformatf("%s: rst_tx_n pulsed in step %0d after %0d strobes", what, step, coef_seen));
+    first_access_after_tx_reset(what);
+    wait_clear_end(STATUS_AFTER_RESET, what);
+    check_reset_values(what);
+  endtask
+
+  task automatic run_reset_tx();
+    longint duration;
+    startup();
+
+    // Cut commands and responses
+    cut_command_by_tx_reset(1);
+    cut_command_by_tx_reset(4);
+    cut_command_by_tx_reset(9);
+    cut_response_by_tx_reset(1);
+    cut_response_by_tx_reset(5);
+    progress("commands and responses cut by rst_tx_n checked");
+
+    // Reset during the analysis, the Gram build and the coefficient write-out of other data
+    load_case("average");
+    load_vectors(0);
+    configure_case(case_iterations(0));
+    reset_in_step(2, random_below(1500), 0, "reset in analysis");
+    configure_case(case_iterations(0));
+    reset_in_step(4, 2000 + random_below(8000), 0, "reset in the Gram build");
+    configure_case(case_iterations(0));
+    reset_in_step(8, 0, 2 + random_below(15), "reset in the write-out");
+
+    // Then a whole adaptation must match a fresh one
+    load_case("basic");
+    configure_case(case_iterations(0));
+    adaptation(0, duration);
+    load_expected_narrow("gram_0_0.hex");
+    compare_memory(MEM_GRAM0, 253, 1'b0, "Gram memory 0");
+  endtask
+
+  // Run: reset_orx
+
+  task automatic run_reset_orx();
+    int base_latency;
+    int latency;
+    int again;
+    longint duration;
+    logic [31:0] value;
+    startup();
+    write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+
+    // Latency stays fixed while both clocks run
+    coded_capture(4, "first capture", base_latency);
+    coded_capture(4, "second capture", latency);
+    if (latency != base_latency) begin
+      fail($sformatf("feedback latency moved from %0d to %0d samples without a reset", base_latency, latency));
+    end
+    check_status_bits(32'h0000_0040, 32'h0, "no reset, no ALIGN_STALE");
+
+    // rst_orx_n alone, then each release order of rst_orx_n and rst_tx_n
+    for (int order = 0; order < 3; order++) begin
+      string what;
+      what = order == 0 ? "rst_orx_n alone" : order == 1 ? "rst_orx_n released first" : "rst_tx_n released first";
+      if (order == 0) begin
+        pulse_orx_reset(orx_reset_min_ns);
+        wait_ctl(10);
+        check_status_bits(32'h0000_0043, 32'h0000_0040, {what, ": ALIGN_STALE"});
+      end else begin
+        tx_reset_assert();
+        orx_reset_assert();
+        #(RESET_TX_MIN_NS);
+        if (order == 1) begin
+          orx_reset_release();
+          #(0.3 + 0.01 * random_below(4000));
+          tx_reset_release();
+        end else begin
+          tx_reset_release();
+          #(0.3 + 0.01 * random_below(4000));
+          orx_reset_release();
+        end
+        first_access_after_tx_reset(what);
+        wait_clear_end(STATUS_AFTER_RESET, what);
+      end
+      expect_register(REG_DROP_COUNT, 32'h0, what);
+      write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+      check_status_bits(32'h0000_0040, 32'h0, {what, ": offset write clears ALIGN_STALE"});
+      coded_capture(4, {what, ", first capture"}, latency);
+      coded_capture(4, {what, ", second capture"}, again);
+      if (again != latency) begin
+        fail($sformatf("%s: latency moved from %0d to %0d samples while running", what, latency, again));
+      end
+      if (latency - base_latency > 2 || base_latency - latency > 2) begin
+        fail($sformatf("%s: latency %0d samples, more than one word from %0d", what, latency, base_latency));
+      end
+    end
+
+    // rst_orx_n during a capture breaks the adaptation, and nothing is sent
+    load_case("basic");
+    load_vectors(0);
+    configure_case(case_iterations(0));
+    read_register(REG_ADAPT_COUNT, value);
+    control(CONTROL_CLEAR, ST_OK);
+    fb_mode = FB_STREAM;
+    coef_seen = 0;
+    coef_limit = 0;
+    start_and_feed(1'b1);
+    wait (fb_index >= 200);
+    pulse_orx_reset(orx_reset_min_ns);
+    wait_idle(20000, "rst_orx_n in the capture");
+    check_end_status("rst_orx_n in the capture", 1'b0, 1'b0, 1'b0, 1'b1);
+    check_status_bits(32'h0000_0040, 32'h0000_0040, "rst_orx_n in the capture: ALIGN_STALE");
+    expect_register(REG_ADAPT_COUNT, value, "rst_orx_n in the capture: ADAPT_COUNT");
+    wait (fb_index >= 1024);
+
+    // The next capture is whole again
+    write_register(REG_CAPTURE_OFFSET, case_config[1], ST_OK);
+    control(CONTROL_CLEAR, ST_OK);
+    capture_only(1'b1, "capture after the broken one");
+    check_end_status("capture after the broken one", 1'b0, 1'b1, 1'b0, 1'b0);
+    expect_raw_feedback(int'(case_config[1]));
+    compare_memory(MEM_RAW_FB, 8, 1'b1, "raw feedback memory after recovery");
+  endtask
+
+  // Run: reset_ctl
+
+  // Cut a write command with rst_ctl_n after some of its words
+  task automatic cut_command_by_ctl_reset(input int words_before);
+    logic [31:0] values[$];
+    int base;
+    for (int k = 0; k < 4; k++) begin
+      values.push_back(header_word(OP_READ, 4'(k + 12), REG_ID, 8'd1));
+    end
+    base = int'(queued_words);
+    issue_write(REG_PROTOTYPE0 + 8'd8, values);
+    wait (accepted_words >= base + words_before);
+    #(0.1 + 0.001 * random_below(2300));
+    pulse_ctl_reset(RESET_CTL_MIN_NS);
+    base = words_received;
+    wait_ctl(60);
+    if (words_received != base) begin
+      fail($sformatf("%0d response words after rst_ctl_n cut a command after %0d words", words_received - base,
+                     words_before));
+    end
+
+    // The first word after the reset is a header and must be taken as one
+    read_registers(REG_ID, 1, ST_OK);
+    if (last_ok && last_data[0] != ID_VALUE) begin
+      fail($sformatf("ID read after rst_ctl_n returned %08h", last_data[0]));
+    end
+    drain(40);
+  endtask
+
+  // Let some response words out, then reset the link
+  task automatic cut_response_by_ctl_reset(input int words_out);
+    int base;
+    out_budget_mode = 1'b1;
+    out_budget = words_out;
+    base = words_received;
+    issue_read(REG_ID, 4);
+    wait (words_received >= base + words_out);
+    wait_ctl(random_below(8));
+    #(0.1 + 0.001 * random_below(2300));
+    pulse_ctl_reset(RESET_CTL_MIN_NS);
+    out_budget_mode = 1'b0;
+    base = words_received;
+    wait_ctl(60);
+    if (words_received != base) begin
+      fail($sformatf("%0d response words after rst_ctl_n cut a response after %0d words", words_received - base,
+                     words_out));
+    end
+    read_registers(REG_ID, 1, ST_OK);
+    drain(40);
+  endtask
+
+  task automatic run_reset_ctl();
+    longint duration;
+    logic [31:0] count_before;
+    startup();
+    load_case("basic");
+    load_vectors(0);
+    configure_case(case_iterations(0));
+    read_register(REG_ADAPT_COUNT, count_before);
+
+    // Cut packets at every word position while an adaptation runs
+    coef_seen = 0;
+    coef_limit = 80;
+    coef_check_values = 1'b1;
+    fb_mode = FB_STREAM;
+    start_and_feed(1'b1);
+    for (int k = 0; k <= 5; k++) begin
+      cut_command_by_ctl_reset(k);
+    end
+    for (int k = 1; k <= 5; k++) begin
+      cut_response_by_ctl_reset(k);
+    end
+    progress("commands and responses cut by rst_ctl_n at every word position");
+
+    // Reset the link during the coefficient write-out, and offer a read from the first cycle after
+    wait (coef_seen >= 3);
+    pulse_ctl_reset(RESET_CTL_MIN_NS);
+    read_registers(REG_ID, 1, ST_OK);
+    wait_idle(200000, "adaptation through rst_ctl_n pulses");
+    if (coef_seen != 80) begin
+      fail($sformatf("%0d coefficient strobes through rst_ctl_n pulses, expected 80", coef_seen));
+    end
+    check_end_status("adaptation through rst_ctl_n pulses", 1'b1, 1'b0, 1'b0, 1'b0);
+    expect_register(REG_ADAPT_COUNT, count_before + 1, "adaptation through rst_ctl_n pulses");
+    coef_limit = coef_seen;
+  endtask
+
+  // Run: resets_all
+
+  // A burst of single-word reads and three-word writes of unchanged taps
+  task automatic queue_burst(input int commands);
+    logic [31:0] values[$];
+    for (int c = 0; c < commands; c++) begin
+      if (c % 3 == 2) begin
+        values.delete();
+        values.push_back(sign_extend16(default_tap(0)));
+        values.push_back(sign_extend16(default_tap(1)));
+        issue_write(REG_PROTOTYPE0, values);
+      end else begin
+        issue_read(REG_ID, 1);
+      end
+    end
+  endtask
+
+  task automatic run_resets_all();
+    int base;
+    int latency;
+    int base_latency;
+    real length_tx;
+    real length_orx;
+    real length_ctl;
+    real elapsed;
+    logic [31:0] value;
+    startup();
+
+    // All resets together from a random state, each released at its own minimum length
+    load_case("basic");
+    load_vectors(0);
+    configure_case(case_iterations(0));
+    coef_seen = 0;
+    coef_limit = 80;
+    coef_check_values = 1'b1;
+    fb_mode = FB_STREAM;
+    start_and_feed(1'b1);
+    wait_tx(500 + random_below(8000));
+    queue_burst(12);
+    wait_ctl(random_below(6));
+    #(0.001 * random_below(2500));
+    progress($sformatf("all resets together after %0d strobes", coef_seen));
+    clear_of_edges();
+    rst_tx_n = 1'b0;
+    rst_orx_n = 1'b0;
+    stop_stimulus();
+    coef_limit = coef_seen + 1;
+    mark_cut_commands();
+    ctl_reset_assert();
+    length_tx = RESET_TX_MIN_NS + 0.001 * random_below(3000);
+    length_ctl = RESET_CTL_MIN_NS + 0.001 * random_below(3000);
+    length_orx = orx_reset_min_ns + 0.001 * random_below(40000);
+    elapsed = 0.0;
+    for (int i = 0; i < 3; i++) begin
+      real next;
+      next = 1.0e9;
+      if (!rst_tx_n && length_tx < next) next = length_tx;
+      if (!rst_orx_n && length_orx < next) next = length_orx;
+      if (!rst_ctl_n && length_ctl < next) next = length_ctl;
+      #(next - elapsed);
+      elapsed = next;
+      if (!rst_orx_n && length_orx == next) begin
+        orx_reset_release();
+      end else if (!rst_ctl_n && length_ctl == next) begin
+        ctl_reset_release();
+      end else begin
+        tx_reset_release();
+      end
+    end
+    first_access_after_tx_reset("all resets together");
+    wait_clear_end(STATUS_AFTER_RESET, "all resets together");
+    check_reset_values("all resets together");
+
+    // The feedback path works again
+    write_register(REG_CAPTURE_OFFSET, case_config[1], ST_OK);
+    load_vectors(0);
+    fb_mode = FB_STREAM;
+    capture_only(1'b1, "capture after all resets");
+    check_end_status("capture after all resets", 1'b0, 1'b1, 1'b0, 1'b0);
+    expect_raw_captures();
+    compare_memory(MEM_RAW_REF, 4, 1'b1, "raw reference memory after all resets");
+    expect_raw_feedback(int'(case_config[1]));
+    compare_memory(MEM_RAW_FB, 4, 1'b1, "raw feedback memory after all resets");
+    control(CONTROL_CLEAR, ST_OK);
+
+    // rst_tx_n swept over each clk_ctl cycle and phase of a command burst
+    for (int phase = 0; phase < 16; phase++) begin
+      base = int'(queued_words);
+      queue_burst(14);
+      wait (accepted_words >= base + 2 + phase % 9);
+      #(0.02 + phase * CTL_PERIOD_NS / 16.0);
+      pulse_tx_reset(RESET_TX_MIN_NS);
+      drain(150);
+      wait_clear_end(STATUS_AFTER_RESET, $sformatf("rst_tx_n sweep %0d", phase));
+    end
+    progress("rst_tx_n swept across a command burst");
+
+    // rst_ctl_n swept likewise
+    for (int phase = 0; phase < 8; phase++) begin
+      base = int'(queued_words);
+      queue_burst(12);
+      wait (accepted_words >= base + 1 + phase);
+      #(0.02 + phase * CTL_PERIOD_NS / 8.0);
+      pulse_ctl_reset(RESET_CTL_MIN_NS);
+      base = words_received;
+      wait_ctl(40);
+      if (words_received != base) begin
+        fail($sformatf("rst_ctl_n sweep %0d: %0d response words after the reset", phase, words_received - base));
+      end
+      queue_burst(4);
+      drain(60);
+    end
+    progress("rst_ctl_n swept across a command burst");
+
+    // rst_orx_n swept over the clk_orx phase while feedback streams
+    fb_mode = FB_CODED;
+    write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+    coded_capture(4, "capture before the rst_orx_n sweep", base_latency);
+    for (int phase = 0; phase < 12; phase++) begin
+      @(posedge clk_orx);
+      #(0.02 + phase * tx_period_ns / 12.0);
+      pulse_orx_reset(orx_reset_min_ns);
+      wait_ctl(10);
+      check_status_bits(32'h0000_0040, 32'h0000_0040, $sformatf("rst_orx_n sweep %0d: ALIGN_STALE", phase));
+      expect_register(REG_DROP_COUNT, 32'h0, $sformatf("rst_orx_n sweep %0d", phase));
+      write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+    end
+    coded_capture(64, "capture after the rst_orx_n sweep", latency);
+    if (latency - base_latency > 2 || base_latency - latency > 2) begin
+      fail($sformatf("latency %0d samples after the rst_orx_n sweep, more than one word from %0d", latency,
+                     base_latency));
+    end
+    read_register(REG_DROP_COUNT, value);
+    if (value != 0) begin
+      fail($sformatf("DROP_COUNT %0d after the rst_orx_n sweep", value));
+    end
+  endtask
+
+  // Run: orx_stopped
+
+  task automatic run_orx_stopped();
+    logic [31:0] status;
+    longint begin_cycle;
+    startup();
+    load_case("basic");
+    load_vectors(0);
+    configure_case(case_iterations(0));
+    write_register(REG_CAPTURE_TIMEOUT, 32'd3000, ST_OK);
+
+    // Stop clk_orx, then start: the capture times out
+    fb_mode = FB_STREAM;
+    @(negedge clk_orx);
+    #0.05;
+    orx_stopped = 1'b1;
+    progress("clk_orx stopped");
+    coef_seen = 0;
+    coef_limit = 0;
+    start_and_feed(1'b1);
+    begin_cycle = start_cycle;
+    wait_tx(2500);
+    check_status_bits(32'h0000_0001, 32'h0000_0001, "busy before the capture timeout");
+    wait_idle(2000, "clk_orx stopped");
+    if (tx_cycle - begin_cycle > 3000 + 400) begin
+      fail($sformatf("capture timeout ended %0d cycles after the start, bound 3000", tx_cycle - begin_cycle));
+    end
+    check_end_status("clk_orx stopped", 1'b0, 1'b0, 1'b1, 1'b0);
+
+    // rst_tx_n leaves reset while clk_orx is stopped
+    pulse_tx_reset(RESET_TX_MIN_NS);
+    first_access_after_tx_reset("rst_tx_n with clk_orx stopped");
+    wait_clear_end(STATUS_AFTER_RESET, "rst_tx_n with clk_orx stopped");
+    progress("rst_tx_n released with clk_orx stopped");
+
+    // Restart clk_orx at a new phase with rst_orx_n held, and start: the capture times out again
+    orx_reset_assert();
+    #(0.1 + 0.001 * random_below(1000));
+    clear_of_edges();
+    orx_stopped = 1'b0;
+    write_register(REG_CAPTURE_TIMEOUT, 32'd3000, ST_OK);
+    control(CONTROL_CLEAR, ST_OK);
+    coef_seen = 0;
+    coef_limit = 0;
+    start_and_feed(1'b1);
+    control(CONTROL_ABORT, ST_OK);
+    wait_idle(6000, "rst_orx_n held, abort in the capture");
+    check_end_status("rst_orx_n held, abort in the capture", 1'b0, 1'b0, 1'b1, 1'b0);
+    orx_reset_release();
+    progress("rst_orx_n released");
+
+    // The feedback path works again
+    wait_ctl(10);
+    write_register(REG_CAPTURE_OFFSET, case_config[1], ST_OK);
+    write_register(REG_CAPTURE_TIMEOUT, CAPTURE_TIMEOUT_RESET, ST_OK);
+    control(CONTROL_CLEAR, ST_OK);
+    capture_only(1'b1, "capture after clk_orx restarted");
+    check_end_status("capture after clk_orx restarted", 1'b0, 1'b1, 1'b0, 1'b0);
+    expect_raw_feedback(int'(case_config[1]));
+    compare_memory(MEM_RAW_FB, 16, 1'b1, "raw feedback memory after restart");
+    check_status_bits(32'h0000_0040, 32'h0, "ALIGN_STALE after the offset write");
+  endtask
+
+  // Run: fb_gaps
+
+  task automatic run_fb_gaps();
+    int steady;
+    int gapped;
+    int latency;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] first_valid;
+    startup();
+    write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+
+    // Steady feedback, then bursts with a gap just before the reference start
+    coded_capture(256, "steady feedback", steady);
+    fb_burst_on = 40;
+    fb_burst_off = 12;
+    coded_capture(256, "feedback with gaps", gapped);
+    if (gapped != steady) begin
+      fail($sformatf("gaps in fb_valid moved the capture from latency %0d to %0d samples", steady, gapped));
+    end
+
+    // An odd offset counts valid samples across the gaps
+    write_register(REG_CAPTURE_OFFSET, 32'd101, ST_OK);
+    coded_capture(64, "offset 101 with gaps", latency);
+    first_valid = 32'(2 * int'(ref_start_orx_cycle) + steady);
+    expected = first_valid;
+    for (int k = 0; k < 101; k++) begin
+      expected = next_valid_sample(expected);
+    end
+    if (32'(captured_first) != expected) begin
+      fail($sformatf("offset 101 with gaps: capture starts at sample %0d, expected %0d", captured_first, expected));
+    end
+    fb_burst_on = 0;
+
+    // Phase drift over one period never drops a word
+    for (int step = 0; step < 50; step++) begin
+      wait_ctl(8);
+      @(posedge clk_orx);
+      orx_stretch_ns = tx_period_ns / 50.0;
+    end
+    wait_ctl(20);
+    read_register(REG_DROP_COUNT, value);
+    if (value != 0) begin
+      fail($sformatf("DROP_COUNT %0d after a long run with phase drift", value));
+    end
+    check_status_bits(32'h0000_0070, 32'h0, "no underflow or broken feedback with steady clocks");
+
+    // A fast clk_orx overfills the FIFO and the drops are counted
+    orx_high_ns = 0.4 * tx_period_ns;
+    orx_low_ns = 0.4 * tx_period_ns;
+    repeat (100) @(posedge clk_orx);
+    orx_high_ns = tx_period_ns / 2.0;
+    orx_low_ns = tx_period_ns / 2.0;
+    wait_ctl(20);
+    read_register(REG_DROP_COUNT, value);
+    if (value == 0 || value > 25) begin
+      fail($sformatf("DROP_COUNT %0d after 25 extra feedback words", value));
+    end
+    progress($sformatf("fast clk_orx: DROP_COUNT %0d", value));
+    check_status_bits(32'h0000_0040, 32'h0000_0040, "fast clk_orx: ALIGN_STALE");
+    write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+    check_status_bits(32'h0000_0040, 32'h0, "offset write clears ALIGN_STALE");
+
+    // A slow clk_orx drains the FIFO and ALIGN_STALE is set
+    orx_high_ns = 0.625 * tx_period_ns;
+    orx_low_ns = 0.625 * tx_period_ns;
+    repeat (100) @(posedge clk_orx);
+    orx_high_ns = tx_period_ns / 2.0;
+    orx_low_ns = tx_period_ns / 2.0;
+    wait_ctl(20);
+    check_status_bits(32'h0000_0040, 32'h0000_0040, "slow clk_orx: ALIGN_STALE");
+
+    // rst_orx_n clears the drop count
+    pulse_orx_reset(orx_reset_min_ns);
+    wait_ctl(10);
+    expect_register(REG_DROP_COUNT, 32'h0, "after rst_orx_n");
+
+    // A drop in a capture breaks the adaptation
+    write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+    control(CONTROL_CLEAR, ST_OK);
+    coded_reference(0);
+    coef_seen = 0;
+    coef_limit = 0;
+    start_and_feed(1'b1);
+    control(CONTROL_ABORT, ST_OK);
+    orx_high_ns = 0.4 * tx_period_ns;
+    orx_low_ns = 0.4 * tx_period_ns;
+    repeat (100) @(posedge clk_orx);
+    orx_high_ns = tx_period_ns / 2.0;
+    orx_low_ns = tx_period_ns / 2.0;
+    wait_idle(20000, "drops in a capture with an abort");
+    check_end_status("drops in a capture with an abort", 1'b0, 1'b0, 1'b0, 1'b1);
+  endtask
+
+  // Run: link
+
+  logic [31:0] shadow_taps [0:15];
+
+  task automatic run_link();
+    logic [31:0] values[$];
+    int counts[$];
+    logic [31:0] expected_words[$];
+    int start;
+    int count;
+
+    startup();
+    foreach (shadow_taps[k]) begin
+      shadow_taps[k] = sign_extend16(default_tap(k));
+    end
+
+    // Back-to-back commands with random stalls on both sides
+    for (int round = 0; round < 3; round++) begin
+      in_gap_percent = round == 0 ? 0 : 30;
+      out_stall_percent = round == 2 ? 60 : round == 1 ? 20 : 0;
+      counts.delete();
+      expected_words.delete();
+      for (int c = 0; c < 40; c++) begin
+        start = random_below(16);
+        count = 1 + random_below(16 - start);
+        if (chance(50)) begin
+          values.delete();
+          for (int k = 0; k < count; k++) begin
+            values.push_back(random32());
+            shadow_taps[start + k] = sign_extend16(values[k][15:0]);
+          end
+          issue_write(REG_PROTOTYPE0 + 8'(start), values);
+          counts.push_back(0);
+        end else begin
+          issue_read(REG_PROTOTYPE0 + 8'(start), count);
+          for (int k = 0; k < count; k++) begin
+            expected_words.push_back(shadow_taps[start + k]);
+          end
+          counts.push_back(count);
+        end
+      end
+      foreach (counts[c]) begin
+        expect_response(ST_OK, $sformatf("round %0d command %0d", round, c));
+        for (int k = 0; k < counts[c] && last_ok; k++) begin
+          if (last_data[k] != expected_words[0]) begin
+            fail($sformatf("round %0d command %0d word %0d: %08h, expected %08h", round, c, k, last_data[k],
+                           expected_words[0]));
+          end
+          void'(expected_words.pop_front());
+        end
+      end
+      out_stall_percent = 0;
+      in_gap_percent = 0;
+      progress($sformatf("round %0d: 40 commands back to back", round));
+    end
+
+    // Hold pkt_out_ready low until the link pushes back, then release
+    out_budget_mode = 1'b1;
+    out_budget = 0;
+    for (int c = 0; c < 24; c++) begin
+      issue_read(REG_ID, 16);
+    end
+    wait_ctl(400);
+    if (fabric_words.size() == 0) begin
+      fail("24 read commands all taken while no response could leave");
+    end
+    out_budget_mode = 1'b0;
+    for (int c = 0; c < 24; c++) begin
+      collect();
+      if (last_ok && last_data[0] != ID_VALUE) begin
+        fail($sformatf("stalled read %0d returned %08h for ID", c, last_data[0]));
+      end
+    end
+    progress("back pressure from pkt_out_ready checked");
+
+    // A header that fails its check is dropped with every word up to the next good header
+    push_word(header_word(OP_READ, 4'd3, REG_ID, 8'd1) ^ 32'h0100_0000);
+    push_word(32'h0000_0000);
+    push_word(32'h1234_5678);
+    read_registers(REG_ID, 1, ST_OK);
+    if (last_ok && last_data[0] != ID_VALUE) begin
+      fail("read after a bad header returned the wrong data");
+    end
+    values = '{header_word(OP_READ, 4'd5, REG_ID, 8'd1)};
+    push_word(header_word(OP_WRITE, 4'd4, REG_PROTOTYPE0, 8'd1) ^ 32'h8000_0000);
+    issue_write(REG_PROTOTYPE0 + 8'd1, values);
+    expect_response(ST_OK, "write after a bad header");
+    drain(60);
+
+    // Unknown opcodes and long lengths
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      logic [31:0] none[$];
+      if (opcode != 1 && opcode != 2) begin
+        issue(4'(opcode), 8'(opcode), 8'h0, none);
+      end
+    end
+    for (int opcode = 0; opcode < 14; opcode++) begin
+      expect_response(ST_BAD_OPCODE, "unknown opcode");
+    end
+    values.delete();
+    for (int k = 0; k < 20; k++) begin
+      values.push_back(header_word(OP_READ, 4'(k), REG_ID, 8'd1));
+    end
+    issue_write(REG_PROTOTYPE0, values);
+    expect_response(ST_BAD_LENGTH, "write of 20 words");
+    read_registers(REG_ID, 200, ST_BAD_LENGTH);
+    expect_register(REG_ID, ID_VALUE, "after a write of 20 words");
+    drain(60);
+
+    // pkt_in_ready must not follow pkt_in_valid within a cycle
+    fabric_paused = 1'b1;
+    ready_timing_check = 1'b1;
+    for (int c = 0; c < 60; c++) begin
+      @(negedge clk_ctl);
+      pkt_in_valid = chance(50);
+      pkt_in_data = 32'h0000_0000;
+    end
+    @(negedge clk_ctl);
+    pkt_in_valid = 1'b0;
+    @(posedge clk_ctl);
+    ready_timing_check = 1'b0;
+    fabric_paused = 1'b0;
+    queued_words = accepted_words;
+    read_registers(REG_ID, 1, ST_OK);
+    if (last_ok && last_data[0] != ID_VALUE) begin
+      fail("read after dropped words returned the wrong data");
+    end
+  endtask
+
+  // Run: abort
+
+  task automatic wait_for_step(input int step, input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (int'(status[15:12]) == step || !status[BIT_BUSY] || polls > 5000) begin
+        break;
+      end
+      polls++;
+      wait_ctl(40);
+    end
+    if (int'(status[15:12]) != step) begin
+      fail($sformatf("%s: step %0d never seen, STATUS %08h", what, step, status));
+    end
+  endtask
+
+  task automatic run_abort();
+    logic [31:0] count_before;
+    startup();
+    load_case("basic");
+    load_vectors(0);
+    configure_case(case_iterations(0));
+    read_register(REG_ADAPT_COUNT, count_before);
+    fb_mode = FB_STREAM;
+
+    // Abort in the capture: the capture completes, nothing else runs
+    coef_seen = 0;
+    coef_limit = 0;
+    start_and_feed(1'b1);
+    wait_for_step(1, "abort in the capture");
+    control(CONTROL_ABORT, ST_OK);
+    wait_idle(20000, "abort in the capture");
+    check_end_status("abort in the capture", 1'b0, 1'b1, 1'b0, 1'b0);
+    expect_raw_captures();
+    compare_memory(MEM_RAW_REF, 256, 1'b1, "raw reference memory after the abort");
+    expect_raw_feedback(int'(case_config[1]));
+    compare_memory(MEM_RAW_FB, 256, 1'b1, "raw feedback memory after the abort");
+
+    // Abort in the reference analysis: the step completes
+    start_and_feed(1'b1);
+    check_status_bits(32'h0000_000D, 32'h0000_0001, "a start clears ABORTED and DONE");
+    wait_for_step(2, "abort in the analysis");
+    control(CONTROL_ABORT, ST_OK);
+    wait_idle(20000, "abort in the analysis");
+    check_end_status("abort in the analysis", 1'b0, 1'b1, 1'b0, 1'b0);
+    load_expected_wide("sub_ref_0.hex");
+    compare_memory(MEM_SUB_REF, 256, 1'b1, "reference subband memory after the abort");
+
+    // Abort with a refused start in the solve of subband 1: subbands 0 and 1 are sent
+    coef_seen = 0;
+    coef_limit = 80;
+    coef_check_values = 1'b1;
+    start_and_feed(1'b1);
+    wait_for_step(9, "abort in solve 1");
+    control(CONTROL_START, ST_BUSY);
+    control(CONTROL_ABORT | CONTROL_START, ST_BUSY);
+    wait_idle(40000, "abort in solve 1");
+    check_end_status("abort in solve 1", 1'b0, 1'b1, 1'b0, 1'b0);
+    if (coef_seen != 40) begin
+      fail($sformatf("abort in solve 1: %0d strobes, expected the 40 of subbands 0 and 1", coef_seen));
+    end
+    coef_limit = coef_seen;
+    expect_register(REG_ADAPT_COUNT, count_before, "aborted adaptations are not counted");
+
+    // Abort in the last solve: all 80 coefficients leave, the adaptation ends aborted and uncounted
+    coef_seen = 0;
+    coef_limit = 80;
+    coef_check_values = 1'b0;
+    start_and_feed(1'b1);
+    wait_for_step(11, "abort in solve 3");
+    control(CONTROL_ABORT, ST_OK);
+    wait_idle(40000, "abort in solve 3");
+    check_end_status("abort in solve 3", 1'b0, 1'b1, 1'b0, 1'b0);
+    if (coef_seen != 80) begin
+      fail($sformatf("abort in solve 3: %0d strobes, expected 80", coef_seen));
+    end
+    coef_limit = coef_seen;
+    expect_register(REG_ADAPT_COUNT, count_before, "abort in the last solve is not counted");
+
+    // Abort and start together while idle: the start is taken
+    coef_seen = 0;
+    coef_limit = 0;
+    control(CONTROL_ABORT | CONTROL_START, ST_OK);
+    check_status_bits(32'h0000_0009, 32'h0000_0001, "abort and start while idle");
+    control(CONTROL_ABORT, ST_OK);
+    start_reference();
+    wait_idle(20000, "abort after abort and start");
+    check_end_status("abort after abort and start", 1'b0, 1'b1, 1'b0, 1'b0);
+    control(CONTROL_CLEAR, ST_OK);
+    check_status_bits(32'h0000_0FBD, 32'h0, "CONTROL clear");
+  endtask
+
+  // Main sequence
+
+  task automatic run_test();
+    case (test_name)
+      "basic": run_basic();
+      "workload": run_workload();
+      "average": run_case_series("average", 10);
+      "fullscale": run_case_series("fullscale", 0);
+      "reset_tx": run_reset_tx();
+      "reset_orx": run_reset_orx();
+      "reset_ctl": run_reset_ctl();
+      "resets_all": run_resets_all();
+      "orx_stopped": run_orx_stopped();
+      "fb_gaps": run_fb_gaps();
+      "link": run_link();
+      "abort": run_abort();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  function automatic real watchdog_for(input string name);
+    case (name)
+      "fullscale": return 900000.0;
+      "workload": return 800000.0;
+      "average": return 600000.0;
+      "basic", "reset_tx", "reset_ctl": return 400000.0;
+      "abort": return 250000.0;
+      default: return 150000.0;
+    endcase
+  endfunction
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", tx_period_ns));
+    random_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    orx_high_ns = tx_period_ns / 2.0;
+    orx_low_ns = tx_period_ns / 2.0;
+    orx_reset_min_ns = RESET_ORX_MIN_CYCLES * tx_period_ns + 0.01;
+    orx_phase_ns = 0.011 + tx_period_ns * random_below(997) / 1000.0;
+    ctl_phase_ns = 0.013 + CTL_PERIOD_NS * random_below(997) / 1000.0;
+    watchdog_ns = watchdog_for(test_name);
+    $display("[%s] seed %0d, clk_tx period %0.5f ns", test_name, seed, tx_period_ns);
+    fork
+      tx_clock();
+      orx_clock();
+      ctl_clock();
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    join_none
+    run_test();
+    progress("done");
+    finish_run();
+  end
+
+endmodule
