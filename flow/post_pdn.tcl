@@ -1,0 +1,4 @@
+# After the power grid
+
+source $::env(FLOW_DIR)/via_stacks.tcl
+source $::env(FLOW_DIR)/check_floorplan.tcl

@@ -1,0 +1,62 @@
+# Grackle-DPD sign-off configuration
+
+include = "signoff/grackle_dpd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/grackle_dpd/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/grackle_dpd/base/6_final.odb"
+gds = "build/flow/results/asap7/grackle_dpd/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grackle_dpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grackle_dpd_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops become scan flops at the floorplan and are chained after placement. scan_out is tied low in the RTL and scan_in is unread there."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock domain to another"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_tx_n", "rst_orx_n", "rst_ctl_n"]
+modes = ["func"]
+reason = "Each reset pin enters every domain that it clears through a reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_tx_n", "rst_orx_n", "rst_ctl_n"]
+modes = ["shift"]
+reason = "In test mode every synchronized reset follows its pin, and scan_clk clocks every domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.write_gray", "*.read_gray", "u_fb_capture.drop_gray"]
+reason = "Gray-coded FIFO pointers and the Gray-coded dropped-sample counter"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.store*"]
+reason = "FIFO words are read only after the write pointer that covers them has been synchronized"
