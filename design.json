@@ -29,7 +29,7 @@
     "files": ["tb/grackle_dpd_tb_pkg.sv", "tb/grackle_dpd_tb_checker.sv", "tb/grackle_dpd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload", "+test=basic", "+test=average", "+test=fullscale",

@@ -127,21 +127,26 @@ abort          abort in the capture (raw memories whole), in the analysis (subba
 Results
 ~~~~~~~
 
-Every run passes on the RTL. ``tb/run.sh`` gives these processor times:
+Every run passes on the RTL. These processor times were measured with ``tb/run.sh``:
 
 =============  ======  =============  ======
 run            s       run            s
 =============  ======  =============  ======
-workload       1.95    reset_ctl      1.18
-basic          1.01    resets_all     0.24
-average        2.24    orx_stopped    0.07
-fullscale      3.61    fb_gaps        0.30
-reset_tx       1.77    link           0.06
-reset_orx      0.13    abort          1.10
+workload       3.00    reset_ctl      0.65
+basic          1.10    resets_all     0.16
+average        2.30    orx_stopped    0.04
+fullscale      3.55    fb_gaps        0.26
+reset_tx       1.31    link           0.05
+reset_orx      0.06    abort          1.75
 =============  ======  =============  ======
 
-The total is 14 s. The workload measures T(3) = 124,183, T(4) = 125,303 and T(5) = 126,423 cycles, so one CG
-iteration takes 280 cycles against the specification's bound of 300 at 8 lanes.
+The total is 14.3 s. The workload measures T(3) = 124,183, T(4) = 125,303, T(5) = 126,423 and T(15) = 137,623
+cycles, so one CG iteration takes 280 cycles against the specification's bound of 300 at 8 lanes. The sign-off
+coverage check finds 99.9% of lines and 99.6% of branches reached, and its mutant check catches 27 of 30 mutants
+over all modules and 14 of 20 in control logic. The survivors change a clock enable by one cycle, the unselected
+scan clock input, reset values that are overwritten before use, a FIFO pointer clear in the cycle after its reset
+ends, a lane store read whose data nothing uses, the solver's residual record, or the clamp of the other-band
+envelope between 32,639 and 32,767, which no case reaches.
 
 Each kind of check was seen to fail once on a bad input, by editing a copy of the bench:
 
