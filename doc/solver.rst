@@ -265,6 +265,13 @@ modes are written for ``LANES`` = 8, the only value that the design supports. Ea
 multiplier takes two cycles, the pair pre-adder one and the accumulator one, so products are accumulated in cycle
 t + 3.
 
+The lanes do not select their operands by mode. Each operand bus (``lane_gram``, ``lane_row``, ``lane_mirror``,
+``lane_u``, ``lane_v`` and ``lane_factor``) must be zero in every cycle in which its mode does not use it, the q16
+group is zero outside the cycle in which it reaches the multipliers, and the build operands are gated with
+``op_valid``. The lanes then OR their sources together, which keeps the mode signals, with hundreds of loads each,
+out of the multiplier stage. The store is read one stage ahead of the accumulator, and an entry written in the
+same cycle is forwarded (row 19 reads its entry in the cycle after row 18 has written it).
+
 =======================  ===  ====  ===============================================================================
 signal                   dir  bits  function
 =======================  ===  ====  ===============================================================================
@@ -281,8 +288,8 @@ signal                   dir  bits  function
 ``lane_shift``           in   5     shift k of lane(q), used one cycle after ``lane_group_read``
 ``lane_dot``             in   1     a reduction group is at the multiplier inputs
 ``lane_dot_first``       in   1     the first group of a reduction (accumulators start from zero)
-``lane_dot_store``       in   1     the second operand comes from the store (q16) instead of ``lane_v``
-``lane_scale``           in   1     the products ``lane_factor`` x q16 of the read group are formed
+``lane_dot_store``       in   1     the second operand comes from the store (q16), not read by the lanes
+``lane_scale``           in   1     the products ``lane_factor`` x q16 of the read group are formed, not read
 ``lane_factor``          in   16    alpha mantissa am
 ``lane_u``               in   128   four complex 16-bit first operands (P or r16), element 4g + e in bits 32e + 31:32e
 ``lane_v``               in   128   four complex 16-bit second operands (r16)

@@ -352,7 +352,9 @@ module adapt_seq #(
     .last     (retire_last)
   );
 
-  // Hold both sums as S >> 8 and the rounding bit S[7]
+  // Hold both sums as S >> 8 and the rounding bit S[7]. Move the second entry into the first slot when the
+  // first is written, so that the write-back always works on slot 0.
+  logic        entry_done;
   logic [31:0] hold_real0;
   logic [31:0] hold_imag0;
   logic [31:0] hold_real1;
@@ -374,120 +376,220 @@ module adapt_seq #(
       hold_address1 <= retire_address1;
       hold_diagonal <= retire_diagonal;
       hold_last <= retire_last;
+    end else if (entry_done) begin
+      hold_real0 <= hold_real1;
+      hold_imag0 <= hold_imag1;
+      hold_round[1:0] <= hold_round[3:2];
+      hold_address0 <= hold_address1;
     end
   end
 
   // Write back one pass: per entry read G, form G + ((new - G + r) >> k), write
   logic [4:0]         wb_count;
-  logic               wb_entry;
-  logic [3:0]         wb_phase;
+  logic [4:0]         wb_count_next;
+  logic               wb_active_next;
+  logic               wb_entry_next;
+  logic [3:0]         wb_phase_next;
+  logic               phase_read;
+  logic               phase_capture;
+  logic               phase_write;
+  logic               diagonal_low;
+  logic               diagonal_high;
+  logic               scale_written;
+  logic               scale_write_low;
+  logic               scale_write_high;
   logic               first_build_now;
   logic [3:0]         first_build;
   logic [2:0]         shift;
-  logic [7:0]         entry_address;
-  logic [31:0]        entry_real;
-  logic [31:0]        entry_imag;
-  logic [1:0]         entry_round;
+  logic [3:0]         subband_select;
   logic [63:0]        gram_rdata;
   logic [31:0]        old_real;
   logic [31:0]        old_imag;
-  logic signed [33:0] delta_real;
-  logic signed [33:0] delta_imag;
-  logic [33:0]        addend_real;
-  logic [33:0]        addend_imag;
-  logic [33:0]        augend_real;
-  logic [33:0]        augend_imag;
-  logic               carry_in;
-  logic [33:0]        result_real;
-  logic [33:0]        result_imag;
   logic [7:0]         rounding;
-  logic [7:0]         rounding_real;
-  logic [7:0]         rounding_imag;
+  logic [7:0]         round_real;
+  logic [7:0]         round_imag;
+  logic [1:0][31:0]   written_word;
+  logic [30:0]        diag_load;
+  logic [17:0]        diagonal_sum_low;
+  logic [14:0]        diagonal_word_high;
   logic [119:0]       scales;
-  logic               scale_written;
   logic [33:0]        loaded_diagonal;
 
-  assign first_build_now = first_build[subband];
-  assign shift = first_build_now ? 3'd0 : cfg_averaging_shift;
-  assign rounding = (shift == 3'd0) ? 8'd0 : 8'd1 << (shift - 3'd1);
-  assign rounding_real = rounding + {7'd0, entry_round[0]};
-  assign rounding_imag = rounding + {7'd0, entry_round[1]};
-
-  assign wb_entry = wb_count >= 5'd10;
-  assign wb_phase = wb_entry ? 4'(wb_count - 5'd10) : 4'(wb_count - 5'd1);
-  assign entry_address = wb_entry ? hold_address1 : hold_address0;
-  assign entry_real = wb_entry ? hold_real1 : hold_real0;
-  assign entry_imag = wb_entry ? hold_imag1 : hold_imag0;
-  assign entry_round = wb_entry ? hold_round[3:2] : hold_round[1:0];
-
-  always_comb begin
-    case (subband)
-      2'd0: gram_rdata = gram0_rdata;
-      2'd1: gram_rdata = gram1_rdata;
-      2'd2: gram_rdata = gram2_rdata;
-      default: gram_rdata = gram3_rdata;
-    endcase
+  // Register the subband's settings. They hold still through a build, so the registers change no result and
+  // keep the subband decode off the data path.
+  always_ff @(posedge clk) begin
+    first_build_now <= first_build[subband];
+    shift <= first_build[subband] ? 3'd0 : cfg_averaging_shift;
+    subband_select <= 4'd1 << subband;
   end
 
+  assign rounding = (shift == 3'd0) ? 8'd0 : 8'd1 << (shift - 3'd1);
+
+  assign gram_rdata = ({64{subband_select[0]}} & gram0_rdata) | ({64{subband_select[1]}} & gram1_rdata)
+                    | ({64{subband_select[2]}} & gram2_rdata) | ({64{subband_select[3]}} & gram3_rdata);
+
+  // Count the write-back: entry 0 in counts 1 to 9, entry 1 in 10 to 18, scales in 19 and 20
+  always_comb begin
+    wb_count_next = wb_count;
+    if (!in_build) begin
+      wb_count_next = 5'd0;
+    end else if (retire_advance) begin
+      wb_count_next = 5'd1;
+    end else if (wb_count == 5'd18 && !hold_last) begin
+      wb_count_next = 5'd0;
+    end else if (wb_count == 5'd21) begin
+      wb_count_next = 5'd0;
+    end else if (wb_count != 5'd0) begin
+      wb_count_next = wb_count + 5'd1;
+    end
+  end
+
+  assign wb_active_next = wb_count_next != 5'd0 && wb_count_next <= 5'd18;
+  assign wb_entry_next = wb_count_next >= 5'd10;
+  assign wb_phase_next = wb_entry_next ? 4'(wb_count_next - 5'd10) : 4'(wb_count_next - 5'd1);
+
+  // Decode the next phase into registers, so that no wide select hangs off the count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_count <= 5'd0;
       build_complete <= 1'b0;
+      phase_read <= 1'b0;
+      phase_capture <= 1'b0;
+      phase_write <= 1'b0;
+      entry_done <= 1'b0;
+      diagonal_low <= 1'b0;
+      diagonal_high <= 1'b0;
+      scale_written <= 1'b0;
+      scale_write_low <= 1'b0;
+      scale_write_high <= 1'b0;
     end else begin
-      build_complete <= 1'b0;
-      if (!in_build) begin
-        wb_count <= 5'd0;
-      end else if (retire_advance) begin
-        wb_count <= 5'd1;
-      end else if (wb_count == 5'd18 && !hold_last) begin
-        wb_count <= 5'd0;
-      end else if (wb_count == 5'd21) begin
-        wb_count <= 5'd0;
-        build_complete <= 1'b1;
-      end else if (wb_count != 5'd0) begin
-        wb_count <= wb_count + 5'd1;
-      end
+      wb_count <= wb_count_next;
+      build_complete <= in_build && !retire_advance && wb_count == 5'd21;
+      phase_read <= wb_active_next && wb_phase_next == 4'd0;
+      phase_capture <= wb_active_next && wb_phase_next == 4'd3;
+      phase_write <= wb_active_next && wb_phase_next == 4'd8;
+      entry_done <= wb_count_next == 5'd9;
+      diagonal_low <= wb_count_next == 5'd10;
+      diagonal_high <= wb_count_next == 5'd11;
+      scale_written <= wb_count_next == 5'd12 && hold_diagonal;
+      scale_write_low <= wb_count_next == 5'd19;
+      scale_write_high <= wb_count_next == 5'd20;
     end
   end
 
-  // Share one adder per part: new - G, then + r, then G + shifted
-  always_comb begin
-    addend_real = {{2{old_real[31]}}, old_real};
-    addend_imag = {{2{old_imag[31]}}, old_imag};
-    augend_real = delta_real;
-    augend_imag = delta_imag;
-    carry_in = 1'b0;
-    if (wb_phase == 4'd4) begin
-      addend_real = {{2{entry_real[31]}}, entry_real};
-      addend_imag = {{2{entry_imag[31]}}, entry_imag};
-      augend_real = ~{{2{old_real[31]}}, old_real};
-      augend_imag = ~{{2{old_imag[31]}}, old_imag};
-      carry_in = 1'b1;
-    end
-    if (wb_phase == 4'd5) begin
-      addend_real = delta_real;
-      addend_imag = delta_imag;
-      augend_real = {26'd0, rounding_real};
-      augend_imag = {26'd0, rounding_imag};
-    end
-  end
-
-  assign result_real = addend_real + augend_real + {33'd0, carry_in};
-  assign result_imag = addend_imag + augend_imag + {33'd0, carry_in};
-
+  // Take the rounding term of each part before the entry is used
   always_ff @(posedge clk) begin
-    if (wb_count != 5'd0 && wb_count <= 5'd18 && wb_phase == 4'd3) begin
+    if (phase_capture) begin
       old_real <= first_build_now ? 32'd0 : gram_rdata[31:0];
       old_imag <= first_build_now ? 32'd0 : gram_rdata[63:32];
+      round_real <= rounding + {7'd0, hold_round[0]};
+      round_imag <= rounding + {7'd0, hold_round[1]};
     end
-    if (wb_count != 5'd0 && wb_count <= 5'd18 && (wb_phase == 4'd4 || wb_phase == 4'd5)) begin
-      delta_real <= result_real;
-      delta_imag <= result_imag;
+  end
+
+  // Work each part in a low half (bits 16:0) and a high half (bits 33:17), one 17-bit adder each, with the
+  // carry between them registered. The halves of one step run a phase apart:
+  //   phase 4: low of new - G
+  //   phase 5: high of new - G, low of + r
+  //   phase 6: high of + r
+  //   phase 7: shift by k, low of G + shifted
+  //   phase 8: high of G + shifted, into the write register
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic [33:0] entry;
+    logic [33:0] base;
+    logic [7:0]  round;
+    logic        select_difference;
+    logic        select_round;
+    logic        select_round_high;
+    logic        select_carry;
+    logic        select_sum;
+    logic [7:0]  shift_select;
+    logic [16:0] low_a;
+    logic [16:0] low_b;
+    logic        low_carry_in;
+    logic [17:0] low_result;
+    logic [16:0] high_a;
+    logic [16:0] high_b;
+    logic [16:0] high_result;
+    logic [16:0] delta_low;
+    logic [16:0] delta_high;
+    logic [16:0] sum_low;
+    logic        carry;
+    logic [33:0] shifted;
+
+    assign entry = (part == 0) ? {{2{hold_real0[31]}}, hold_real0} : {{2{hold_imag0[31]}}, hold_imag0};
+    assign base = (part == 0) ? {{2{old_real[31]}}, old_real} : {{2{old_imag[31]}}, old_imag};
+    assign round = (part == 0) ? round_real : round_imag;
+
+    // Copy the phase selects per part, and the round select per half, to cut their fanout. The keep stops
+    // synthesis from merging the copies.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_difference <= wb_active_next && wb_phase_next == 4'd4;
+      select_round <= wb_active_next && wb_phase_next == 4'd5;
+      select_round_high <= wb_active_next && wb_phase_next == 4'd5;
+      select_carry <= wb_active_next && wb_phase_next == 4'd6;
+      select_sum <= wb_active_next && wb_phase_next == 4'd7;
+      shift_select <= 8'd1 << shift;
     end
-    if (wb_count != 5'd0 && wb_count <= 5'd18 && wb_phase == 4'd6) begin
-      delta_real <= delta_real >>> shift;
-      delta_imag <= delta_imag >>> shift;
+
+    // Shift by k through a one-hot select, one AND-OR level deep
+    always_comb begin
+      shifted = 34'd0;
+      for (int k = 0; k < 8; k++)
+        shifted = shifted | ({34{shift_select[k]}} & 34'($signed({delta_high, delta_low}) >>> k));
     end
+
+    // Select the low half operands
+    always_comb begin
+      low_a = base[16:0];
+      low_b = shifted[16:0];
+      low_carry_in = 1'b0;
+      if (select_difference) begin
+        low_a = entry[16:0];
+        low_b = ~base[16:0];
+        low_carry_in = 1'b1;
+      end
+      if (select_round) begin
+        low_a = delta_low;
+        low_b = {9'd0, round};
+      end
+    end
+
+    // Select the high half operands
+    always_comb begin
+      high_a = base[33:17];
+      high_b = delta_high;
+      if (select_round_high) begin
+        high_a = entry[33:17];
+        high_b = ~base[33:17];
+      end
+      if (select_carry) begin
+        high_a = delta_high;
+        high_b = 17'd0;
+      end
+    end
+
+    assign low_result = {1'b0, low_a} + {1'b0, low_b} + {17'd0, low_carry_in};
+    assign high_result = high_a + high_b + {16'd0, carry};
+
+    always_ff @(posedge clk) begin
+      if (select_difference || select_round || select_sum) begin
+        carry <= low_result[17];
+      end
+      if (select_difference || select_round) begin
+        delta_low <= low_result[16:0];
+      end
+      if (select_round_high || select_carry) begin
+        delta_high <= high_result;
+      end
+      if (select_sum) begin
+        delta_high <= shifted[33:17];
+        sum_low <= low_result[16:0];
+      end
+    end
+
+    assign written_word[part] = {high_result[14:0], sum_low};
   end
 
   // Take the term scale (15 - L) >> 1, which is 7 - (L >> 1), limited to -8, from each loaded diagonal in term order
@@ -507,11 +609,17 @@ module adapt_seq #(
     term_scale = 6'd7 - half_length;
   endfunction
 
-  assign scale_written = wb_count == 5'd10 && hold_diagonal;
-
+  // Add the diagonal load in two halves from the written word, which the write register holds in count 10
   always_ff @(posedge clk) begin
-    if (wb_count == 5'd9) begin
-      loaded_diagonal <= {{2{gram_wdata[31]}}, gram_wdata[31:0]} + {3'd0, cfg_diag_load};
+    diag_load <= cfg_diag_load;
+    if (diagonal_low) begin
+      diagonal_sum_low <= {1'b0, gram_wdata[16:0]} + {1'b0, diag_load[16:0]};
+      diagonal_word_high <= gram_wdata[31:17];
+    end
+    if (diagonal_high) begin
+      loaded_diagonal[16:0] <= diagonal_sum_low[16:0];
+      loaded_diagonal[33:17] <= {{2{diagonal_word_high[14]}}, diagonal_word_high} + {3'd0, diag_load[30:17]}
+                              + {16'd0, diagonal_sum_low[17]};
     end
     if (scale_written) begin
       scales <= {term_scale(loaded_diagonal), scales[119:6]};
@@ -569,29 +677,29 @@ module adapt_seq #(
         vec_write <= !clear_count[7];
         vec_addr <= clear_count[7] ? 7'd0 : clear_count[6:0];
       end
-      if (wb_count != 5'd0 && wb_count <= 5'd18 && wb_phase == 4'd0) begin
+      if (phase_read) begin
         gram_req <= 1'b1;
-        gram_select <= 4'd1 << subband;
-        gram_addr <= entry_address;
+        gram_select <= subband_select;
+        gram_addr <= hold_address0;
       end
-      if (wb_count != 5'd0 && wb_count <= 5'd18 && wb_phase == 4'd7) begin
+      if (phase_write) begin
         gram_req <= 1'b1;
         gram_write <= 1'b1;
-        gram_select <= 4'd1 << subband;
-        gram_addr <= entry_address;
-        gram_wdata <= {result_imag[31:0], result_real[31:0]};
+        gram_select <= subband_select;
+        gram_addr <= hold_address0;
+        gram_wdata <= {written_word[1], written_word[0]};
       end
-      if (wb_count == 5'd19) begin
+      if (scale_write_low) begin
         gram_req <= 1'b1;
         gram_write <= 1'b1;
-        gram_select <= 4'd1 << subband;
+        gram_select <= subband_select;
         gram_addr <= 8'd250;
         gram_wdata <= {4'd0, scales[59:0]};
       end
-      if (wb_count == 5'd20) begin
+      if (scale_write_high) begin
         gram_req <= 1'b1;
         gram_write <= 1'b1;
-        gram_select <= 4'd1 << subband;
+        gram_select <= subband_select;
         gram_addr <= 8'd251;
         gram_wdata <= {4'd0, scales[119:60]};
       end

@@ -72,8 +72,10 @@ module async_fifo #(
     end
   end
 
+  // Leave the reset out of the word enables. A word written in reset lands beyond the published pointer, so it
+  // is never read, and the reset net stays off the enables of the whole store.
   always_ff @(posedge write_clk) begin
-    if (write_push)
+    if (write_enable && !full)
       store[write_pointer[INDEX-1:0]] <= write_data;
   end
 

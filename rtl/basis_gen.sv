@@ -34,6 +34,7 @@ module basis_gen (
   localparam logic [1:0] ROUTE_TARGET = 2'd3;
 
   logic [4:0]      selector [4];
+  logic            selector_loaded;
   logic [2:0][4:0] slot_term;
   logic [3:0][1:0] route;
   logic [1:0]      slots_used;
@@ -57,9 +58,14 @@ module basis_gen (
   logic            ref_next;
 
   logic [127:0]    fb_q;
+  logic [127:0]    fb_sample_q;
   logic [127:0]    ref_q;
   logic [31:0]     square [4][2];
+  logic [3:0][14:0] energy_next;
   logic [3:0][14:0] energy;
+  logic [14:0]     own_energy_next;
+  logic [14:0]     own_energy;
+  logic [3:0]      own_band;
   logic [3:0][14:0] energy_delayed;
   logic [31:0]     energy_square;
   logic [31:0]     sample_delay [4];
@@ -70,6 +76,9 @@ module basis_gen (
   logic [14:0]     history_quartic [1:3];
   logic [14:0]     history_other [2:3];
   logic [16:0]     other_sum;
+  logic [16:0]     other_total;
+  logic [3:0]      other_band;
+  logic [14:0]     other_energy [4];
   logic [127:0]    samples;
   logic [239:0]    factors;
   logic [3:0]      sample_select [3];
@@ -126,11 +135,17 @@ module basis_gen (
     return {sample_bits, factor_bits};
   endfunction
 
-  // Give each distinct basis term of the pass its own slot, in operand order
-  assign selector[0] = pass_u0;
-  assign selector[1] = pass_v0;
-  assign selector[2] = pass_u1;
-  assign selector[3] = pass_v1;
+  // Take the selectors with the pass start, and give each distinct basis term its own slot in the next cycle,
+  // in operand order
+  always_ff @(posedge clk) begin
+    selector_loaded <= pass_start;
+    if (pass_start) begin
+      selector[0] <= pass_u0;
+      selector[1] <= pass_v0;
+      selector[2] <= pass_u1;
+      selector[3] <= pass_v1;
+    end
+  end
 
   always_comb begin
     slots_used = 2'd0;
@@ -159,9 +174,14 @@ module basis_gen (
   end
 
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    if (selector_loaded) begin
       pending_term <= slot_term;
       pending_route <= route;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
       issue_band <= pass_subband;
       issue_target <= pass_v0 == TARGET || pass_v1 == TARGET || pass_u0 == TARGET || pass_u1 == TARGET;
     end
@@ -221,10 +241,16 @@ module basis_gen (
 
   assign sub_ref_write = 1'b0;
 
-  // Register read data at the memories
+  // Register read data at the memories. The feedback word is registered twice, once for the squarers and once
+  // for the sample delay, to halve its fanout, and the keep stops synthesis from merging the two.
   always_ff @(posedge clk) begin
     fb_q <= sub_fb_rdata;
     ref_q <= sub_ref_rdata;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fb_sample_q <= sub_fb_rdata;
   end
 
   // Square both parts of every band
@@ -242,22 +268,38 @@ module basis_gen (
     );
   end
 
-  // Form and limit the band energies
+  // Form and limit the band energies, and pick the own band for its square with a band mask decoded a cycle ahead
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      energy_next[b] = energy_limit(square[b][0] + square[b][1]);
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)
-      energy[b] <= energy_limit(square[b][0] + square[b][1]);
+      own_band[b] <= band_tag[4] == 2'(b);
+  end
+
+  always_comb begin
+    own_energy_next = '0;
+    for (int b = 0; b < 4; b++)
+      own_energy_next = own_energy_next | (energy_next[b] & {15{own_band[b]}});
+  end
+
+  always_ff @(posedge clk) begin
+    energy <= energy_next;
+    own_energy <= own_energy_next;
   end
 
   // Square the own band energy
   squarer u_square_energy (
     .clk    (clk),
-    .value  ({1'b0, energy[band_tag[6]]}),
+    .value  ({1'b0, own_energy}),
     .square (energy_square)
   );
 
   // Delay the own band sample to meet its envelopes
   always_ff @(posedge clk) begin
-    sample_delay[0] <= fb_q[32*band_tag[3] +: 32];
+    sample_delay[0] <= fb_sample_q[32*band_tag[3] +: 32];
     for (int n = 1; n < 4; n++)
       sample_delay[n] <= sample_delay[n - 1];
     energy_delayed <= energy;
@@ -275,18 +317,26 @@ module basis_gen (
     history_energy[1] <= history_energy[0];
     history_own_energy[2] <= history_energy[1][band_tag[9]];
     history_own_energy[3] <= history_own_energy[2];
-    history_other[2] <= other_sum > 17'd32767 ? 15'h7fff : other_sum[14:0];
+    history_other[2] <= other_total > 17'd32767 ? 15'h7fff : other_total[14:0];
     history_other[3] <= history_other[2];
   end
 
   assign quartic = energy_square[29:15];
 
+  // Sum the other bands a cycle ahead of their limit, with the band mask decoded a cycle before that
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++)
+      other_band[b] <= 2'(b) != band_tag[7];
+  end
+
   always_comb begin
-    other_sum = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (2'(b) != band_tag[9])
-        other_sum = other_sum + {2'd0, history_energy[1][b]};
-    end
+    for (int b = 0; b < 4; b++)
+      other_energy[b] = other_band[b] ? history_energy[0][b] : '0;
+    other_sum = 17'(other_energy[0]) + 17'(other_energy[1]) + 17'(other_energy[2]) + 17'(other_energy[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    other_total <= other_sum;
   end
 
   // Gather the slot inputs

@@ -10,7 +10,8 @@ module basis_term (
 );
 
   logic [31:0]         sample_q;
-  logic [15:0]         factor_q;
+  logic [15:0]         factor_for_i;
+  logic [15:0]         factor_for_q;
   logic [31:0]         sample;
   logic [15:0]         factor;
   logic signed [32:0]  product_i;
@@ -45,7 +46,18 @@ module basis_term (
 
   always_ff @(posedge clk) begin
     sample_q <= sample;
-    factor_q <= factor;
+  end
+
+  // Register the factor once for each multiplier to halve its fanout. The keep stops synthesis from merging the
+  // two copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    factor_for_i <= factor;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    factor_for_q <= factor;
   end
 
   // Scale both parts
@@ -55,7 +67,7 @@ module basis_term (
   ) u_multiplier_i (
     .clk     (clk),
     .a       (sample_q[15:0]),
-    .b       ({1'b0, factor_q}),
+    .b       ({1'b0, factor_for_i}),
     .product (product_i)
   );
 
@@ -65,7 +77,7 @@ module basis_term (
   ) u_multiplier_q (
     .clk     (clk),
     .a       (sample_q[31:16]),
-    .b       ({1'b0, factor_q}),
+    .b       ({1'b0, factor_for_q}),
     .product (product_q)
   );
 

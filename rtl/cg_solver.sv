@@ -106,12 +106,17 @@ module cg_solver (
     // ------------------------------------------------------------------
     // helpers
 
+    // find the leading one from an OR over the bits above each bit, not by a priority chain
     function automatic logic [5:0] length_of(input logic [39:0] magnitude);
-        logic [5:0] length;
+        logic [39:0] above;
+        logic [5:0]  length;
+        above[39] = 1'b0;
+        for (int b = 38; b >= 0; b--)
+            above[b] = above[b + 1] | magnitude[b + 1];
         length = 6'd0;
         for (int b = 0; b < 40; b++)
-            if (magnitude[b])
-                length = 6'(b + 1);
+            if (magnitude[b] && !above[b])
+                length = length | 6'(b + 1);
         return length;
     endfunction
 
@@ -138,20 +143,37 @@ module cg_solver (
         return (a > b) ? a : b;
     endfunction
 
+    // saturate from the bits above the result, so that no comparator follows the adder
     function automatic logic signed [31:0] saturate(input logic signed [40:0] value, input logic narrow);
-        logic signed [40:0] limit;
-        limit = narrow ? 41'sd32767 : 41'sd2147483647;
-        if (value > limit)
-            return 32'(limit);
-        if (value < -limit)
-            return 32'(-limit);
+        logic upper_zero;
+        logic upper_ones;
+        logic lower_zero;
+        upper_zero = narrow ? value[40:15] == '0 : value[40:31] == '0;
+        upper_ones = narrow ? &value[40:15] : &value[40:31];
+        lower_zero = narrow ? value[14:0] == '0 : value[30:0] == '0;
+        if (!value[40] && !upper_zero)
+            return narrow ? 32'sd32767 : 32'sd2147483647;
+        if (value[40] && (!upper_ones || lower_zero))
+            return narrow ? -32'sd32767 : -32'sd2147483647;
         return value[31:0];
     endfunction
 
-    function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);
-        if (value > 33'sd32767)
+    // sat16(round(v, -1)) of a value with one bit below the result: only the low 17 bits are incremented,
+    // and the limits are found from the bits above them
+    function automatic logic signed [15:0] round_saturate16(input logic signed [32:0] value);
+        logic [16:0] low;
+        low = value[16:0] + 17'd1;
+        if (!value[32] && (value[31:16] != '0 || value[15:0] == 16'hffff))
             return 16'sd32767;
-        if (value < -33'sd32767)
+        if (value[32] && (!(&value[31:16]) || value[15:0] == '0))
+            return -16'sd32767;
+        return low[16:1];
+    endfunction
+
+    function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);
+        if (!value[32] && value[31:15] != '0)
+            return 16'sd32767;
+        if (value[32] && (!(&value[31:15]) || value[14:0] == '0))
             return -16'sd32767;
         return value[15:0];
     endfunction
@@ -170,12 +192,10 @@ module cg_solver (
     logic [3:0]         iteration_count;
     logic [30:0]        load;
     logic               stopped;
-    logic               last_iteration;
 
     logic signed [3:0]  scale [TERMS];
 
-    assign accept         = solve_start && !busy;
-    assign last_iteration = iteration == iteration_count;
+    assign accept = solve_start && !busy;
 
     function automatic logic warm_at(input logic running, input logic [8:0] now, input int cycle);
         return running && int'(now) == cycle;
@@ -185,10 +205,54 @@ module cg_solver (
         return running && int'(now) == cycle;
     endfunction
 
-    logic iteration_end;
-    logic final_done;
-    assign iteration_end = iteration_at(iterating, iteration_cycle, ITERATION - 1) && !last_iteration;
-    assign final_done    = iteration_at(iterating, iteration_cycle, FINAL_DONE - 1) && last_iteration;
+    function automatic logic cycle_within(input logic running, input logic [8:0] now, input int first,
+                                          input int count);
+        return running && int'(now) >= first && int'(now) < first + count;
+    endfunction
+
+    logic       iteration_end;
+    logic       final_done;
+    logic       busy_next;
+    logic       warm_next;
+    logic [8:0] solve_cycle_next;
+    logic       iterating_next;
+    logic [8:0] iteration_cycle_next;
+    logic [3:0] iteration_next;
+    logic       last_iteration_next;
+
+    // form the next state, so that every schedule decode can be registered from it
+    always_comb begin
+        busy_next            = busy;
+        warm_next            = warm;
+        solve_cycle_next     = solve_cycle;
+        iterating_next       = iterating;
+        iteration_cycle_next = iteration_cycle;
+        iteration_next       = iteration;
+        if (accept) begin
+            busy_next        = 1'b1;
+            warm_next        = 1'b1;
+            solve_cycle_next = 9'd1;
+        end else if (final_done) begin
+            busy_next      = 1'b0;
+            iterating_next = 1'b0;
+        end else begin
+            if (warm) begin
+                solve_cycle_next = solve_cycle + 9'd1;
+                warm_next        = solve_cycle != 9'(WARM_NORM);
+            end
+            if (warm_at(warm, solve_cycle, FIRST_PRODUCT - 1)) begin
+                iterating_next       = 1'b1;
+                iteration_cycle_next = '0;
+                iteration_next       = 4'd1;
+            end else if (iteration_end) begin
+                iteration_cycle_next = '0;
+                iteration_next       = iteration + 4'd1;
+            end else if (iterating) begin
+                iteration_cycle_next = iteration_cycle + 9'd1;
+            end
+        end
+        last_iteration_next = iteration_next == (accept ? iterations : iteration_count);
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -200,30 +264,13 @@ module cg_solver (
             iteration       <= '0;
             solve_done      <= 1'b0;
         end else begin
-            solve_done <= final_done;
-            if (accept) begin
-                busy        <= 1'b1;
-                warm        <= 1'b1;
-                solve_cycle <= 9'd1;
-            end else if (final_done) begin
-                busy      <= 1'b0;
-                iterating <= 1'b0;
-            end else begin
-                if (warm) begin
-                    solve_cycle <= solve_cycle + 9'd1;
-                    warm        <= solve_cycle != 9'(WARM_NORM);
-                end
-                if (warm_at(warm, solve_cycle, FIRST_PRODUCT - 1)) begin
-                    iterating       <= 1'b1;
-                    iteration_cycle <= '0;
-                    iteration       <= 4'd1;
-                end else if (iteration_end) begin
-                    iteration_cycle <= '0;
-                    iteration       <= iteration + 4'd1;
-                end else if (iterating) begin
-                    iteration_cycle <= iteration_cycle + 9'd1;
-                end
-            end
+            busy            <= busy_next;
+            warm            <= warm_next;
+            solve_cycle     <= solve_cycle_next;
+            iterating       <= iterating_next;
+            iteration_cycle <= iteration_cycle_next;
+            iteration       <= iteration_next;
+            solve_done      <= final_done;
         end
     end
 
@@ -235,39 +282,122 @@ module cg_solver (
         end
     end
 
-    logic at_update_start;
-    logic at_record;
-    logic at_old_reciprocal;
-    logic at_q_shift;
-    logic at_alpha_reciprocal;
-    logic at_alpha_product;
-    logic at_alpha_norm;
-    logic at_residual_update;
-    logic at_square;
-    logic at_rr_norm;
-    logic at_beta_product;
-    logic at_beta_norm;
-    logic at_direction_bound;
-    logic at_direction_shift;
-    logic at_final_start;
+    logic       at_update_start;
+    logic       at_record;
+    logic       at_old_reciprocal;
+    logic       at_old_reciprocal_done;
+    logic       at_q_shift;
+    logic       at_alpha_reciprocal;
+    logic       at_alpha_select;
+    logic       at_alpha_norm;
+    logic       at_product_norm;
+    logic       at_residual_update;
+    logic       at_square;
+    logic       at_rr_norm;
+    logic       at_beta_select;
+    logic       at_beta_norm;
+    logic       at_direction_bound;
+    logic       at_direction_shift;
+    logic       at_final_start;
+    logic       at_warm_stream;
+    logic       at_warm_direction;
+    logic       at_warm_exponent;
+    logic       start_product;
+    logic       start_stream;
+    logic       start_residual;
+    logic       curvature_group;
+    logic [2:0] curvature_index;
+    logic       update_group;
+    logic [2:0] update_index;
+    logic       square_group;
+    logic [2:0] square_index;
+    logic       iteration_more;
+    logic       square_warm;
 
-    assign at_update_start     = iteration_at(iterating, iteration_cycle, UPDATE_START - 1) && iteration != 4'd1;
-    assign at_record           = iteration_at(iterating, iteration_cycle, RECORD_WRITE - 1);
-    assign at_old_reciprocal   = iteration_at(iterating, iteration_cycle, OLD_RECIPROCAL);
-    assign at_q_shift          = iteration_at(iterating, iteration_cycle, Q_SHIFT);
-    assign at_alpha_reciprocal = iteration_at(iterating, iteration_cycle, ALPHA_RECIPROCAL);
-    assign at_alpha_product    = iteration_at(iterating, iteration_cycle, ALPHA_NORM - 2);
-    assign at_alpha_norm       = iteration_at(iterating, iteration_cycle, ALPHA_NORM);
-    assign at_residual_update  = iteration_at(iterating, iteration_cycle, RESIDUAL_UPDATE) && !last_iteration;
-    assign at_square           = (iteration_at(iterating, iteration_cycle, SQUARE) && !last_iteration)
-                                 || warm_at(warm, solve_cycle, WARM_SQUARE);
-    assign at_rr_norm          = (iteration_at(iterating, iteration_cycle, RR_NORM) && !last_iteration)
-                                 || warm_at(warm, solve_cycle, WARM_NORM);
-    assign at_beta_product     = iteration_at(iterating, iteration_cycle, BETA_NORM - 2) && !last_iteration;
-    assign at_beta_norm        = iteration_at(iterating, iteration_cycle, BETA_NORM) && !last_iteration;
-    assign at_direction_bound  = iteration_at(iterating, iteration_cycle, 0);
-    assign at_direction_shift  = iteration_at(iterating, iteration_cycle, 1);
-    assign at_final_start      = iteration_at(iterating, iteration_cycle, FINAL_START - 1) && last_iteration;
+    assign iteration_more = iterating_next && !last_iteration_next;
+    assign square_warm    = cycle_within(warm_next, solve_cycle_next, WARM_SQUARE, 5);
+
+    // decode the schedule one cycle ahead, from the next state
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            iteration_end          <= 1'b0;
+            final_done             <= 1'b0;
+            at_update_start        <= 1'b0;
+            at_record              <= 1'b0;
+            at_old_reciprocal      <= 1'b0;
+            at_old_reciprocal_done <= 1'b0;
+            at_q_shift             <= 1'b0;
+            at_alpha_reciprocal    <= 1'b0;
+            at_alpha_select        <= 1'b0;
+            at_alpha_norm          <= 1'b0;
+            at_product_norm        <= 1'b0;
+            at_residual_update     <= 1'b0;
+            at_square              <= 1'b0;
+            at_rr_norm             <= 1'b0;
+            at_beta_select         <= 1'b0;
+            at_beta_norm           <= 1'b0;
+            at_direction_bound     <= 1'b0;
+            at_direction_shift     <= 1'b0;
+            at_final_start         <= 1'b0;
+            at_warm_stream         <= 1'b0;
+            at_warm_direction      <= 1'b0;
+            at_warm_exponent       <= 1'b0;
+            start_product          <= 1'b0;
+            start_stream           <= 1'b0;
+            start_residual         <= 1'b0;
+            curvature_group        <= 1'b0;
+            update_group           <= 1'b0;
+            square_group           <= 1'b0;
+        end else begin
+            iteration_end          <= iteration_at(iteration_more, iteration_cycle_next, ITERATION - 1);
+            final_done             <= iteration_at(iterating_next, iteration_cycle_next, FINAL_DONE - 1)
+                                      && last_iteration_next;
+            at_update_start        <= iteration_at(iterating_next, iteration_cycle_next, UPDATE_START - 1)
+                                      && iteration_next != 4'd1;
+            at_record              <= iteration_at(iterating_next, iteration_cycle_next, RECORD_WRITE - 1);
+            at_old_reciprocal      <= iteration_at(iterating_next, iteration_cycle_next, OLD_RECIPROCAL);
+            at_old_reciprocal_done <= iteration_at(iterating_next, iteration_cycle_next, OLD_RECIPROCAL + 14);
+            at_q_shift             <= iteration_at(iterating_next, iteration_cycle_next, Q_SHIFT);
+            at_alpha_reciprocal    <= iteration_at(iterating_next, iteration_cycle_next, ALPHA_RECIPROCAL);
+            at_alpha_select        <= iteration_at(iterating_next, iteration_cycle_next, ALPHA_NORM - 3);
+            at_alpha_norm          <= iteration_at(iterating_next, iteration_cycle_next, ALPHA_NORM);
+            at_product_norm        <= iteration_at(iterating_next, iteration_cycle_next, ALPHA_NORM)
+                                      || iteration_at(iteration_more, iteration_cycle_next, BETA_NORM);
+            at_residual_update     <= iteration_at(iteration_more, iteration_cycle_next, RESIDUAL_UPDATE);
+            at_square              <= iteration_at(iteration_more, iteration_cycle_next, SQUARE)
+                                      || warm_at(warm_next, solve_cycle_next, WARM_SQUARE);
+            at_rr_norm             <= iteration_at(iteration_more, iteration_cycle_next, RR_NORM)
+                                      || warm_at(warm_next, solve_cycle_next, WARM_NORM);
+            at_beta_select         <= iteration_at(iteration_more, iteration_cycle_next, BETA_NORM - 3);
+            at_beta_norm           <= iteration_at(iteration_more, iteration_cycle_next, BETA_NORM);
+            at_direction_bound     <= iteration_at(iterating_next, iteration_cycle_next, 0);
+            at_direction_shift     <= iteration_at(iterating_next, iteration_cycle_next, 1);
+            at_final_start         <= iteration_at(iterating_next, iteration_cycle_next, FINAL_START - 1)
+                                      && last_iteration_next;
+            at_warm_stream         <= warm_at(warm_next, solve_cycle_next, WARM_PRODUCT - 3);
+            at_warm_direction      <= warm_at(warm_next, solve_cycle_next, WARM_PRODUCT - 1);
+            at_warm_exponent       <= warm_at(warm_next, solve_cycle_next, WARM_RESIDUAL - 2);
+            start_product          <= warm_at(warm_next, solve_cycle_next, WARM_PRODUCT - 1)
+                                      || warm_at(warm_next, solve_cycle_next, FIRST_PRODUCT - 1)
+                                      || iteration_at(iteration_more, iteration_cycle_next, ITERATION - 1);
+            start_stream           <= warm_at(warm_next, solve_cycle_next, WARM_PRODUCT - 3)
+                                      || warm_at(warm_next, solve_cycle_next, FIRST_PRODUCT - 3)
+                                      || iteration_at(iteration_more, iteration_cycle_next, ITERATION - 3);
+            start_residual         <= warm_at(warm_next, solve_cycle_next, WARM_RESIDUAL - 1);
+
+            // pAp: store groups read in 221 to 225, lane operands in 224 to 228
+            curvature_group        <= cycle_within(iterating_next, iteration_cycle_next, CURVATURE - 1, 5);
+
+            // residual update: store groups read in 251 to 255, lane operands in 254 to 258
+            update_group           <= cycle_within(iteration_more, iteration_cycle_next, RESIDUAL_UPDATE - 1, 5);
+
+            // residual norm: residual groups read in 263 to 267 (291 to 295 in the warm start)
+            square_group           <= square_warm || cycle_within(iteration_more, iteration_cycle_next, SQUARE, 5);
+        end
+        curvature_index <= 3'(iteration_cycle_next - 9'(CURVATURE - 1));
+        update_index    <= 3'(iteration_cycle_next - 9'(RESIDUAL_UPDATE - 1));
+        square_index    <= square_warm ? 3'(solve_cycle_next - 9'(WARM_SQUARE)) : 3'(iteration_cycle_next - 9'(SQUARE));
+    end
 
     // ------------------------------------------------------------------
     // memory read data, registered at once
@@ -498,10 +628,10 @@ module cg_solver (
 
     logic signed [31:0] stage_a_real;
     logic signed [31:0] stage_a_imag;
-    logic signed [6:0]  stage_a_shift;
+    logic [6:0]         stage_a_amount;
     logic signed [39:0] stage_b_real;
     logic signed [39:0] stage_b_imag;
-    logic signed [6:0]  stage_b_shift;
+    logic [6:0]         stage_b_amount;
     logic               stage_valid;
     logic               stage_subtract;
     logic               stage_narrow;
@@ -518,30 +648,35 @@ module cg_solver (
     logic [1:0]         stage_subtract_tag;
     logic [1:0]         stage_narrow_tag;
 
-    // keep one bit below the result for rounding; A may move left by up to 30
+    // keep one bit below the result for rounding; A may move left by up to 30.
+    // The shift registers hold right-shift amounts (30 - k for A, -k for B), so that no subtraction
+    // sits between the operand select and the shifter.
     function automatic logic signed [40:0] shift_left_or_right(input logic signed [31:0] value,
-                                                               input logic signed [6:0] shift);
+                                                               input logic [6:0] amount);
         logic signed [62:0] wide;
-        logic [6:0]         amount;
-        wide   = {value, 31'd0};
-        amount = 7'(7'sd30 - shift);
+        wide = {value, 31'd0};
         return 41'(wide >>> amount);
     endfunction
 
-    function automatic logic signed [40:0] shift_right(input logic signed [39:0] value,
-                                                       input logic signed [6:0] shift);
+    function automatic logic signed [40:0] shift_right(input logic signed [39:0] value, input logic [6:0] amount);
         logic signed [40:0] wide;
-        logic [6:0]         amount;
-        wide   = {value, 1'b0};
-        amount = 7'(-shift);
+        wide = {value, 1'b0};
         return wide >>> amount;
     endfunction
 
+    function automatic logic [6:0] amount_a(input logic signed [11:0] shift);
+        return 7'(12'sd30 - shift);
+    endfunction
+
+    function automatic logic [6:0] amount_b(input logic signed [11:0] shift);
+        return 7'(-shift);
+    endfunction
+
     always_ff @(posedge clk) begin
-        stage_ta_real <= shift_left_or_right(stage_a_real, stage_a_shift);
-        stage_ta_imag <= shift_left_or_right(stage_a_imag, stage_a_shift);
-        stage_tb_real <= shift_right(stage_b_real, stage_b_shift);
-        stage_tb_imag <= shift_right(stage_b_imag, stage_b_shift);
+        stage_ta_real <= shift_left_or_right(stage_a_real, stage_a_amount);
+        stage_ta_imag <= shift_left_or_right(stage_a_imag, stage_a_amount);
+        stage_tb_real <= shift_right(stage_b_real, stage_b_amount);
+        stage_tb_imag <= shift_right(stage_b_imag, stage_b_amount);
 
         stage_ra_real <= (stage_ta_real + 41'sd1) >>> 1;
         stage_ra_imag <= (stage_ta_imag + 41'sd1) >>> 1;
@@ -565,7 +700,6 @@ module cg_solver (
     // ------------------------------------------------------------------
     // product: 210 Gram reads in word order, scaled to the lane view
 
-    logic       start_product;
     logic [7:0] product_count;
     logic       product_run;
     logic [7:0] product_item;
@@ -574,9 +708,6 @@ module cg_solver (
     logic [4:0] issue_i;
     logic [4:0] issue_j;
     logic       issue_flush;
-
-    assign start_product = warm_at(warm, solve_cycle, WARM_PRODUCT - 1)
-                        || warm_at(warm, solve_cycle, FIRST_PRODUCT - 1) || iteration_end;
 
     assign product_item    = start_product ? 8'd0 : product_count;
     assign product_request = start_product || (product_run && product_count < 8'(TRIANGLE));
@@ -664,9 +795,9 @@ module cg_solver (
     function automatic logic signed [15:0] round16(input logic signed [48:0] value);
         logic signed [48:0] rounded;
         rounded = (value + 49'sd1) >>> 1;
-        if (rounded > 49'sd32767)
+        if (!rounded[48] && rounded[47:15] != '0)
             return 16'sd32767;
-        if (rounded < -49'sd32767)
+        if (rounded[48] && (!(&rounded[47:15]) || rounded[14:0] == '0))
             return -16'sd32767;
         return rounded[15:0];
     endfunction
@@ -687,14 +818,20 @@ module cg_solver (
         lane_diagonal  <= element_i[5] == element_j[5];
         lane_first_row <= element_i[5] == 5'd0;
         lane_index     <= residual_lane_read ? residual_lane_index : element_j[5];
-        lane_gram      <= {round16(gram_shifted_imag), round16(gram_shifted_real)};
 
-        // row 0 takes its direction straight from the stream that forms it
-        if (element_i[5] == 5'd0) begin
+        // clear the operands outside the product, because the lanes OR their sources together.
+        // Row 0 takes its direction straight from the stream that forms it.
+        if (!element_valid[5]) begin
+            lane_gram   <= '0;
+            lane_row    <= '0;
+            lane_mirror <= '0;
+        end else if (element_i[5] == 5'd0) begin
+            lane_gram <= {round16(gram_shifted_imag), round16(gram_shifted_real)};
             lane_row <= {stage_out_imag[15:0], stage_out_real[15:0]};
             if (element_j[5] == 5'd0)
                 lane_mirror <= {stage_out_imag[15:0], stage_out_real[15:0]};
         end else begin
+            lane_gram   <= {round16(gram_shifted_imag), round16(gram_shifted_real)};
             lane_row    <= {direction_imag[element_j[5]], direction_real[element_j[5]]};
             lane_mirror <= {direction_imag[element_i[5]], direction_real[element_i[5]]};
         end
@@ -703,7 +840,6 @@ module cg_solver (
     // ------------------------------------------------------------------
     // direction stream: P(j) = round(R(j), ka) + round(beta P(j), kb), or y0 from X(j)
 
-    logic        start_stream;
     logic [4:0]  stream_count;
     logic        stream_run;
     logic        stream_from_x;
@@ -714,13 +850,9 @@ module cg_solver (
     logic signed [15:0] stream_p_imag;
     logic signed [31:0] stream_r_real;
     logic signed [31:0] stream_r_imag;
-    logic signed [6:0]  stream_x_shift;
-    logic signed [6:0]  stream_r_shift;
-    logic signed [6:0]  stream_p_shift;
-
-    assign start_stream = warm_at(warm, solve_cycle, WARM_PRODUCT - 3)
-                       || warm_at(warm, solve_cycle, FIRST_PRODUCT - 3)
-                       || (iteration_at(iterating, iteration_cycle, ITERATION - 3) && !last_iteration);
+    logic [6:0]         stream_x_amount;
+    logic [6:0]         stream_r_amount;
+    logic [6:0]         stream_p_amount;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -737,10 +869,15 @@ module cg_solver (
 
     always_ff @(posedge clk) begin
         if (start_stream) begin
-            stream_from_x  <= warm_at(warm, solve_cycle, WARM_PRODUCT - 3);
+            stream_from_x  <= at_warm_stream;
             stream_no_beta <= warm;
         end
     end
+
+    logic stream_from_x_next;
+    logic stream_no_beta_next;
+    assign stream_from_x_next  = start_stream ? at_warm_stream : stream_from_x;
+    assign stream_no_beta_next = start_stream ? warm : stream_no_beta;
 
     // stage s of element j is cycle T0 + j - 2 + s, where T0 is the product's first read
     always_ff @(posedge clk) begin
@@ -767,11 +904,17 @@ module cg_solver (
         stream_p_imag <= direction_imag[stream_j[0]];
     end
 
-    // stage 3: read the residual and the start vector's shift
+    // stage 2: read the term scale, stage 3: read the residual and the start vector's shift
+    logic signed [3:0] stream_scale;
+
+    always_ff @(posedge clk) begin
+        stream_scale <= scale[stream_j[1]];
+    end
+
     always_ff @(posedge clk) begin
         stream_r_real  <= residual_real[stream_j[2]];
         stream_r_imag  <= residual_imag[stream_j[2]];
-        stream_x_shift <= 7'(clip(12'sd15 - x_length - 12'(scale[stream_j[2]]), -12'sd32, 12'sd15));
+        stream_x_amount <= amount_a(clip(12'sd15 - x_length - 12'(stream_scale), -12'sd32, 12'sd15));
     end
 
     // stage 7: write the direction, its copy in the vector memory, and its length
@@ -798,11 +941,11 @@ module cg_solver (
         if (at_direction_bound)
             ep_bound <= eb + ep + 12'sd15 + 12'(p_length);
         if (at_direction_shift) begin
-            stream_r_shift   <= 7'(clip(er - ep_next, -12'sd32, 12'sd14));
-            stream_p_shift   <= 7'(clip(eb + ep - ep_next, -12'sd32, 12'sd0));
+            stream_r_amount  <= amount_a(clip(er - ep_next, -12'sd32, 12'sd14));
+            stream_p_amount  <= amount_b(clip(eb + ep - ep_next, -12'sd32, 12'sd0));
             ep               <= ep_next;
             direction_buffer <= (iteration == 4'd1) ? 1'b0 : !direction_buffer;
-        end else if (warm_at(warm, solve_cycle, WARM_PRODUCT - 1)) begin
+        end else if (at_warm_direction) begin
             ep <= x_length - 12'sd39;
         end
         if (stream_valid[6] && stream_j[6] == 5'd19)
@@ -812,17 +955,16 @@ module cg_solver (
     // ------------------------------------------------------------------
     // start residual: R(i) = round(c(i), s(i) - er) - round(W(i), ep - er)
 
-    logic        start_residual;
     logic [4:0]  residual_count;
     logic        residual_run;
     logic [4:0]  residual_item;
     logic        residual_valid [0:6];
     logic [4:0]  residual_i [0:6];
-    logic signed [6:0]  residual_c_shift;
-    logic signed [6:0]  residual_w_shift;
+    logic [6:0]         residual_c_amount;
+    logic signed [3:0]  residual_scale;
+    logic [6:0]         residual_w_amount;
     logic signed [11:0] w_exponent;
 
-    assign start_residual   = warm_at(warm, solve_cycle, WARM_RESIDUAL - 1);
     assign residual_item    = start_residual ? 5'd0 : residual_count;
     assign residual_request = start_residual || residual_run;
     assign residual_address = 8'(210 + residual_item);
@@ -849,8 +991,9 @@ module cg_solver (
         residual_i[0] <= residual_item;
         for (int s = 1; s <= 6; s++)
             residual_i[s] <= residual_i[s - 1];
-        residual_c_shift <= 7'(clip(12'(scale[residual_i[2]]) - er, -12'sd32, 12'sd30));
-        residual_w_shift <= 7'(clip(ep - er, -12'sd38, 12'sd0));
+        residual_scale    <= scale[residual_i[1]];
+        residual_c_amount <= amount_a(clip(12'(residual_scale) - er, -12'sd32, 12'sd30));
+        residual_w_amount <= amount_b(clip(ep - er, -12'sd38, 12'sd0));
     end
 
     // read W(i) from the store so that it arrives with c(i)
@@ -864,9 +1007,9 @@ module cg_solver (
     assign er_next = maximum(er + ((r_length > 6'd30) ? 12'(r_length - 6'd30) : 12'sd0), eaq);
 
     always_ff @(posedge clk) begin
-        if (warm_at(warm, solve_cycle, WARM_RESIDUAL - 2))
+        if (at_warm_exponent)
             w_exponent <= 12'(length_of(lane_magnitude)) + ep - 12'sd30;
-        if (warm_at(warm, solve_cycle, WARM_RESIDUAL - 1))
+        if (start_residual)
             er <= maximum(maximum(c_length - 12'sd30, w_exponent), ep);
         else if (at_residual_update)
             er <= er_next;
@@ -886,9 +1029,9 @@ module cg_solver (
     logic        update_slot;
     logic        update_read_p [0:5];
     logic [4:0]  update_read_term [0:5];
-    logic        update_multiply;
     logic        update_stage;
-    logic signed [6:0] update_shift;
+    logic [6:0]  update_amount;
+    logic signed [3:0] update_scale;
 
     assign update_start = at_update_start || at_final_start;
 
@@ -933,10 +1076,10 @@ module cg_solver (
         update_read_term[0] <= request_element;
         for (int s = 1; s <= 5; s++)
             update_read_term[s] <= update_read_term[s - 1];
-        update_shift <= 7'(clip(ea + ep_step + 12'sd24 + 12'(scale[update_read_term[4]]), -12'sd32, 12'sd8));
+        update_scale  <= scale[update_read_term[3]];
+        update_amount <= amount_a(clip(ea + ep_step + 12'sd24 + 12'(update_scale), -12'sd32, 12'sd8));
     end
 
-    assign update_multiply = update_read_p[3];
     assign update_stage    = update_read_p[5];
 
     // ------------------------------------------------------------------
@@ -951,71 +1094,66 @@ module cg_solver (
 
     assign stage_valid = stream_valid[3] || residual_valid[3] || update_stage;
 
+    // select the source one cycle ahead, from the tags of the previous stage
+    logic stage_from_x;
+    logic stage_from_r;
+    logic stage_from_residual;
+    logic stage_from_update;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stage_from_x        <= 1'b0;
+            stage_from_r        <= 1'b0;
+            stage_from_residual <= 1'b0;
+            stage_from_update   <= 1'b0;
+        end else begin
+            stage_from_x        <= stream_valid[2] && stream_from_x_next;
+            stage_from_r        <= stream_valid[2] && !stream_from_x_next;
+            stage_from_residual <= !stream_valid[2] && residual_valid[2];
+            stage_from_update   <= !stream_valid[2] && !residual_valid[2] && update_read_p[4];
+        end
+    end
+
     always_comb begin
         stage_a_real   = '0;
         stage_a_imag   = '0;
-        stage_a_shift  = '0;
+        stage_a_amount = 7'd30;
         stage_b_real   = '0;
         stage_b_imag   = '0;
-        stage_b_shift  = '0;
-        stage_subtract = 1'b0;
-        stage_narrow   = 1'b0;
-        if (stream_valid[3]) begin
-            stage_narrow = 1'b1;
-            if (stream_from_x) begin
-                stage_a_real  = signed'(vec_data[31:0]);
-                stage_a_imag  = signed'(vec_data[63:32]);
-                stage_a_shift = stream_x_shift;
-            end else begin
-                stage_a_real  = stream_r_real;
-                stage_a_imag  = stream_r_imag;
-                stage_a_shift = stream_r_shift;
-                stage_b_real  = 40'(multiplier_product[0]);
-                stage_b_imag  = 40'(multiplier_product[1]);
-                stage_b_shift = stream_p_shift;
-            end
-        end else if (residual_valid[3]) begin
-            stage_subtract = 1'b1;
+        stage_b_amount = '0;
+        stage_subtract = stage_from_residual;
+        stage_narrow   = stage_from_x || stage_from_r;
+        if (stage_from_x) begin
+            stage_a_real   = signed'(vec_data[31:0]);
+            stage_a_imag   = signed'(vec_data[63:32]);
+            stage_a_amount = stream_x_amount;
+        end
+        if (stage_from_r) begin
+            stage_a_real   = stream_r_real;
+            stage_a_imag   = stream_r_imag;
+            stage_a_amount = stream_r_amount;
+            stage_b_real   = 40'(multiplier_product[0]);
+            stage_b_imag   = 40'(multiplier_product[1]);
+            stage_b_amount = stream_p_amount;
+        end
+        if (stage_from_residual) begin
             stage_a_real   = signed'(gram_data[31:0]);
             stage_a_imag   = signed'(gram_data[63:32]);
-            stage_a_shift  = residual_c_shift;
+            stage_a_amount = residual_c_amount;
             stage_b_real   = signed'(lane_read_data[39:0]);
             stage_b_imag   = signed'(lane_read_data[79:40]);
-            stage_b_shift  = residual_w_shift;
-        end else if (update_stage) begin
-            stage_a_real  = multiplier_product[0];
-            stage_a_imag  = multiplier_product[1];
-            stage_a_shift = update_shift;
-            stage_b_real  = 40'(signed'(vec_data[31:0]));
-            stage_b_imag  = 40'(signed'(vec_data[63:32]));
+            stage_b_amount = residual_w_amount;
+        end
+        if (stage_from_update) begin
+            stage_a_real   = multiplier_product[0];
+            stage_a_imag   = multiplier_product[1];
+            stage_a_amount = update_amount;
+            stage_b_real   = 40'(signed'(vec_data[31:0]));
+            stage_b_imag   = 40'(signed'(vec_data[63:32]));
         end
     end
 
     // ------------------------------------------------------------------
     // reduction and scale groups on the lanes
-
-    logic       curvature_group;
-    logic [2:0] curvature_index;
-    logic       update_group;
-    logic [2:0] update_index;
-    logic       square_group;
-    logic [2:0] square_index;
-    logic       square_warm;
-
-    // pAp: store groups read in 221 to 225, lane operands in 224 to 228
-    assign curvature_group = iterating && iteration_cycle >= 9'(CURVATURE - 1) && iteration_cycle < 9'(CURVATURE + 4);
-    assign curvature_index = 3'(iteration_cycle - 9'(CURVATURE - 1));
-
-    // residual update: store groups read in 251 to 255, lane operands in 254 to 258
-    assign update_group = iterating && !last_iteration && iteration_cycle >= 9'(RESIDUAL_UPDATE - 1)
-                          && iteration_cycle < 9'(RESIDUAL_UPDATE + 4);
-    assign update_index = 3'(iteration_cycle - 9'(RESIDUAL_UPDATE - 1));
-
-    // residual norm: residual groups read in 263 to 267 (291 to 295 in the warm start)
-    assign square_warm  = warm && solve_cycle >= 9'(WARM_SQUARE) && solve_cycle < 9'(WARM_SQUARE + 5);
-    assign square_group = square_warm || (iterating && !last_iteration && iteration_cycle >= 9'(SQUARE)
-                                          && iteration_cycle < 9'(SQUARE + 5));
-    assign square_index = square_warm ? 3'(solve_cycle - 9'(WARM_SQUARE)) : 3'(iteration_cycle - 9'(SQUARE));
 
     logic       curvature_tag [1:3];
     logic [2:0] curvature_tag_group [1:3];
@@ -1143,15 +1281,26 @@ module cg_solver (
     logic residual_write;
     assign residual_write = residual_valid[6];
 
+    // decode the residual entries written in the next cycle
+    logic [4:0]       residual_group_write;
+    logic [TERMS-1:0] residual_element_write;
+
     always_ff @(posedge clk) begin
-        if (vector_update[2]) begin
-            for (int e = 0; e < 4; e++) begin
-                residual_real[4 * vector_group[2] + e] <= vector_new_real[e];
-                residual_imag[4 * vector_group[2] + e] <= vector_new_imag[e];
+        for (int g = 0; g < 5; g++)
+            residual_group_write[g] <= vector_update[1] && vector_group[1] == 3'(g);
+        for (int i = 0; i < TERMS; i++)
+            residual_element_write[i] <= !vector_update[1] && residual_valid[5] && residual_i[5] == 5'(i);
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < TERMS; i++) begin
+            if (residual_group_write[i / 4]) begin
+                residual_real[i] <= vector_new_real[i % 4];
+                residual_imag[i] <= vector_new_imag[i % 4];
+            end else if (residual_element_write[i]) begin
+                residual_real[i] <= stage_out_real;
+                residual_imag[i] <= stage_out_imag;
             end
-        end else if (residual_write) begin
-            residual_real[residual_i[6]] <= stage_out_real;
-            residual_imag[residual_i[6]] <= stage_out_imag;
         end
         if (vector_update[2] && vector_group[2] == 3'd0)
             r_magnitude <= vector_magnitude;
@@ -1174,16 +1323,23 @@ module cg_solver (
         end
         lane_dot_store <= curvature_tag[3];
         lane_dot_first <= curvature_tag[3] ? curvature_tag_group[3] == 3'd0 : vector_group[1] == 3'd0;
-        lane_factor    <= alpha;
+        lane_factor    <= update_tag[3] ? alpha : 16'd0;
+
+        // clear each operand in the cycles that do not use it
         for (int e = 0; e < 4; e++) begin
             if (curvature_tag[3])
                 lane_u[32 * e +: 32] <= {direction_imag[4 * curvature_tag_group[3] + e],
                                          direction_real[4 * curvature_tag_group[3] + e]};
+            else if (vector_square[1])
+                lane_u[32 * e +: 32] <= {round_saturate16(vector_tr_imag[e]),
+                                         round_saturate16(vector_tr_real[e])};
             else
-                lane_u[32 * e +: 32] <= {saturate16((vector_tr_imag[e] + 33'sd1) >>> 1),
-                                         saturate16((vector_tr_real[e] + 33'sd1) >>> 1)};
-            lane_v[32 * e +: 32] <= {saturate16((vector_tr_imag[e] + 33'sd1) >>> 1),
-                                     saturate16((vector_tr_real[e] + 33'sd1) >>> 1)};
+                lane_u[32 * e +: 32] <= '0;
+            if (vector_square[1] && !curvature_tag[3])
+                lane_v[32 * e +: 32] <= {round_saturate16(vector_tr_imag[e]),
+                                         round_saturate16(vector_tr_real[e])};
+            else
+                lane_v[32 * e +: 32] <= '0;
         end
     end
 
@@ -1214,26 +1370,42 @@ module cg_solver (
     logic               norm_positive;
     logic [5:0]         norm_length;
 
+    logic [39:0]        norm_lead;
+    logic [14:0]        norm_window;
+
     always_comb begin
         norm_input = lane_dot_sum;
         if (at_old_reciprocal)
             norm_input = 40'(rr_mantissa);
-        else if (at_alpha_norm || at_beta_norm)
+        else if (at_product_norm)
             norm_input = 40'(multiplier_product[0]);
     end
 
     assign norm_positive = !norm_input[39] && norm_input != 40'd0;
-    assign norm_length   = length_of(norm_input);
+
+    // take the 15 bits from the leading one down with a one-hot select, so that no shift count is formed
+    always_comb begin
+        logic [39:0] above;
+        above[39] = 1'b0;
+        for (int b = 38; b >= 0; b--)
+            above[b] = above[b + 1] | norm_input[b + 1];
+        norm_lead   = norm_input & ~above;
+        norm_length = '0;
+        norm_window = '0;
+        for (int b = 0; b < 40; b++) begin
+            if (norm_lead[b]) begin
+                norm_length = norm_length | 6'(b + 1);
+                norm_window = norm_window | 15'({norm_input, 14'd0} >> b);
+            end
+        end
+    end
 
     always_comb begin
         if (!norm_positive) begin
             norm_mantissa = 16'd16384;
             norm_exponent = '0;
-        end else if (norm_length >= 6'd15) begin
-            norm_mantissa = 16'(norm_input >> (norm_length - 6'd15));
-            norm_exponent = 12'(norm_length) - 12'sd15;
         end else begin
-            norm_mantissa = 16'(norm_input << (6'd15 - norm_length));
+            norm_mantissa = {1'b0, norm_window};
             norm_exponent = 12'(norm_length) - 12'sd15;
         end
     end
@@ -1248,29 +1420,40 @@ module cg_solver (
     logic [15:0] reciprocal_y;
     logic [15:0] reciprocal_e;
 
-    assign reciprocal_start = at_alpha_reciprocal || at_old_reciprocal;
+    logic        reciprocal_run_next;
+    logic [4:0]  reciprocal_step_next;
+    logic        reciprocal_seed;
+    logic        reciprocal_error;
+    logic        reciprocal_update;
+
+    assign reciprocal_start     = at_alpha_reciprocal || at_old_reciprocal;
+    assign reciprocal_run_next  = reciprocal_start || (reciprocal_run && reciprocal_step != 5'd13);
+    assign reciprocal_step_next = reciprocal_start ? 5'd1 : reciprocal_run ? reciprocal_step + 5'd1 : reciprocal_step;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            reciprocal_run  <= 1'b0;
-            reciprocal_step <= '0;
-        end else if (reciprocal_start) begin
-            reciprocal_run  <= 1'b1;
-            reciprocal_step <= 5'd1;
-        end else if (reciprocal_run) begin
-            reciprocal_step <= reciprocal_step + 5'd1;
-            reciprocal_run  <= reciprocal_step != 5'd13;
+            reciprocal_run    <= 1'b0;
+            reciprocal_step   <= '0;
+            reciprocal_seed   <= 1'b0;
+            reciprocal_error  <= 1'b0;
+            reciprocal_update <= 1'b0;
+        end else begin
+            reciprocal_run    <= reciprocal_run_next;
+            reciprocal_step   <= reciprocal_step_next;
+            reciprocal_seed   <= reciprocal_run_next && reciprocal_step_next == 5'd1;
+            reciprocal_error  <= reciprocal_run_next && (reciprocal_step_next == 5'd4 || reciprocal_step_next == 5'd10);
+            reciprocal_update <= reciprocal_run_next && (reciprocal_step_next == 5'd7 || reciprocal_step_next == 5'd13);
         end
     end
 
     always_ff @(posedge clk) begin
         if (reciprocal_start)
             reciprocal_d <= norm_mantissa;
-        if (reciprocal_run && reciprocal_step == 5'd1)
+        if (reciprocal_seed)
             reciprocal_y <= SEED[reciprocal_d[13:9]];
-        if (reciprocal_run && (reciprocal_step == 5'd4 || reciprocal_step == 5'd10))
+        if (reciprocal_error)
             reciprocal_e <= 16'(((33'sd1 <<< 30) - 33'(multiplier_product[0]) + 33'sd16384) >>> 15);
-        if (reciprocal_run && (reciprocal_step == 5'd7 || reciprocal_step == 5'd13))
+        if (reciprocal_update)
             reciprocal_y <= saturate16((33'(multiplier_product[0]) + 33'sd8192) >>> 14);
     end
 
@@ -1278,6 +1461,20 @@ module cg_solver (
     // pAp, rr, alpha and beta
 
     logic signed [11:0] curvature_exponent;
+    logic signed [11:0] rr_base;
+    logic signed [11:0] alpha_base;
+    logic signed [11:0] beta_base;
+    logic [5:0]         norm_offset;
+
+    // add everything but the normalizer's length ahead of time; its operands are stable for a cycle or more
+    // before each use, so the exponents need one short add after the length
+    assign norm_offset = norm_positive ? norm_length : 6'd15;
+
+    always_ff @(posedge clk) begin
+        rr_base    <= 12'sd2 * (er + 12'(square_shift)) - 12'sd15;
+        alpha_base <= rr_exponent - 12'sd29 - curvature_exponent - ep - eq - 12'sd15;
+        beta_base  <= rr_exponent - 12'sd29 - rr_old_exponent - 12'sd15;
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n)
@@ -1294,48 +1491,92 @@ module cg_solver (
         if (at_rr_norm) begin
             rr_old_exponent <= rr_exponent;
             rr_mantissa     <= norm_mantissa;
-            rr_exponent     <= norm_exponent + 12'sd2 * (er + 12'(square_shift));
+            rr_exponent     <= rr_base + 12'(norm_offset);
         end
-        if (iteration_at(iterating, iteration_cycle, OLD_RECIPROCAL + 14))
+        if (at_old_reciprocal_done)
             rr_reciprocal <= reciprocal_y;
         if (at_alpha_norm) begin
             alpha       <= stopped ? 16'd0 : norm_mantissa;
-            ea          <= rr_exponent - 12'sd29 - curvature_exponent - ep - eq + norm_exponent;
+            ea          <= alpha_base + 12'(norm_offset);
             ep_step     <= ep;
             step_buffer <= direction_buffer;
         end
         if (at_beta_norm) begin
             beta <= norm_mantissa;
-            eb   <= rr_exponent - 12'sd29 - rr_old_exponent + norm_exponent;
+            eb   <= beta_base + 12'(norm_offset);
         end
     end
 
-    // multiplier operands
+    // select the multiplier operands one cycle ahead, in the order of priority
+    logic multiply_stream;
+    logic multiply_beta;
+    logic multiply_update;
+    logic multiply_dy;
+    logic multiply_ye;
+    logic multiply_alpha;
+    logic multiply_rr;
+
+    always_ff @(posedge clk) begin
+        logic taken;
+        if (!rst_n) begin
+            multiply_stream <= 1'b0;
+            multiply_beta   <= 1'b0;
+            multiply_update <= 1'b0;
+            multiply_dy     <= 1'b0;
+            multiply_ye     <= 1'b0;
+            multiply_alpha  <= 1'b0;
+            multiply_rr     <= 1'b0;
+        end else begin
+            taken           = stream_valid[0] && !stream_from_x_next;
+            multiply_stream <= taken;
+            multiply_beta   <= taken && !stream_no_beta_next;
+            multiply_update <= !taken && update_read_p[2];
+            taken           = taken || update_read_p[2];
+            multiply_dy     <= !taken && reciprocal_run_next
+                               && (reciprocal_step_next == 5'd2 || reciprocal_step_next == 5'd8);
+            taken           = taken || (reciprocal_run_next
+                                        && (reciprocal_step_next == 5'd2 || reciprocal_step_next == 5'd8));
+            multiply_ye     <= !taken && reciprocal_run_next
+                               && (reciprocal_step_next == 5'd5 || reciprocal_step_next == 5'd11);
+            taken           = taken || (reciprocal_run_next
+                                        && (reciprocal_step_next == 5'd5 || reciprocal_step_next == 5'd11));
+            multiply_alpha  <= !taken && at_alpha_select;
+            multiply_rr     <= !taken && !at_alpha_select && at_beta_select;
+        end
+    end
+
     always_comb begin
         multiplier_a[0] = '0;
         multiplier_b[0] = '0;
         multiplier_a[1] = '0;
         multiplier_b[1] = '0;
-        if (stream_valid[1] && !stream_from_x) begin
-            multiplier_a[0] = stream_no_beta ? 16'sd0 : signed'(beta);
+        if (multiply_beta) begin
+            multiplier_a[0] = signed'(beta);
+            multiplier_a[1] = signed'(beta);
+        end
+        if (multiply_stream) begin
             multiplier_b[0] = stream_p_real;
-            multiplier_a[1] = stream_no_beta ? 16'sd0 : signed'(beta);
             multiplier_b[1] = stream_p_imag;
-        end else if (update_multiply) begin
+        end
+        if (multiply_update) begin
             multiplier_a[0] = signed'(alpha);
             multiplier_b[0] = signed'(vec_data[15:0]);
             multiplier_a[1] = signed'(alpha);
             multiplier_b[1] = signed'(vec_data[31:16]);
-        end else if (reciprocal_run && (reciprocal_step == 5'd2 || reciprocal_step == 5'd8)) begin
+        end
+        if (multiply_dy) begin
             multiplier_a[0] = signed'(reciprocal_d);
             multiplier_b[0] = signed'(reciprocal_y);
-        end else if (reciprocal_run && (reciprocal_step == 5'd5 || reciprocal_step == 5'd11)) begin
+        end
+        if (multiply_ye) begin
             multiplier_a[0] = signed'(reciprocal_y);
             multiplier_b[0] = signed'(reciprocal_e);
-        end else if (at_alpha_product) begin
+        end
+        if (multiply_alpha) begin
             multiplier_a[0] = signed'(rr_mantissa);
             multiplier_b[0] = signed'(reciprocal_y);
-        end else if (at_beta_product) begin
+        end
+        if (multiply_rr) begin
             multiplier_a[0] = signed'(rr_mantissa);
             multiplier_b[0] = signed'(rr_reciprocal);
         end

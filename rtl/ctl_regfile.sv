@@ -87,6 +87,7 @@ module ctl_regfile (
   logic        value_bad;
   logic        config_write;
   logic        control_write;
+  logic        prototype_write;
   logic        start_accepted;
   logic        clear_results;
   logic        done_q;
@@ -192,6 +193,10 @@ module ctl_regfile (
   assign config_write  = write_enable & guarded & !busy & !value_bad;
   assign control_write = write_enable & sel_control_q;
 
+  // Leave the value check out of the tap write. No tap value is refused, and the check would sit in front of
+  // the 256 tap enables.
+  assign prototype_write = write_enable & sel_prototype_q & !busy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_capture_offset  <= 12'd0;
@@ -228,7 +233,7 @@ module ctl_regfile (
     for (int k = 0; k < 16; k++) begin
       if (!rst_n) begin
         taps_q[k] <= PROTOTYPE_RESET[16*k +: 16];
-      end else if (config_write & sel_prototype_q & (address[3:0] == 4'(k))) begin
+      end else if (prototype_write & (address[3:0] == 4'(k))) begin
         taps_q[k] <= write_data[15:0];
       end
     end

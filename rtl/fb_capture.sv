@@ -120,9 +120,11 @@ module fb_capture (
     .q   (drop_gray_synced)
   );
 
+  // Convert to binary by a prefix XOR in four levels, not a chain of fifteen
   always_comb begin
-    for (int i = 0; i < 16; i++)
-      drop_synced_binary[i] = ^(drop_gray_synced >> i);
+    drop_synced_binary = drop_gray_synced;
+    for (int span = 1; span < 16; span = span * 2)
+      drop_synced_binary = drop_synced_binary ^ (drop_synced_binary >> span);
   end
 
   always_ff @(posedge clk) begin

@@ -119,6 +119,50 @@ module grackle_dpd (
     .rst_out_n (ctl_tx_rst_n)
   );
 
+  // Reset copies of the units
+  // Give every unit its own registered copy of the synchronized reset, so that no net fans out to the whole
+  // domain. Each copy asserts with the pin and releases one cycle after the synchronizer, and every unit of a
+  // domain leaves reset in the same cycle. The keep stops synthesis from merging the copies.
+  localparam int TX_LINK = 0;
+  localparam int TX_REF = 1;
+  localparam int TX_FB = 2;
+  localparam int TX_BANK = 3;
+  localparam int TX_BASIS = 4;
+  localparam int TX_LANES = 5;
+  localparam int TX_SOLVER = 6;
+  localparam int TX_SEQ = 7;
+  localparam int TX_COEF = 8;
+  localparam int TX_MEMORY = 9;
+  localparam int TX_COPIES = 10;
+
+  logic [TX_COPIES-1:0] tx_unit_rst_n;
+  logic                 orx_unit_rst_n;
+
+  for (genvar i = 0; i < TX_COPIES; i++) begin : g_tx_copy
+    logic stage;
+
+    (* keep *)
+    always_ff @(posedge clk_tx_root or negedge rst_tx_n) begin
+      if (!rst_tx_n)
+        stage <= 1'b0;
+      else
+        stage <= tx_rst_n;
+    end
+
+    assign tx_unit_rst_n[i] = test_mode ? rst_tx_n : stage;
+  end
+
+  logic orx_stage;
+
+  always_ff @(posedge clk_orx_root or negedge rst_orx_n) begin
+    if (!rst_orx_n)
+      orx_stage <= 1'b0;
+    else
+      orx_stage <= orx_rst_n;
+  end
+
+  assign orx_unit_rst_n = test_mode ? rst_orx_n : orx_stage;
+
   // Gated clocks of the engine units
   logic bank_clk_en;
   logic basis_clk_en;
@@ -205,7 +249,7 @@ module grackle_dpd (
     .pkt_out_valid       (pkt_out_valid),
     .pkt_out_ready       (pkt_out_ready),
     .clk                 (clk_tx_root),
-    .rst_n               (tx_rst_n),
+    .rst_n               (tx_unit_rst_n[TX_LINK]),
     .tx_ctl_rst_n        (tx_ctl_rst_n),
     .cfg_capture_offset  (cfg_capture_offset),
     .cfg_offset_written  (cfg_offset_written),
@@ -258,7 +302,7 @@ module grackle_dpd (
 
   ref_capture u_ref_capture (
     .clk        (clk_tx_root),
-    .rst_n      (tx_rst_n),
+    .rst_n      (tx_unit_rst_n[TX_REF]),
     .ref_data   (ref_data),
     .ref_valid  (ref_valid),
     .start      (cap_start),
@@ -273,12 +317,12 @@ module grackle_dpd (
 
   fb_capture u_fb_capture (
     .clk_orx        (clk_orx_root),
-    .orx_rst_n      (orx_rst_n),
+    .orx_rst_n      (orx_unit_rst_n),
     .orx_tx_rst_n   (orx_tx_rst_n),
     .fb_data        (fb_data),
     .fb_valid       (fb_valid),
     .clk            (clk_tx_root),
-    .rst_n          (tx_rst_n),
+    .rst_n          (tx_unit_rst_n[TX_FB]),
     .tx_orx_rst_n   (tx_orx_rst_n),
     .start          (cap_start),
     .cancel         (cap_cancel),
@@ -316,7 +360,7 @@ module grackle_dpd (
 
   analysis_bank u_analysis_bank (
     .clk           (clk_bank),
-    .rst_n         (tx_rst_n),
+    .rst_n         (tx_unit_rst_n[TX_BANK]),
     .start         (bank_start),
     .stream        (bank_stream),
     .done          (bank_done),
@@ -362,7 +406,7 @@ module grackle_dpd (
 
   basis_gen u_basis_gen (
     .clk           (clk_basis),
-    .rst_n         (tx_rst_n),
+    .rst_n         (tx_unit_rst_n[TX_BASIS]),
     .pass_start    (pass_start),
     .pass_subband  (pass_subband),
     .pass_u0       (pass_u0),
@@ -416,7 +460,7 @@ module grackle_dpd (
 
   mac_array #(.LANES(LANES)) u_mac_array (
     .clk             (clk_lanes),
-    .rst_n           (tx_rst_n),
+    .rst_n           (tx_unit_rst_n[TX_LANES]),
     .op_valid        (op_valid),
     .op_first        (op_first),
     .op_last         (op_last),
@@ -471,7 +515,7 @@ module grackle_dpd (
 
   cg_solver u_cg_solver (
     .clk             (clk_solver),
-    .rst_n           (tx_rst_n),
+    .rst_n           (tx_unit_rst_n[TX_SOLVER]),
     .solve_start     (solve_start),
     .solve_subband   (solve_subband),
     .iterations      (cfg_iterations),
@@ -533,7 +577,7 @@ module grackle_dpd (
 
   adapt_seq u_adapt_seq (
     .clk                 (clk_tx_root),
-    .rst_n               (tx_rst_n),
+    .rst_n               (tx_unit_rst_n[TX_SEQ]),
     .cmd_start           (cmd_start),
     .cmd_abort           (cmd_abort),
     .cfg_capture_timeout (cfg_capture_timeout),
@@ -590,7 +634,7 @@ module grackle_dpd (
   // Coefficient port
   coef_port u_coef_port (
     .clk         (clk_tx_root),
-    .rst_n       (tx_rst_n),
+    .rst_n       (tx_unit_rst_n[TX_COEF]),
     .coef_valid  (coef_valid),
     .coef_index  (coef_index),
     .coef_value  (coef_value),
@@ -660,7 +704,7 @@ module grackle_dpd (
   // Memories
   sram_256x128 u_raw_ref (
     .clk   (clk_tx_root),
-    .rst_n (tx_rst_n),
+    .rst_n (tx_unit_rst_n[TX_MEMORY]),
     .req   (raw_ref_req),
     .write (raw_ref_write),
     .addr  (raw_ref_addr),
@@ -670,7 +714,7 @@ module grackle_dpd (
 
   sram_256x128 u_raw_fb (
     .clk   (clk_tx_root),
-    .rst_n (tx_rst_n),
+    .rst_n (tx_unit_rst_n[TX_MEMORY]),
     .req   (raw_fb_req),
     .write (raw_fb_write),
     .addr  (raw_fb_addr),
@@ -680,7 +724,7 @@ module grackle_dpd (
 
   sram_256x128 u_sub_ref (
     .clk   (clk_tx_root),
-    .rst_n (tx_rst_n),
+    .rst_n (tx_unit_rst_n[TX_MEMORY]),
     .req   (sub_ref_req),
     .write (sub_ref_write),
     .addr  (sub_ref_addr),
@@ -690,7 +734,7 @@ module grackle_dpd (
 
   sram_256x128 u_sub_fb (
     .clk   (clk_tx_root),
-    .rst_n (tx_rst_n),
+    .rst_n (tx_unit_rst_n[TX_MEMORY]),
     .req   (sub_fb_req),
     .write (sub_fb_write),
     .addr  (sub_fb_addr),
@@ -700,7 +744,7 @@ module grackle_dpd (
 
   sram_256x64 u_gram0 (
     .clk   (clk_tx_root),
-    .rst_n (tx_rst_n),
+    .rst_n (tx_unit_rst_n[TX_MEMORY]),
     .req   (gram_req[0]),
     .write (gram_write),
     .addr  (gram_addr),
@@ -710,7 +754,7 @@ module grackle_dpd (
 
   sram_256x64 u_gram1 (
     .clk   (clk_tx_root),
-    .rst_n (tx_rst_n),
+    .rst_n (tx_unit_rst_n[TX_MEMORY]),
     .req   (gram_req[1]),
     .write (gram_write),
     .addr  (gram_addr),
@@ -720,7 +764,7 @@ module grackle_dpd (
 
   sram_256x64 u_gram2 (
     .clk   (clk_tx_root),
-    .rst_n (tx_rst_n),
+    .rst_n (tx_unit_rst_n[TX_MEMORY]),
     .req   (gram_req[2]),
     .write (gram_write),
     .addr  (gram_addr),
@@ -730,7 +774,7 @@ module grackle_dpd (
 
   sram_256x64 u_gram3 (
     .clk   (clk_tx_root),
-    .rst_n (tx_rst_n),
+    .rst_n (tx_unit_rst_n[TX_MEMORY]),
     .req   (gram_req[3]),
     .write (gram_write),
     .addr  (gram_addr),
@@ -740,7 +784,7 @@ module grackle_dpd (
 
   sram_128x64 u_vec (
     .clk   (clk_tx_root),
-    .rst_n (tx_rst_n),
+    .rst_n (tx_unit_rst_n[TX_MEMORY]),
     .req   (vec_req),
     .write (vec_write),
     .addr  (vec_addr),

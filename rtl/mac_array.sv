@@ -68,7 +68,6 @@ module mac_array #(
     logic               group_ready;
 
     // pipeline tags, one per stage after the multiplier inputs
-    logic       entry_mode;
     logic       build_tag [1:3];
     logic       first_tag [1:3];
     logic       last_tag [1:3];
@@ -80,13 +79,22 @@ module mac_array #(
     logic       dot_tag [1:5];
 
     logic signed [32:0] pair_sum [PAIRS];
+    logic [PAIRS-1:0]   pair_subtract;
     logic signed [39:0] accumulator [PAIRS];
     logic signed [39:0] accumulator_next [PAIRS];
+    logic [PAIRS-1:0]   operand_store;
+    logic [PAIRS-1:0]   operand_hold;
+    logic [PAIRS-1:0]   accumulate;
+    logic [TERMS-1:0]   read_select;
+    logic               read_forward;
     logic signed [39:0] store_read_real;
     logic signed [39:0] store_read_imag;
-    logic [4:0]         store_read_index;
-    logic               store_write;
-    logic [4:0]         store_write_index;
+    logic signed [39:0] store_operand_real;
+    logic signed [39:0] store_operand_imag;
+    logic               next_row_done;
+    logic               next_write;
+    logic [4:0]         next_write_index;
+    logic [TERMS-1:0]   write_select;
     logic signed [39:0] store_write_real;
     logic signed [39:0] store_write_imag;
     logic               row_done;
@@ -94,9 +102,9 @@ module mac_array #(
     logic signed [39:0] dot_high;
 
     function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
-        if (value > 18'sd32767)
+        if (!value[17] && value[16:15] != '0)
             return 16'sd32767;
-        if (value < -18'sd32767)
+        if (value[17] && (!(&value[16:15]) || value[14:0] == '0))
             return -16'sd32767;
         return value[15:0];
     endfunction
@@ -125,12 +133,15 @@ module mac_array #(
         end
     end
 
-    // round and saturate to q16
+    // round and saturate to q16, and hold zero in every other cycle
     always_ff @(posedge clk) begin
-        if (group_ready) begin
-            for (int e = 0; e < GROUP; e++) begin
+        for (int e = 0; e < GROUP; e++) begin
+            if (group_ready) begin
                 q_real[e] <= saturate16((group_real_shifted[e] + 18'sd1) >>> 1);
                 q_imag[e] <= saturate16((group_imag_shifted[e] + 18'sd1) >>> 1);
+            end else begin
+                q_real[e] <= '0;
+                q_imag[e] <= '0;
             end
         end
     end
@@ -145,65 +156,47 @@ module mac_array #(
         end
     end
 
-    // select the lane operands
-    assign entry_mode = op_valid || lane_product;
-
+    // combine the lane operands: every solver operand is zero while unused, and the build operands are
+    // gated here, so an OR replaces the mode select in front of the multipliers
     always_comb begin
         logic signed [15:0] u0_real, u0_imag, v0_real, v0_imag;
         logic signed [15:0] u1_real, u1_imag, v1_real, v1_imag;
-        if (lane_product) begin
-            u0_real = lane_gram[15:0];
-            u0_imag = lane_gram[31:16];
-            u1_real = lane_gram[15:0];
-            u1_imag = lane_gram[31:16];
-            v0_real = lane_row[15:0];
-            v0_imag = lane_row[31:16];
-            v1_real = lane_mirror[15:0];
-            v1_imag = lane_mirror[31:16];
-        end else begin
-            u0_real = op_u0[15:0];
-            u0_imag = op_u0[31:16];
-            u1_real = op_u1[15:0];
-            u1_imag = op_u1[31:16];
-            v0_real = op_v0[15:0];
-            v0_imag = op_v0[31:16];
-            v1_real = op_v1[15:0];
-            v1_imag = op_v1[31:16];
+        logic signed [15:0] build [8];
+        for (int k = 0; k < 2; k++) begin
+            build[k]     = op_valid ? op_u0[16 * k +: 16] : 16'sd0;
+            build[2 + k] = op_valid ? op_u1[16 * k +: 16] : 16'sd0;
+            build[4 + k] = op_valid ? op_v0[16 * k +: 16] : 16'sd0;
+            build[6 + k] = op_valid ? op_v1[16 * k +: 16] : 16'sd0;
         end
-        if (entry_mode) begin
-            lane_a[0] = u0_real;
-            lane_a[1] = u0_imag;
-            lane_a[2] = u0_real;
-            lane_a[3] = u0_imag;
-            lane_a[4] = u1_real;
-            lane_a[5] = u1_imag;
-            lane_a[6] = u1_real;
-            lane_a[7] = u1_imag;
-        end else begin
-            for (int e = 0; e < PAIRS; e++) begin
-                lane_a[2 * e]     = lane_scale ? signed'(lane_factor) : signed'(lane_u[32 * e +: 16]);
-                lane_a[2 * e + 1] = lane_scale ? signed'(lane_factor) : signed'(lane_u[32 * e + 16 +: 16]);
-            end
-        end
-        if (entry_mode) begin
-            lane_b[0] = v0_real;
-            lane_b[1] = v0_imag;
-            lane_b[2] = v0_imag;
-            lane_b[3] = v0_real;
-            lane_b[4] = v1_real;
-            lane_b[5] = v1_imag;
-            lane_b[6] = v1_imag;
-            lane_b[7] = v1_real;
-        end else begin
-            for (int e = 0; e < PAIRS; e++) begin
-                if (lane_scale || lane_dot_store) begin
-                    lane_b[2 * e]     = q_real[e];
-                    lane_b[2 * e + 1] = q_imag[e];
-                end else begin
-                    lane_b[2 * e]     = lane_v[32 * e +: 16];
-                    lane_b[2 * e + 1] = lane_v[32 * e + 16 +: 16];
-                end
-            end
+        u0_real = build[0] | lane_gram[15:0];
+        u0_imag = build[1] | lane_gram[31:16];
+        u1_real = build[2] | lane_gram[15:0];
+        u1_imag = build[3] | lane_gram[31:16];
+        v0_real = build[4] | lane_row[15:0];
+        v0_imag = build[5] | lane_row[31:16];
+        v1_real = build[6] | lane_mirror[15:0];
+        v1_imag = build[7] | lane_mirror[31:16];
+        lane_a[0] = u0_real;
+        lane_a[1] = u0_imag;
+        lane_a[2] = u0_real;
+        lane_a[3] = u0_imag;
+        lane_a[4] = u1_real;
+        lane_a[5] = u1_imag;
+        lane_a[6] = u1_real;
+        lane_a[7] = u1_imag;
+        lane_b[0] = v0_real;
+        lane_b[1] = v0_imag;
+        lane_b[2] = v0_imag;
+        lane_b[3] = v0_real;
+        lane_b[4] = v1_real;
+        lane_b[5] = v1_imag;
+        lane_b[6] = v1_imag;
+        lane_b[7] = v1_real;
+        for (int e = 0; e < PAIRS; e++) begin
+            lane_a[2 * e]     = lane_a[2 * e] | signed'(lane_factor) | signed'(lane_u[32 * e +: 16]);
+            lane_a[2 * e + 1] = lane_a[2 * e + 1] | signed'(lane_factor) | signed'(lane_u[32 * e + 16 +: 16]);
+            lane_b[2 * e]     = lane_b[2 * e] | q_real[e] | signed'(lane_v[32 * e +: 16]);
+            lane_b[2 * e + 1] = lane_b[2 * e + 1] | q_imag[e] | signed'(lane_v[32 * e + 16 +: 16]);
         end
     end
 
@@ -259,85 +252,105 @@ module mac_array #(
         end
     end
 
-    // pre-add each pair: row and mirror terms in the product, conj(u) v in the build
+    // pre-add each pair: row and mirror terms in the product, conj(u) v in the build, sums in a reduction.
+    // Decode the add or subtract of each pair one stage ahead. The sums load every cycle, because each is
+    // used only in the cycle after it is formed.
     always_ff @(posedge clk) begin
-        if (product_tag[2]) begin
-            pair_sum[0] <= 33'(product[0]) - 33'(product[1]);
-            pair_sum[1] <= 33'(product[2]) + 33'(product[3]);
-            pair_sum[2] <= 33'(product[4]) + 33'(product[5]);
-            pair_sum[3] <= 33'(product[6]) - 33'(product[7]);
-        end else if (build_tag[2]) begin
-            pair_sum[0] <= 33'(product[0]) + 33'(product[1]);
-            pair_sum[1] <= 33'(product[2]) - 33'(product[3]);
-            pair_sum[2] <= 33'(product[4]) + 33'(product[5]);
-            pair_sum[3] <= 33'(product[6]) - 33'(product[7]);
-        end else if (dot_tag[2]) begin
-            for (int e = 0; e < PAIRS; e++)
+        pair_subtract[0] <= product_tag[1];
+        pair_subtract[1] <= build_tag[1] && !product_tag[1];
+        pair_subtract[2] <= 1'b0;
+        pair_subtract[3] <= product_tag[1] || build_tag[1];
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < PAIRS; e++) begin
+            if (pair_subtract[e])
+                pair_sum[e] <= 33'(product[2 * e]) - 33'(product[2 * e + 1]);
+            else
                 pair_sum[e] <= 33'(product[2 * e]) + 33'(product[2 * e + 1]);
         end
     end
 
-    // read the store entry of the accumulating element, or of a read-out
-    assign store_read_index = lane_read ? lane_index : index_tag[3];
-    assign store_read_real  = store_real[store_read_index];
-    assign store_read_imag  = store_imag[store_read_index];
-
+    // read out a store entry
     always_ff @(posedge clk) begin
         if (lane_read)
-            lane_read_data <= {store_read_imag, store_read_real};
+            lane_read_data <= {store_imag[lane_index], store_real[lane_index]};
     end
 
-    // accumulate: the operand select picks zero, the accumulator or a store entry
-    always_comb begin
-        logic signed [39:0] operand [PAIRS];
-        for (int e = 0; e < PAIRS; e++)
-            operand[e] = accumulator[e];
-        if (product_tag[3]) begin
-            if (diagonal_tag[3]) begin
-                operand[0] = first_row_tag[3] ? 40'sd0 : store_read_real;
-                operand[1] = first_row_tag[3] ? 40'sd0 : store_read_imag;
-            end
-            operand[2] = first_row_tag[3] ? 40'sd0 : store_read_real;
-            operand[3] = first_row_tag[3] ? 40'sd0 : store_read_imag;
-        end else if (first_tag[3]) begin
-            for (int e = 0; e < PAIRS; e++)
-                operand[e] = 40'sd0;
-        end
-        for (int e = 0; e < PAIRS; e++)
-            accumulator_next[e] = operand[e] + 40'(pair_sum[e]);
-    end
-
-    always_ff @(posedge clk) begin
-        if (product_tag[3]) begin
-            accumulator[0] <= accumulator_next[0];
-            accumulator[1] <= accumulator_next[1];
-        end else if (build_tag[3] || dot_tag[3]) begin
-            for (int e = 0; e < PAIRS; e++)
-                accumulator[e] <= accumulator_next[e];
-        end
-    end
-
-    // write mirrored sums to their rows, and a finished row to its own entry
-    assign row_done = (product_tag[3] && diagonal_tag[3] && !first_row_tag[3]) || flush_tag[3];
-
-    always_comb begin
-        store_write       = 1'b0;
-        store_write_index = index_tag[3];
-        store_write_real  = accumulator_next[2];
-        store_write_imag  = accumulator_next[3];
-        if (row_done) begin
-            store_write       = 1'b1;
-            store_write_index = flush_tag[3] ? 5'd19 : index_tag[3] - 5'd1;
-            store_write_real  = accumulator[0];
-            store_write_imag  = accumulator[1];
-        end else if (product_tag[3] && !diagonal_tag[3]) begin
-            store_write = 1'b1;
-        end
-    end
+    // decode the store entry that the element in stage 2 reads and the one it writes in stage 3
+    assign next_row_done    = (product_tag[2] && diagonal_tag[2] && !first_row_tag[2]) || flush_tag[2];
+    assign next_write       = next_row_done || (product_tag[2] && !diagonal_tag[2]);
+    assign next_write_index = !next_row_done ? index_tag[2] : flush_tag[2] ? 5'd19 : index_tag[2] - 5'd1;
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < TERMS; k++) begin
-            if (store_write && store_write_index == 5'(k)) begin
+            read_select[k]  <= index_tag[1] == 5'(k);
+            write_select[k] <= next_write && next_write_index == 5'(k);
+        end
+        read_forward <= next_write && next_write_index == index_tag[1];
+        row_done     <= next_row_done;
+    end
+
+    always_comb begin
+        store_read_real = '0;
+        store_read_imag = '0;
+        for (int k = 0; k < TERMS; k++) begin
+            store_read_real = store_read_real | (read_select[k] ? store_real[k] : 40'sd0);
+            store_read_imag = store_read_imag | (read_select[k] ? store_imag[k] : 40'sd0);
+        end
+    end
+
+    // read the store one stage early, taking the entry that stage 3 writes in the same cycle.
+    // Row 19 reads its entry right after row 18 has written it, so the forward is needed.
+    always_ff @(posedge clk) begin
+        if (first_row_tag[2]) begin
+            store_operand_real <= '0;
+            store_operand_imag <= '0;
+        end else if (read_forward) begin
+            store_operand_real <= store_write_real;
+            store_operand_imag <= store_write_imag;
+        end else begin
+            store_operand_real <= store_read_real;
+            store_operand_imag <= store_read_imag;
+        end
+    end
+
+    // decode the accumulator operand and enable of each pair one stage ahead:
+    // the row pairs start from the store on the diagonal, the mirror pairs on every product element
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < PAIRS; e++) begin
+            logic from_store;
+            from_store         = (e < 2) ? product_tag[2] && diagonal_tag[2] : product_tag[2];
+            operand_store[e]   <= from_store;
+            operand_hold[e]    <= !from_store && !(!product_tag[2] && first_tag[2]);
+            accumulate[e]      <= ((e < 2) && product_tag[2]) || build_tag[2] || dot_tag[2];
+        end
+    end
+
+    // accumulate: the operand is zero, the accumulator or a store entry
+    always_comb begin
+        for (int e = 0; e < PAIRS; e++) begin
+            logic signed [39:0] operand;
+            logic signed [39:0] entry;
+            entry               = e[0] ? store_operand_imag : store_operand_real;
+            operand             = (operand_store[e] ? entry : 40'sd0) | (operand_hold[e] ? accumulator[e] : 40'sd0);
+            accumulator_next[e] = operand + 40'(pair_sum[e]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < PAIRS; e++)
+            if (accumulate[e])
+                accumulator[e] <= accumulator_next[e];
+    end
+
+    // write mirrored sums to their rows, and a finished row to its own entry
+    assign store_write_real = row_done ? accumulator[0] : accumulator_next[2];
+    assign store_write_imag = row_done ? accumulator[1] : accumulator_next[3];
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < TERMS; k++) begin
+            if (write_select[k]) begin
                 store_real[k] <= store_write_real;
                 store_imag[k] <= store_write_imag;
             end

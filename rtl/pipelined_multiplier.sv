@@ -10,32 +10,79 @@ module pipelined_multiplier #(
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
-  // Split b three ways, so that each partial product fits one cycle with the booth tree and its adder
-  localparam int DIGIT = 6;
-  localparam int HIGH_WIDTH = B_WIDTH - 2 * DIGIT;
   localparam int WIDTH = A_WIDTH + B_WIDTH;
+  localparam int ROWS = B_WIDTH + 1;
 
-  logic signed [DIGIT:0]                b_low;
-  logic signed [DIGIT:0]                b_middle;
-  logic signed [HIGH_WIDTH-1:0]         b_high;
-  logic signed [A_WIDTH+DIGIT:0]        partial_low;
-  logic signed [A_WIDTH+DIGIT:0]        partial_middle;
-  logic signed [A_WIDTH+HIGH_WIDTH-1:0] partial_high;
+  // rows left after each level of 3:2 compression
+  function automatic int rows_at(input int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++)
+      count = 2 * (count / 3) + count % 3;
+    return count;
+  endfunction
 
-  assign b_low = {1'b0, b[DIGIT-1:0]};
-  assign b_middle = {1'b0, b[2*DIGIT-1:DIGIT]};
-  assign b_high = b[B_WIDTH-1:2*DIGIT];
+  function automatic int level_count();
+    int level;
+    level = 0;
+    while (rows_at(level) > 2)
+      level++;
+    return level;
+  endfunction
 
-  // Form the partial products
+  localparam int LEVELS = level_count();
+
+  logic [WIDTH-1:0] partial [ROWS];
+  logic [WIDTH-1:0] reduced [ROWS];
+  logic [WIDTH-1:0] next [ROWS];
+  logic [WIDTH-1:0] sum;
+  logic [WIDTH-1:0] carry;
+
+  // Form the partial products in Baugh-Wooley form: the sign terms are inverted and a constant
+  // 2^(A-1) + 2^(B-1) + 2^(A+B-1) completes them, so that no row needs sign extension.
+  localparam logic [A_WIDTH-1:0] SIGN_BIT = A_WIDTH'(1) << (A_WIDTH - 1);
+  localparam logic [A_WIDTH-1:0] VALUE_BITS = ~SIGN_BIT;
+
+  always_comb begin
+    for (int i = 0; i < B_WIDTH; i++) begin
+      if (i == B_WIDTH - 1)
+        partial[i] = WIDTH'((a & {A_WIDTH{b[i]}}) ^ VALUE_BITS) << i;
+      else
+        partial[i] = WIDTH'((a & {A_WIDTH{b[i]}}) ^ SIGN_BIT) << i;
+    end
+    partial[B_WIDTH] = (WIDTH'(1) << (A_WIDTH - 1)) + (WIDTH'(1) << (B_WIDTH - 1)) + (WIDTH'(1) << (WIDTH - 1));
+  end
+
+  // Reduce the rows to a sum and a carry vector with full adders, one level of 3:2 compressors at a time
+  always_comb begin
+    reduced = partial;
+    for (int l = 0; l < LEVELS; l++) begin
+      next = '{default: '0};
+      for (int g = 0; g < ROWS / 3; g++) begin
+        if (g < rows_at(l) / 3) begin
+          next[2 * g] = reduced[3 * g] ^ reduced[3 * g + 1] ^ reduced[3 * g + 2];
+          next[2 * g + 1] = ((reduced[3 * g] & reduced[3 * g + 1])
+                           | (reduced[3 * g] & reduced[3 * g + 2])
+                           | (reduced[3 * g + 1] & reduced[3 * g + 2])) << 1;
+        end
+      end
+      for (int m = 0; m < 2; m++) begin
+        if (m < rows_at(l) % 3)
+          next[2 * (rows_at(l) / 3) + m] = reduced[3 * (rows_at(l) / 3) + m];
+      end
+      reduced = next;
+    end
+  end
+
+  // Register the two vectors
   always_ff @(posedge clk) begin
-    partial_low <= a * b_low;
-    partial_middle <= a * b_middle;
-    partial_high <= a * b_high;
+    sum <= reduced[0];
+    carry <= reduced[1];
   end
 
   // Add them
   always_ff @(posedge clk) begin
-    product <= WIDTH'(partial_low) + (WIDTH'(partial_middle) <<< DIGIT) + (WIDTH'(partial_high) <<< (2 * DIGIT));
+    product <= sum + carry;
   end
 
 endmodule

@@ -24,6 +24,7 @@ MINIMUM_SPACING = 249
 BENCHES = {
     "analysis_bank_tb": ["rtl/pipelined_multiplier.sv", "rtl/analysis_bank.sv"],
     "basis_gen_tb": ["rtl/pipelined_multiplier.sv", "rtl/squarer.sv", "rtl/basis_term.sv", "rtl/basis_gen.sv"],
+    "squarer_tb": ["rtl/squarer.sv"],
 }
 MEMORY_FILES = ["rtl/sram_256x128.sv", "sim/fakeram_256x128.sv"]
 
@@ -159,6 +160,8 @@ def make_cases(rng):
                rng.randrange(bank.SUBBANDS), random_selectors(rng)) for _ in range(120)]
     cases["basis_random"] = ("basis_gen_tb", basis_case("basis_random", random_subband_words(rng),
                                                         random_subband_words(rng), passes))
+    # The squarer bench checks every input against its own reference and reads no case files
+    cases["squarer_all"] = ("squarer_tb", os.path.join(BUILD, "cases", "squarer_all"))
     return cases
 
 
