@@ -144,7 +144,7 @@ STATUS.CLEARING is set. ``CONTROL`` is always accepted.
 bit   name                 set by, cleared by
 ====  ===================  ========================================================================================
 0     ``BUSY``             an adaptation runs
-1     ``CLEARING``         the post-reset clear runs (set during and after ``rst_tx_n`` for 256 + 2 cycles)
+1     ``CLEARING``         the post-reset clear runs (set during ``rst_tx_n`` and for 256 + 3 cycles after its release)
 2     ``DONE``             sticky: an adaptation sent its coefficients; cleared by CONTROL bit 2 or a start
 3     ``ABORTED``          sticky: an abort command ended an adaptation; cleared by CONTROL bit 2 or a start
 4     ``CAPTURE_TIMEOUT``  sticky: a capture did not finish within ``CAPTURE_TIMEOUT`` cycles; cleared by CONTROL bit 2 or a start
@@ -249,9 +249,16 @@ reset           clears                                           minimum length
                 the command parser and the response sender
 ==============  ===============================================  =========================================
 
-A reset enters its own domain at once and every other domain that it clears within three cycles of that domain's
-clock. A FIFO side stops in the cycle that its reset arrives and clears its pointers 16 of its own cycles later,
-when the other side has stopped too. The minimum lengths cover this for the slowest clock involved.
+A reset takes effect in its own domain at the first clock edge after it asserts, and in every other domain that it
+clears at the third edge of that domain's clock, after two synchronizer flops. ``pkt_in_ready`` is low from the
+edge at which the reset that stops the link takes effect in ``clk_ctl``: the first ``clk_ctl`` edge after
+``rst_ctl_n`` asserts, and the third after ``rst_tx_n`` asserts. A word taken at an earlier edge is dropped with
+the command that it belongs to. A FIFO side stops in the cycle that its reset arrives and clears its pointers 16
+of its own cycles later, when the other side has stopped too.
+
+Each ``clk_tx`` unit, and the write side of the feedback FIFO, takes its reset through one more flop after the
+synchronizer, which asserts with the pin and releases one edge later. A release therefore reaches the logic three
+edges after the pin rises. The minimum lengths cover this for the slowest clock involved.
 
 ``rst_tx_n`` alone: an adaptation in progress is lost, the coefficient port stops (``coef_strobe`` low), and the
 post-reset clear runs after the release (Gram, scales and the solver memory become zero, every subband's

@@ -162,8 +162,8 @@ Test
 
 Full scan uses mux-D scan flip-flops on 16 chains, balanced by length and stitched by placement, with lockup
 latches where a chain changes clock domain and no chain ending on a synchronizer's first stage. The reset
-synchronizers' own-domain flip-flops have asynchronous resets, which no ASAP7 scan flip-flop has, so they are
-left out of the chains, and in test mode every synchronized reset is taken from its pin. In shift mode
+synchronizers' own-domain flip-flops, and the registered reset copy of each unit behind them, have asynchronous
+resets, which no ASAP7 scan flip-flop has, so they are left out of the chains, and in test mode every synchronized reset is taken from its pin. In shift mode
 (``test_mode`` = 1, ``scan_en`` = 1) ``scan_clk`` drives all three trees through the clock muxes. Clock gates are
 ICGs with their test enable tied to ``scan_en``. The scan ports stand in the RTL with their outputs tied low,
 and are listed as inserted.
