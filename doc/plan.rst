@@ -51,8 +51,25 @@ unit                 contents                                                   
 ``coef_port``        coefficient registers                                             1,000
 ===================  ================================================================  =================
 
-The first synthesis decides the real count, which is recorded in ``runs/``. If it is far from 50,000 the planned
-size is corrected here, and nothing is padded or cut.
+The first synthesis decides the real count, which is recorded in ``runs/``. It came out three times the plan,
+and the planned size is corrected here from it, with nothing padded or cut:
+
+===================================  ==================  ==================  ==================
+figure                               plan                first synthesis     pipelined RTL
+===================================  ==================  ==================  ==================
+cells after synthesis                about 50,500        155,323             171,335
+logic cells (buffers and ties aside) \                   143,900             158,347
+flip-flops                           \                   19,048              20,260
+standard-cell area after scan swap   about 7,000 um2     20,353 um2          21,659 um2
+core at 53%                          193 x 154 um        262.7 x 209.2 um    268.4 x 213.8 um
+===================================  ==================  ==================  ==================
+
+Most of the count is in the 16 x 16 multipliers (about 1,400 cells each after the carry-save rewrite, and 46 of
+them), the solver's register files and shifters, and the lanes' recirculation store. The logic cells exceed the
+150,000 that the size check allows against the locked ceiling of 100,000 cells, so that item is open. The plan's
+rule for the lane count (4 lanes when they come nearer the planned size and meet their own bound of 500 cycles)
+now points to 4 lanes, which would remove about half of ``mac_array``. The solver is built for 8 lanes only, so
+that change has not been made.
 
 The lane count is 8. One CG iteration on a 20-term block may take at most 1,600/LANES + 100 cycles (300 at 8
 lanes), and the schedule in :doc:`solver` takes fewer. Above 8 lanes the 210 triangle reads bind: 12 lanes would
