@@ -64,8 +64,8 @@ standard-cell area after scan swap   about 7,000 um2     20,353 um2          21,
 core at 53%                          193 x 154 um        262.7 x 209.2 um    268.4 x 213.8 um
 ===================================  ==================  ==================  ==================
 
-Most of the count is in the 16 x 16 multipliers (about 1,400 cells each after the carry-save rewrite, and 46 of
-them), the solver's register files and shifters, and the lanes' recirculation store. The logic cells exceed the
+Most of the count is in the 16 x 16 multipliers and squarers (about 1,400 cells a multiplier after the carry-save
+rewrite), the solver's register files and shifters, and the lanes' recirculation store. The logic cells exceed the
 150,000 that the size check allows against the locked ceiling of 100,000 cells, so that item is open. The plan's
 rule for the lane count (4 lanes when they come nearer the planned size and meet their own bound of 500 cycles)
 now points to 4 lanes, which would remove about half of ``mac_array``. The solver is built for 8 lanes only, so
