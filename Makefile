@@ -74,15 +74,16 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
 # Checks
-check-floorplan: $(RESULTS)/3_place.odb
+# These judge the databases as they are and never start a stage, so run make place first.
+check-floorplan:
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(RESULTS)/3_place.odb
 
-early: $(RESULTS)/3_place.odb
+early:
 	signoff run signoff/grackle_dpd.toml --early $(RESULTS)/3_place.odb
 
 ci: place check-floorplan early
 
-picture: $(RESULTS)/3_place.odb
+picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/3_place.odb runs/place_layout.png
 
 clean:

@@ -52,6 +52,12 @@ set_output_delay {*}$ctl_outside -max 1350 [get_ports {pkt_in_ready pkt_out_data
 set_output_delay {*}$ctl_outside -min 0 [get_ports {pkt_in_ready pkt_out_data[*] pkt_out_valid}]
 
 # South: scan
+# The scan ports have no function in this mode, since the scan enable is held low. They keep their shift-mode
+# budget, against clk_tx, so that every port is constrained.
+set_input_delay {*}$tx_outside -max 2500 [get_ports {scan_in[*]}]
+set_input_delay {*}$tx_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$tx_outside -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$tx_outside -min 0 [get_ports {scan_out[*]}]
 # The scan outputs are observed only in shift mode, where their budget is set
 set_false_path -to [get_ports {scan_out[*]}]
 

@@ -97,7 +97,7 @@ foreach name [dict keys $flops] {
     if { $next_name == $name } {
       continue
     }
-    if { ![dict exists $flops $next_name] } {
+    if { ![dict exists $flops $next_name] && [regexp {^(INV|BUF)} [[[$load getInst] getMaster] getName]] } {
       foreach inverter_load [[[[$load getInst] findITerm Y] getNet] getITerms] {
         set candidate [[$inverter_load getInst] getName]
         if { [dict exists $flops $candidate] && [[$inverter_load getMTerm] getName] == "D" } {
@@ -114,10 +114,6 @@ foreach name [dict keys $flops] {
 }
 puts "scan stitch: [dict size $follower] synchronizer first stages kept ahead of their second stage"
 
-# Order each domain along a serpentine of horizontal bands, so that neighbours in a chain are neighbours on the
-# die. A synchronizer pair moves as one unit at its first stage's place.
-set core [$block getCoreArea]
-set band [expr { ([$core yMax] - [$core yMin]) / (2 * $chain_count) }]
 # Put the largest domain in the middle, so that a chain passes only between it and each smaller domain. The SDC
 # bounds those crossings, while two small domains may have no path and so no bound between them.
 set sizes {}
@@ -128,6 +124,11 @@ set by_size [lmap pair [lsort -integer -index 1 [lsort -index 0 [lmap {domain co
   lindex $pair 0
 }]
 set domains [concat [lindex $by_size 0] [lindex $by_size end] [lrange $by_size 1 end-1]]
+
+# Order each domain along a serpentine of horizontal bands, so that neighbours in a chain are neighbours on the
+# die. A synchronizer pair moves as one unit at its first stage's place.
+set core [$block getCoreArea]
+set band [expr { ([$core yMax] - [$core yMin]) / (2 * $chain_count) }]
 set order {}
 foreach domain $domains {
   set units {}

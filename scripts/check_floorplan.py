@@ -164,23 +164,27 @@ proc source_of { iterm } {
   return ""
 }
 
-# Next element of a chain: the scan flop whose SI or the latch whose D the net reaches, through buffers
+# Next element of a chain: the scan flop whose SI or the latch whose D the net reaches, searching through the
+# buffer and inverter trees that repair put on the net
 proc next_element { net } {
-  for { set depth 0 } { $depth < 16 } { incr depth } {
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if { [string match SDF* $master] && $pin == "SI" } { return $iterm }
-      if { [string match DLL* $master] && $pin == "D" } { return $iterm }
-      if { [regexp {^(BUF|HB)} $master] && $pin == "A" } { set buffer $inst }
+  set frontier [list $net]
+  for { set depth 0 } { $depth < 16 && [llength $frontier] } { incr depth } {
+    set next_frontier {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } { continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if { [string match SDF* $master] && $pin == "SI" } { return $iterm }
+        if { [string match DLL* $master] && $pin == "D" } { return $iterm }
+        if { [regexp {^(BUF|HB|INV)} $master] } { lappend next_frontier [[$inst findITerm Y] getNet] }
+      }
+      foreach bterm [$net getBTerms] {
+        if { [string match scan_out* [$bterm getName]] } { return "port:[$bterm getName]" }
+      }
     }
-    foreach bterm [$net getBTerms] {
-      if { [string match scan_out* [$bterm getName]] } { return "port:[$bterm getName]" }
-    }
-    if { $buffer == "" } { return "" }
-    set net [[$buffer findITerm Y] getNet]
+    set frontier $next_frontier
   }
   return ""
 }
@@ -209,7 +213,9 @@ for { set chain 0 } { $chain < $::env(CHECK_CHAINS) } { incr chain } {
     if { [string match port:rst_* $source] } {
       set foreign 1
     } elseif { $source != "" && ![string match port:* $source] && [[$source getMaster] isSequential] } {
-      set foreign [expr { [domain [$source findITerm CLK]] != $own }]
+      set clock_pin [$source findITerm CLK]
+      if { $clock_pin == "NULL" } { set clock_pin [$source findITerm clk] }
+      set foreign [expr { $clock_pin != "NULL" && [domain $clock_pin] != $own }]
     }
     lappend elements "\{\"name\": [quote [$inst getName]], \"kind\": \"flop\", \"domain\": [quote $own], \"first_stage\": $foreign\}"
     incr chained

@@ -28,6 +28,14 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# The scan ports have no function in the functional mode, where the SDC gives them their shift-mode budget
+# against clk_tx
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
