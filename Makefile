@@ -88,3 +88,10 @@ picture:
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS)
+
+# Continuous-integration checks, as .ci/run calls them
+include scripts/checks.mk
+
+.PHONY: test
+test:
+	bash scripts/ci_checks.sh
