@@ -55,7 +55,7 @@ The first synthesis decides the real count, which is recorded in ``runs/``. It c
 and the planned size is corrected here from it, with nothing padded or cut:
 
 ===================================  ==================  ==================  ==================
-figure                               plan                first synthesis     pipelined RTL
+figure                               plan                r01, first          r01, second
 ===================================  ==================  ==================  ==================
 cells after synthesis                about 50,500        155,323             171,335
 logic cells (buffers and ties aside) \                   143,900             158,347
