@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding
-below was shown with a concrete failing case, and the plan was changed before the RTL was written. A second
+The plan was reviewed before design work, against the requirements alone. Each finding below was shown with a
+concrete failing case, and the plan was changed before the RTL was written. A second
 reading of the plan raised the cases numbered S1 to S6. The last column names the test or run that covers each
 finding; bench runs are named as in :doc:`verification`.
 
