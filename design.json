@@ -41,7 +41,7 @@
   "model": "model/adapt.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/grackle_dpd_func.sdc", "constraints/grackle_dpd_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/grackle_dpd_func.sdc"]},
   "goal": {"figure": "cg_iteration_over_bound_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Trends in systolic and cellular computation", "Systolic implementation of the Faddeev algorithm"]}
 }

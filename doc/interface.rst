@@ -80,17 +80,17 @@ write with a longer length still has all its data words removed from the link, a
 Words are processed in order. A word that cannot be written or read is skipped, later words are still processed,
 a skipped read word returns 0, and the trailer carries the status of the first failure.
 
-=====  ==============  ===================================================================================
-code   status          meaning
-=====  ==============  ===================================================================================
+=====  ================  ===================================================================================
+code   status            meaning
+=====  ================  ===================================================================================
 0x00   ``OK``
-0x01   ``BAD_OPCODE``  the header had an unknown opcode (the response header then has opcode ``0xF``)
-0x02   ``BAD_ADDRESS``  an address is unmapped, or a write went to a read-only register
-0x03   ``BAD_LENGTH``  length over 16
-0x04   ``BUSY``        refused while an adaptation or the post-reset clear runs
-0x05   ``BAD_VALUE``   a written value is out of its range
-0x06   ``CUT``         the response was cut by ``rst_tx_n`` and completed by the link
-=====  ==============  ===================================================================================
+0x01   ``BAD_OPCODE``    the header had an unknown opcode (the response header then has opcode ``0xF``)
+0x02   ``BAD_ADDRESS``   an address is unmapped, or a write went to a read-only register
+0x03   ``BAD_LENGTH``    length over 16
+0x04   ``BUSY``          refused while an adaptation or the post-reset clear runs
+0x05   ``BAD_VALUE``     a written value is out of its range
+0x06   ``CUT``           the response was cut by ``rst_tx_n`` and completed by the link
+=====  ================  ===================================================================================
 
 Framing
 ~~~~~~~
@@ -140,22 +140,22 @@ STATUS.CLEARING is set. ``CONTROL`` is always accepted.
 
 ``STATUS`` bits:
 
-====  ===================  ========================================================================================
-bit   name                 set by, cleared by
-====  ===================  ========================================================================================
-0     ``BUSY``             an adaptation runs
-1     ``CLEARING``         the post-reset clear runs (set during ``rst_tx_n`` and for 256 + 3 cycles after its release)
-2     ``DONE``             sticky: an adaptation sent its coefficients; cleared by CONTROL bit 2 or a start
-3     ``ABORTED``          sticky: an abort command ended an adaptation; cleared by CONTROL bit 2 or a start
-4     ``CAPTURE_TIMEOUT``  sticky: a capture did not finish within ``CAPTURE_TIMEOUT`` cycles; cleared by CONTROL bit 2 or a start
-5     ``FEEDBACK_BROKEN``  sticky: the feedback FIFO was reset, dropped a word or ran empty during a capture that
-                           finished; cleared by CONTROL bit 2 or a start
-6     ``ALIGN_STALE``      sticky: set at every feedback FIFO reset, dropped word and underflow; cleared by a write
-                           of ``CAPTURE_OFFSET``
-7     ``TX_RESET_SEEN``    sticky: set by ``rst_tx_n``; cleared by CONTROL bit 2
-11:8  ``SOLVE_STOPPED``    sticky, one bit a subband: a solve met p^H A p <= 0 or r^H r <= 0; cleared by CONTROL bit 2 or a start
-15:12 ``STEP``             the step that runs, as in the adaptation table; 0 when idle
-====  ===================  ========================================================================================
+=====  ===================  ========================================================================================
+bit    name                 set by, cleared by
+=====  ===================  ========================================================================================
+0      ``BUSY``             an adaptation runs
+1      ``CLEARING``         the post-reset clear runs (set during ``rst_tx_n`` and for 256 + 3 cycles after its release)
+2      ``DONE``             sticky: an adaptation sent its coefficients; cleared by CONTROL bit 2 or a start
+3      ``ABORTED``          sticky: an abort command ended an adaptation; cleared by CONTROL bit 2 or a start
+4      ``CAPTURE_TIMEOUT``  sticky: a capture did not finish within ``CAPTURE_TIMEOUT`` cycles; cleared by CONTROL bit 2 or a start
+5      ``FEEDBACK_BROKEN``  sticky: the feedback FIFO was reset, dropped a word or ran empty during a capture that
+                            finished; cleared by CONTROL bit 2 or a start
+6      ``ALIGN_STALE``      sticky: set at every feedback FIFO reset, dropped word and underflow; cleared by a write
+                            of ``CAPTURE_OFFSET``
+7      ``TX_RESET_SEEN``    sticky: set by ``rst_tx_n``; cleared by CONTROL bit 2
+11:8   ``SOLVE_STOPPED``    sticky, one bit a subband: a solve met p^H A p <= 0 or r^H r <= 0; cleared by CONTROL bit 2 or a start
+15:12  ``STEP``             the step that runs, as in the adaptation table; 0 when idle
+=====  ===================  ========================================================================================
 
 After ``rst_tx_n`` STATUS reads ``0x000000C2`` until the clear ends (``ALIGN_STALE`` is set because the feedback
 FIFO was reset too), and ``0x000000C0`` after it.

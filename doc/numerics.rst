@@ -96,17 +96,17 @@ Gram memory word map
 
 Each word is 64 bits, I in bits 31:0 and Q in bits 63:32.
 
-======  =====================================================================================
-word    contents
-======  =====================================================================================
-0-209   G(i, j) for i <= j, row by row, at 20 i - i (i - 1) / 2 + (j - i)
-210-229 c(i) = G(i, c), at 210 + i
-230-249 coefficient x(i), at 230 + i (format in :doc:`solver`); the post-reset clear leaves x(0) = 1.0
-        (word 230 = 2^24) and every other word zero
-250     s(0) to s(9), s(q) in bits 6q + 5 to 6q as a 6-bit signed number
-251     s(10) to s(19), likewise
-252     block exponent (see :doc:`solver`)
-======  =====================================================================================
+=======  =====================================================================================
+word     contents
+=======  =====================================================================================
+0-209    G(i, j) for i <= j, row by row, at 20 i - i (i - 1) / 2 + (j - i)
+210-229  c(i) = G(i, c), at 210 + i
+230-249  coefficient x(i), at 230 + i (format in :doc:`solver`); the post-reset clear leaves x(0) = 1.0
+         (word 230 = 2^24) and every other word zero
+250      s(0) to s(9), s(q) in bits 6q + 5 to 6q as a 6-bit signed number
+251      s(10) to s(19), likewise
+252      block exponent (see :doc:`solver`)
+=======  =====================================================================================
 
 Build passes
 ------------

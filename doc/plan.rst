@@ -52,24 +52,24 @@ unit                 contents                                                   
 ===================  ================================================================  =================
 
 The first synthesis decides the real count, which is recorded in ``runs/``. It came out three times the plan,
-and the planned size is corrected here from it, with nothing padded or cut:
+and the planned size is corrected here from the two placed runs, with nothing padded or cut:
 
-===================================  ==================  ==================  ==================
-figure                               plan                r01, first          r01, second
-===================================  ==================  ==================  ==================
-cells after synthesis                about 50,500        155,323             171,335
-logic cells (buffers and ties aside) \                   143,900             158,347
-flip-flops                           \                   19,048              20,260
-standard-cell area after scan swap   about 7,000 um2     20,353 um2          21,659 um2
-core at 53%                          193 x 154 um        262.7 x 209.2 um    268.4 x 213.8 um
-===================================  ==================  ==================  ==================
+=====================================  ===============  =================  =================
+figure                                 plan             r04                r05 (pipelined)
+=====================================  ===============  =================  =================
+cells after synthesis                  about 50,500     171,651            158,359
+logic cells, buffers and ties aside    \                158,614            146,502
+scan flip-flops                        \                20,392             20,340
+standard-cell area after repair (um2)  about 7,000      23,130             21,989
+die (um)                               about 197 x 158  272.700 x 218.160  268.002 x 214.380
+=====================================  ===============  =================  =================
 
 Most of the count is in the 16 x 16 multipliers and squarers (about 1,400 cells a multiplier after the carry-save
-rewrite), the solver's register files and shifters, and the lanes' recirculation store. The logic cells exceed the
-150,000 that the size check allows against the locked ceiling of 100,000 cells, so that item is open. The plan's
-rule for the lane count (4 lanes when they come nearer the planned size and meet their own bound of 500 cycles)
-now points to 4 lanes, which would remove about half of ``mac_array``. The solver is built for 8 lanes only, so
-that change has not been made.
+rewrite), the solver's register files and shifters, and the lanes' recirculation store. The logic cells stay
+below the 150,000 that the size check allows against the locked ceiling of 100,000 cells, with little margin.
+The plan's rule for the lane count (4 lanes when they come nearer the planned size and meet their own bound of
+500 cycles) points to 4 lanes, which would remove about half of ``mac_array``. The solver is built for 8 lanes
+only, so that change has not been made.
 
 The lane count is 8. One CG iteration on a 20-term block may take at most 1,600/LANES + 100 cycles (300 at 8
 lanes), and the schedule in :doc:`solver` takes fewer. Above 8 lanes the 210 triangle reads bind: 12 lanes would
@@ -79,14 +79,14 @@ below the planned size for a bound of 500 cycles that the solve does not need.
 Memories
 --------
 
-==========================  ================  ==========================================================
-instances                   master            use
-==========================  ================  ==========================================================
-``u_raw_ref``, ``u_raw_fb`` fakeram_256x128   raw capture, word w holds samples 4w to 4w + 3
-``u_sub_ref``, ``u_sub_fb`` fakeram_256x128   subband samples, word m holds subbands 0 to 3 at index m
-``u_gram0`` to ``u_gram3``  fakeram_256x64    Gram triangle, c, x, scales of one subband each
-``u_vec``                   fakeram7_128x64   solver working vectors
-==========================  ================  ==========================================================
+============================  ================  ==========================================================
+instances                     master            use
+============================  ================  ==========================================================
+``u_raw_ref``, ``u_raw_fb``   fakeram_256x128   raw capture, word w holds samples 4w to 4w + 3
+``u_sub_ref``, ``u_sub_fb``   fakeram_256x128   subband samples, word m holds subbands 0 to 3 at index m
+``u_gram0`` to ``u_gram3``    fakeram_256x64    Gram triangle, c, x, scales of one subband each
+``u_vec``                     fakeram7_128x64   solver working vectors
+============================  ================  ==========================================================
 
 Every memory is single-port, with 218 ps from clock to data and 50 ps of setup and hold. Only a typical view
 exists, so a 10% derate is applied to the macros at every corner, and every figure that rests on it is an
@@ -121,15 +121,15 @@ count from the mean clock arrival at the port registers.
 Crossings
 ---------
 
-===================================  ===========================================  =======
-crossing                             scheme                                       bound
-===================================  ===========================================  =======
-feedback, clk_orx to clk_tx          dual-clock FIFO, 16 x 65 bits, Gray pointers 1.0 ns
-command packets, clk_ctl to clk_tx   dual-clock FIFO, 8 x 33 bits                 1.0 ns
-response packets, clk_tx to clk_ctl  dual-clock FIFO, 8 x 33 bits                 1.0 ns
-dropped-sample count                 Gray-coded counter, two-flop synchronizer    1.0 ns
-each reset into each domain          reset synchronizer                           1.0 ns
-===================================  ===========================================  =======
+===================================  ==============================================  =======
+crossing                             scheme                                          bound
+===================================  ==============================================  =======
+feedback, clk_orx to clk_tx          dual-clock FIFO, 16 x 65 bits, Gray pointers    1.0 ns
+command packets, clk_ctl to clk_tx   dual-clock FIFO, 8 x 33 bits                    1.0 ns
+response packets, clk_tx to clk_ctl  dual-clock FIFO, 8 x 33 bits                    1.0 ns
+dropped-sample count                 Gray-coded counter, two-flop synchronizer       1.0 ns
+each reset into each domain          reset synchronizer                              1.0 ns
+===================================  ==============================================  =======
 
 Every pointer and counter bus is bounded by ``set_max_delay`` of 1.0 ns, the shorter period of its two clocks,
 with ``set_false_path -hold``, so no two bits of a Gray code can arrive a source period apart. The register file

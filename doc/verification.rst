@@ -75,26 +75,25 @@ run            what it does and checks                                          
 =============  ====================================================================================  ==============
 workload       three adaptations back to back on the same data at ``CG_ITERATIONS`` 3, 4 and 5,      R1, R7, R8
                every strobe against the model, then a fourth at 15 with its strobes counted; T(n)
-               from the start packet to the last strobe must be linear in n; prints
-               ``FIGURE cg_iteration_cycles`` (T(4) - T(3)) / 4 and ``FIGURE lanes 8``. Its
-               activity is the power workload.
-basic          reset values of every register; start, configuration write and debug read refused     R1, R3
-               in the first cycle after power-up; every register's width, refused values and
-               sign extension; read-only and unmapped addresses; the first failure in a trailer;
-               unknown opcodes; lengths over 16; the clear (zeros, x(0) = 1.0); one adaptation
-               with refusals while busy, every strobe, then the raw, subband and Gram memories
-               against the model, and the vector memory's x copy against subband 3's x
+               from the start packet to the last strobe must be linear in n; prints ``FIGURE
+               cg_iteration_cycles`` (T(4) - T(3)) / 4 and ``FIGURE lanes 8``. Its activity is the
+               power workload.
+basic          reset values of every register; start, configuration write and debug read refused in  R1, R3
+               the first cycle after power-up; every register's width, refused values and sign
+               extension; read-only and unmapped addresses; the first failure in a trailer; unknown
+               opcodes; lengths over 16; the clear (zeros, x(0) = 1.0); one adaptation with
+               refusals while busy, every strobe, then the raw, subband and Gram memories against
+               the model, and the vector memory's x copy against subband 3's x
 average        three adaptations of new data with ``AVERAGING_SHIFT`` 2, ``DIAG_LOAD`` 4096, offset  R6, R9
                7 and 10% idle cycles in both streams; every strobe, then the subband, Gram and
                vector memories of the last
-fullscale      five adaptations of full-scale constants and tones with ``AVERAGING_SHIFT`` 5;        R6
-               every strobe, ``SOLVE_STOPPED``, then the subband, Gram and vector memories
+fullscale      five adaptations of full-scale constants and tones with ``AVERAGING_SHIFT`` 5; every  R6
+               strobe, ``SOLVE_STOPPED``, then the subband, Gram and vector memories
 reset_tx       ``rst_tx_n`` at its minimum length cutting a command after 1, 4 and 9 words (data     R2, R3, R11
-               words that would pass as headers must be dropped) and a stalled response after 1
-               and 5 words (zeros and ``CUT``); in analysis, in the Gram build and in the
-               coefficient write-out of other data; each followed by refused accesses in the first
-               cycle and register reset values; then a whole adaptation and Gram memory 0 against
-               the model
+               words that would pass as headers must be dropped) and a stalled response after 1 and
+               5 words (zeros and ``CUT``); in analysis, in the Gram build and in the coefficient
+               write-out of other data; each followed by refused accesses in the first cycle and
+               register reset values; then a whole adaptation and Gram memory 0 against the model
 reset_orx      feedback latency equal in two captures; ``rst_orx_n`` alone and both release orders   R10, S3
                with ``rst_tx_n``: ``ALIGN_STALE``, ``DROP_COUNT`` 0, latency constant and within a
                word; ``rst_orx_n`` in a capture ends the adaptation with ``FEEDBACK_BROKEN`` and
@@ -102,13 +101,14 @@ reset_orx      feedback latency equal in two captures; ``rst_orx_n`` alone and b
 reset_ctl      ``rst_ctl_n`` cutting a command at every word position and a response after every     R2, S6
                word, all during an adaptation; no stale word after the reset, the next header
                answered; a pulse during the write-out; the adaptation still matches the model
-resets_all     all resets together from a random point of an adaptation with traffic, each          R11, S4
-               released at its own minimum length; register reset values and a whole capture
+resets_all     all resets together from a random point of an adaptation with traffic, each           11, S4
+               R released at its own minimum length; register reset values and a whole capture
                after; ``rst_tx_n`` swept over 16 phases and word positions of a command burst,
                ``rst_ctl_n`` over 8, ``rst_orx_n`` over 12 phases of streaming feedback
-orx_stopped    ``clk_orx`` stopped through a start: time-out within ``CAPTURE_TIMEOUT``, only that    R12
-               bit set; ``rst_tx_n`` leaves reset with ``clk_orx`` stopped; ``rst_orx_n`` held through
-               a start with an abort: again only the time-out; a whole capture after restart
+orx_stopped    ``clk_orx`` stopped through a start: time-out within ``CAPTURE_TIMEOUT``, only that   R12
+               bit set; ``rst_tx_n`` leaves reset with ``clk_orx`` stopped; ``rst_orx_n`` held
+               through a start with an abort: again only the time-out; a whole capture after
+               restart
 fb_gaps        latency equal with and without ``fb_valid`` gaps, one just before the capture; an     S1, S5
                odd offset counted over gaps; phase drift over one period with no drop and no
                underflow; a fast ``clk_orx`` counts drops and sets ``ALIGN_STALE``, a slow one

@@ -5,17 +5,17 @@ The RTL was synthesized at the slow corner with LVT and RVT cells, flat, with DF
 out, first with an empty adder map, ``-noabc`` and the ABC speed script. The floorplan stage then turned every
 flop into a scan flop, removed ABC's buffers and sized the core at 53%.
 
-================================  ==============  ======================
-figure                            plan            measured
-================================  ==============  ======================
-cells after synthesis             about 50,500    171,651
-of which buffers and ties                         13,037
-flops (all become scan flops)                     20,392 and 17 with asynchronous reset
-standard-cell area after the swap about 7,000     21,659 um2
-macro area                        8,788 um2       8,788 um2
-core at 53%                       193 x 154 um    268.4 x 213.8 um
-die                                               272.700 x 218.160 um
-================================  ==============  ======================
+==================================  ==============  ======================
+figure                              plan            measured
+==================================  ==============  ======================
+cells after synthesis               about 50,500    171,651
+of which buffers and ties                           13,037
+flops (all become scan flops)                       20,392 and 17 with asynchronous reset
+standard-cell area after the swap   about 7,000     21,659 um2
+macro area                          8,788 um2       8,788 um2
+core at 53%                         193 x 154 um    268.4 x 213.8 um
+die                                                 272.700 x 218.160 um
+==================================  ==============  ======================
 
 Flops by unit, from the flop names of the flat netlist::
 

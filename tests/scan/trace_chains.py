@@ -134,6 +134,15 @@ def main():
             seen += 1
         return net
 
+    def enable_source(net):
+        """Follow a scan enable back through the buffers of its tree."""
+        net = resolve(net)
+        for _ in range(64):
+            if net not in drivers or not cells[drivers[net][0]].startswith(("BUF", "HB")):
+                break
+            net = resolve(pins[drivers[net][0]].get("A", ""))
+        return net
+
     defined = read_chain_file(args.chains)
     errors = []
     on_chain = set()
@@ -197,7 +206,7 @@ def main():
             errors.append("chain %d shares %d flops with another chain" % (chain, len(repeated)))
         on_chain |= set(flops)
 
-        wrong_enable = [name for name in flops if resolve(pins[name].get("SE", "")) != "scan_en"]
+        wrong_enable = [name for name in flops if enable_source(pins[name].get("SE", "")) != "scan_en"]
         if wrong_enable:
             errors.append("chain %d: %d flops have SE off scan_en, first %s"
                           % (chain, len(wrong_enable), wrong_enable[0]))
