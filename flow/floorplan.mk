@@ -1,8 +1,8 @@
 # Grackle-DPD floorplan settings
 
-# Synthesis leaves ABC's buffers in, which the floorplan removes in place of a timing repair on wire loads
+# Remove ABC's buffers instead of repairing timing on wire loads. outline.tcl removes them first, turns every
+# flop into a scan flop and derives the outline from the area that is left.
 export REMOVE_ABC_BUFFERS = 1
-# The outline is derived from the synthesized area in outline.tcl, which also turns every flop into a scan flop.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export CORE_UTILIZATION_TARGET = 53
 export OUTLINE_ASPECT = 1.25

@@ -221,6 +221,13 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 puts "scan stitch: $total flops in $chain_count chains, $latches lockup latches"
 
+# Write the chains for the scan shift simulation, one line per chain from scan_in to scan_out
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  puts $chain_file "$chain [lindex $chains $chain]"
+}
+close $chain_file
+
 # Buffer the scan enable by placement
 # Groups of 16 flops that follow one another in a chain sit close together, so each group gets a leaf buffer at
 # its centre, and groups of 24 leaves a branch buffer, which scan_en drives. The resize step then sees a net of

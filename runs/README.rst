@@ -14,4 +14,5 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r02_timing_driven_placement`  stopped in GP                                                20,353
 :doc:`r03_power_grid_stacks`        floorplan                                                    20,353
 :doc:`r04_first_placement`          placement      -799      -947.5    -14.8                     23,130
+:doc:`r05_placement_pipelined`      placement      -670      -543.0    -14.7                     21,989
 ==================================  =============  ========  ========  =========  ========  ===  ==========

@@ -45,8 +45,3 @@ moved over ``u_sub_fb`` and ``coef_strobe`` was moved to the east edge (``tests/
 
 Not done: clock tree, timing repair, routing, and the timing of the two other synthesis settings of r01. The
 design changed in the RTL during the run, so this placement is of the working tree at 22:42, not of a commit.
-
-The placement, coloured by unit (solver red, lanes green, bank blue, basis orange, feedback capture purple,
-link magenta, sequencer yellow-green, reference capture cyan, others grey, macro pin edges yellow):
-
-.. image:: place_layout.png
