@@ -82,6 +82,7 @@ module adapt_seq #(
   localparam logic [8:0] PASS_RELOAD = 9'(PASS_SPACING - 1);
 
   logic [3:0]  step_next;
+  logic        clearing;
   logic        preparing;
   logic [19:0] timer;
   logic        abort_pending;
@@ -158,7 +159,7 @@ module adapt_seq #(
   // Order the steps: capture, both analyses, then build and solve of each subband
   always_comb begin
     step_next = seq_step;
-    if (seq_step == STEP_IDLE && cmd_start && !seq_clearing) begin
+    if (seq_step == STEP_IDLE && cmd_start && !clearing) begin
       step_next = STEP_CAPTURE;
     end else if (finish) begin
       step_next = STEP_IDLE;
@@ -487,30 +488,30 @@ module adapt_seq #(
     end
   end
 
-  // Work each part in a low half (bits 16:0) and a high half (bits 33:17), one 17-bit adder each, with the
-  // carry between them registered. The halves of one step run a phase apart:
+  // Work each part in a low half (bits 16:0) and a high half (bits 33:17), with the carry between them
+  // registered. The halves of one step run a phase apart:
   //   phase 4: low of new - G
   //   phase 5: high of new - G, low of + r
   //   phase 6: high of + r
   //   phase 7: shift by k, low of G + shifted
   //   phase 8: high of G + shifted, into the write register
+  // Every step has an adder of its own fed straight from registers, and the phase selects act only on the
+  // result registers, so no select lies in front of a carry chain.
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic [33:0] entry;
     logic [33:0] base;
     logic [7:0]  round;
     logic        select_difference;
     logic        select_round;
-    logic        select_round_high;
     logic        select_carry;
     logic        select_sum;
     logic [7:0]  shift_select;
-    logic [16:0] low_a;
-    logic [16:0] low_b;
-    logic        low_carry_in;
-    logic [17:0] low_result;
-    logic [16:0] high_a;
-    logic [16:0] high_b;
-    logic [16:0] high_result;
+    logic [17:0] difference_low;
+    logic [17:0] difference_high;
+    logic [17:0] round_low;
+    logic [16:0] round_high;
+    logic [17:0] sum_low_result;
+    logic [15:0] sum_high;
     logic [16:0] delta_low;
     logic [16:0] delta_high;
     logic [16:0] sum_low;
@@ -521,13 +522,11 @@ module adapt_seq #(
     assign base = (part == 0) ? {{2{old_real[31]}}, old_real} : {{2{old_imag[31]}}, old_imag};
     assign round = (part == 0) ? round_real : round_imag;
 
-    // Copy the phase selects per part, and the round select per half, to cut their fanout. The keep stops
-    // synthesis from merging the copies.
+    // Copy the phase selects per part to cut their fanout. The keep stops synthesis from merging the copies.
     (* keep *)
     always_ff @(posedge clk) begin
       select_difference <= wb_active_next && wb_phase_next == 4'd4;
       select_round <= wb_active_next && wb_phase_next == 4'd5;
-      select_round_high <= wb_active_next && wb_phase_next == 4'd5;
       select_carry <= wb_active_next && wb_phase_next == 4'd6;
       select_sum <= wb_active_next && wb_phase_next == 4'd7;
       shift_select <= 8'd1 << shift;
@@ -540,56 +539,36 @@ module adapt_seq #(
         shifted = shifted | ({34{shift_select[k]}} & 34'($signed({delta_high, delta_low}) >>> k));
     end
 
-    // Select the low half operands
-    always_comb begin
-      low_a = base[16:0];
-      low_b = shifted[16:0];
-      low_carry_in = 1'b0;
+    // Add each step. A carry into a high half goes in below its lowest bit, so that every adder has two inputs.
+    assign difference_low = {1'b0, entry[16:0]} + {1'b0, ~base[16:0]} + 18'd1;
+    assign difference_high = {entry[33:17], carry} + {~base[33:17], carry};
+    assign round_low = {1'b0, delta_low} + {10'd0, round};
+    assign round_high = delta_high + {16'd0, carry};
+    assign sum_low_result = {1'b0, base[16:0]} + {1'b0, shifted[16:0]};
+    assign sum_high = {base[31:17], carry} + {delta_high[14:0], carry};
+
+    // Keep the result of the step in its phase
+    always_ff @(posedge clk) begin
       if (select_difference) begin
-        low_a = entry[16:0];
-        low_b = ~base[16:0];
-        low_carry_in = 1'b1;
+        carry <= difference_low[17];
+        delta_low <= difference_low[16:0];
       end
       if (select_round) begin
-        low_a = delta_low;
-        low_b = {9'd0, round};
-      end
-    end
-
-    // Select the high half operands
-    always_comb begin
-      high_a = base[33:17];
-      high_b = delta_high;
-      if (select_round_high) begin
-        high_a = entry[33:17];
-        high_b = ~base[33:17];
+        carry <= round_low[17];
+        delta_low <= round_low[16:0];
+        delta_high <= difference_high[17:1];
       end
       if (select_carry) begin
-        high_a = delta_high;
-        high_b = 17'd0;
-      end
-    end
-
-    assign low_result = {1'b0, low_a} + {1'b0, low_b} + {17'd0, low_carry_in};
-    assign high_result = high_a + high_b + {16'd0, carry};
-
-    always_ff @(posedge clk) begin
-      if (select_difference || select_round || select_sum) begin
-        carry <= low_result[17];
-      end
-      if (select_difference || select_round) begin
-        delta_low <= low_result[16:0];
-      end
-      if (select_round_high || select_carry) begin
-        delta_high <= high_result;
+        delta_high <= round_high;
       end
       if (select_sum) begin
+        carry <= sum_low_result[17];
         delta_high <= shifted[33:17];
-        sum_low <= low_result[16:0];
+        sum_low <= sum_low_result[16:0];
       end
     end
 
-    assign written_word[part] = {high_result[14:0], sum_low};
+    assign written_word[part] = {sum_high[15:1], sum_low};
   end
 
   // Take the term scale (15 - L) >> 1, which is 7 - (L >> 1), limited to -8, from each loaded diagonal in term order
@@ -609,37 +588,48 @@ module adapt_seq #(
     term_scale = 6'd7 - half_length;
   endfunction
 
-  // Add the diagonal load in two halves from the written word, which the write register holds in count 10
+  // Add the diagonal load in two halves from the written word, which the write register holds in count 10.
+  // The low half is taken from the real part's low register, which still holds it, to keep the adder off the
+  // memory data fanout. The low carry goes in below the lowest bit of the high half.
   always_ff @(posedge clk) begin
     diag_load <= cfg_diag_load;
     if (diagonal_low) begin
-      diagonal_sum_low <= {1'b0, gram_wdata[16:0]} + {1'b0, diag_load[16:0]};
+      diagonal_sum_low <= {1'b0, written_word[0][16:0]} + {1'b0, diag_load[16:0]};
       diagonal_word_high <= gram_wdata[31:17];
     end
     if (diagonal_high) begin
       loaded_diagonal[16:0] <= diagonal_sum_low[16:0];
-      loaded_diagonal[33:17] <= {{2{diagonal_word_high[14]}}, diagonal_word_high} + {3'd0, diag_load[30:17]}
-                              + {16'd0, diagonal_sum_low[17]};
+      loaded_diagonal[33:17] <= 17'(({{2{diagonal_word_high[14]}}, diagonal_word_high, diagonal_sum_low[17]}
+                                    + {3'd0, diag_load[30:17], diagonal_sum_low[17]}) >> 1);
     end
     if (scale_written) begin
       scales <= {term_scale(loaded_diagonal), scales[119:6]};
     end
   end
 
-  // Clear after reset to zero with x(0) = 1.0, and mark every subband's next build as the first
+  // Clear after reset to zero with x(0) = 1.0, and mark every subband's next build as the first. The port flag
+  // has a copy of its own for the loads in this unit, so that its long path to the register file starts from
+  // a lightly loaded flop. The keep stops synthesis from merging the two.
   logic [8:0] clear_count;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_clearing <= 1'b1;
+      clearing <= 1'b1;
+    end else if (clear_count == 9'd257) begin
+      seq_clearing <= 1'b0;
+      clearing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       clear_count <= 9'd0;
       first_build <= 4'b1111;
     end else begin
-      if (seq_clearing) begin
+      if (clearing) begin
         clear_count <= clear_count + 9'd1;
-      end
-      if (clear_count == 9'd257) begin
-        seq_clearing <= 1'b0;
       end
       if (build_complete) begin
         first_build[subband] <= 1'b0;
@@ -667,7 +657,7 @@ module adapt_seq #(
       vec_req <= 1'b0;
       vec_write <= 1'b0;
       vec_addr <= 7'd0;
-      if (seq_clearing && !clear_count[8]) begin
+      if (clearing && !clear_count[8]) begin
         gram_req <= 1'b1;
         gram_write <= 1'b1;
         gram_select <= 4'b1111;

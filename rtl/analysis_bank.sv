@@ -32,7 +32,7 @@ module analysis_bank (
   localparam logic [11:0] LAST_WRITE_COUNT = 12'd2056;
   localparam logic [11:0] DONE_COUNT = 12'd2058;
   localparam int BAND_WIDTH = 37;
-  localparam int LOW_WIDTH = 19;
+  localparam int LOW_WIDTH = 21;
 
   logic                         running;
   logic                         stream_q;
@@ -63,6 +63,7 @@ module analysis_bank (
   logic [LOW_WIDTH:0]           low_part [8];
   logic [BAND_WIDTH-1:LOW_WIDTH] high_sum [8];
   logic [BAND_WIDTH-1:LOW_WIDTH] high_carry [8];
+  logic [BAND_WIDTH-LOW_WIDTH:0] high_total [8];
   logic signed [BAND_WIDTH-1:15] band_scaled [8];
   logic [127:0]                 subband_word;
   logic [2:0]                   phase [8];
@@ -258,10 +259,15 @@ module analysis_bank (
     end
   end
 
+  // Add the low carry in below the lowest bit, so that the high part is one plain two-input add
+  always_comb begin
+    for (int a = 0; a < 8; a++)
+      high_total[a] = {high_sum[a], low_part[a][LOW_WIDTH]} + {high_carry[a], low_part[a][LOW_WIDTH]};
+  end
+
   always_ff @(posedge clk) begin
     for (int a = 0; a < 8; a++)
-      band_scaled[a] <= {high_sum[a] + high_carry[a] + (BAND_WIDTH-LOW_WIDTH)'(low_part[a][LOW_WIDTH]),
-                         low_part[a][LOW_WIDTH-1:15]};
+      band_scaled[a] <= {high_total[a][BAND_WIDTH-LOW_WIDTH:1], low_part[a][LOW_WIDTH-1:15]};
   end
 
   // Scale to 16 bits and saturate

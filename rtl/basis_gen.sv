@@ -35,6 +35,9 @@ module basis_gen (
 
   logic [4:0]      selector [4];
   logic            selector_loaded;
+  logic            selector_compared;
+  logic [3:0]      selector_target;
+  logic [3:0][3:0] selector_same;
   logic [2:0][4:0] slot_term;
   logic [3:0][1:0] route;
   logic [1:0]      slots_used;
@@ -60,7 +63,20 @@ module basis_gen (
   logic [127:0]    fb_q;
   logic [127:0]    fb_sample_q;
   logic [127:0]    ref_q;
-  logic [31:0]     square [4][2];
+  logic [30:0]     byte_squares [4][2];
+  logic signed [12:0] cross_upper [4][2];
+  logic signed [12:0] cross_lower [4][2];
+  logic [31:0]     energy_parts [4][6];
+  logic [31:0]     energy_level1_sum [4][2];
+  logic [31:0]     energy_level1_carry [4][2];
+  logic [31:0]     energy_level2_sum [4];
+  logic [31:0]     energy_level2_carry [4];
+  logic [31:0]     energy_level3_sum [4];
+  logic [31:0]     energy_level3_carry [4];
+  logic [16:0]     energy_low [4];
+  logic [15:0]     energy_high_sum [4];
+  logic [15:0]     energy_high_carry [4];
+  logic [16:0]     energy_high [4];
   logic [3:0][14:0] energy_next;
   logic [3:0][14:0] energy;
   logic [14:0]     own_energy_next;
@@ -75,7 +91,7 @@ module basis_gen (
   logic [14:0]     quartic;
   logic [14:0]     history_quartic [1:3];
   logic [14:0]     history_other [2:3];
-  logic [16:0]     other_sum;
+  logic [1:0][15:0] other_pair;
   logic [16:0]     other_total;
   logic [3:0]      other_band;
   logic [14:0]     other_energy [4];
@@ -88,13 +104,14 @@ module basis_gen (
   logic [31:0]     term [3];
   logic [31:0]     target;
   logic [31:0]     source [4];
+  logic [3:0]      operand_enable;
 
   function automatic logic [15:0] clamp(input logic [15:0] value);
     return value == 16'h8000 ? 16'h8001 : value;
   endfunction
 
-  function automatic logic [14:0] energy_limit(input logic [31:0] value);
-    return value[31:15] > 17'd32767 ? 15'h7fff : value[29:15];
+  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
 
   // Decode a term into its sample delay and factor source. Factor sources, by select bit: 0 unity, 1-4 the
@@ -135,8 +152,8 @@ module basis_gen (
     return {sample_bits, factor_bits};
   endfunction
 
-  // Take the selectors with the pass start, and give each distinct basis term its own slot in the next cycle,
-  // in operand order
+  // Take the selectors with the pass start, compare them in the next cycle, and give each distinct basis term
+  // its own slot in the cycle after, in operand order
   always_ff @(posedge clk) begin
     selector_loaded <= pass_start;
     if (pass_start) begin
@@ -147,6 +164,16 @@ module basis_gen (
     end
   end
 
+  always_ff @(posedge clk) begin
+    selector_compared <= selector_loaded;
+    for (int o = 0; o < 4; o++) begin
+      selector_target[o] <= selector[o] == TARGET;
+      for (int p = 0; p < 4; p++)
+        selector_same[o][p] <= selector[o] == selector[p];
+    end
+  end
+
+  // A selector equal to an earlier one takes its slot. Equal selectors are either both the target or both not.
   always_comb begin
     slots_used = 2'd0;
     for (int s = 0; s < 3; s++)
@@ -154,10 +181,10 @@ module basis_gen (
     for (int o = 0; o < 4; o++) begin
       route[o] = ROUTE_TARGET;
       matched = 1'b0;
-      if (selector[o] != TARGET) begin
-        for (int s = 0; s < 3; s++) begin
-          if (!matched && 2'(s) < slots_used && slot_term[s] == selector[o]) begin
-            route[o] = 2'(s);
+      if (!selector_target[o]) begin
+        for (int p = 0; p < o; p++) begin
+          if (!matched && selector_same[o][p]) begin
+            route[o] = route[p];
             matched = 1'b1;
           end
         end
@@ -174,7 +201,7 @@ module basis_gen (
   end
 
   always_ff @(posedge clk) begin
-    if (selector_loaded) begin
+    if (selector_compared) begin
       pending_term <= slot_term;
       pending_route <= route;
     end
@@ -242,10 +269,15 @@ module basis_gen (
   assign sub_ref_write = 1'b0;
 
   // Register read data at the memories. The feedback word is registered twice, once for the squarers and once
-  // for the sample delay, to halve its fanout, and the keep stops synthesis from merging the two.
+  // for the sample delay, to halve its fanout. Both copies need the keep, because synthesis otherwise merges
+  // the plain one into the kept one.
+  always_ff @(posedge clk) begin
+    ref_q <= sub_ref_rdata;
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     fb_q <= sub_fb_rdata;
-    ref_q <= sub_ref_rdata;
   end
 
   (* keep *)
@@ -253,27 +285,64 @@ module basis_gen (
     fb_sample_q <= sub_fb_rdata;
   end
 
-  // Square both parts of every band
+  // Square both parts of every band, taking the parts of each square
   for (genvar b = 0; b < 4; b++) begin : g_band
     squarer u_square_i (
-      .clk    (clk),
-      .value  (fb_q[32*b +: 16]),
-      .square (square[b][0])
+      .clk          (clk),
+      .value        (fb_q[32*b +: 16]),
+      .byte_squares (byte_squares[b][0]),
+      .cross_upper  (cross_upper[b][0]),
+      .cross_lower  (cross_lower[b][0]),
+      .square       ()
     );
 
     squarer u_square_q (
-      .clk    (clk),
-      .value  (fb_q[32*b+16 +: 16]),
-      .square (square[b][1])
+      .clk          (clk),
+      .value        (fb_q[32*b+16 +: 16]),
+      .byte_squares (byte_squares[b][1]),
+      .cross_upper  (cross_upper[b][1]),
+      .cross_lower  (cross_lower[b][1]),
+      .square       ()
     );
   end
 
-  // Form and limit the band energies, and pick the own band for its square with a band mask decoded a cycle ahead
+  // Add the six parts of each band energy in carry-save form and resolve the low half, so that the next cycle
+  // holds only the high half add and the limit. The sum of two squares is below 2^31 + 1, so the parts can be
+  // added modulo 2^32.
   always_comb begin
-    for (int b = 0; b < 4; b++)
-      energy_next[b] = energy_limit(square[b][0] + square[b][1]);
+    for (int b = 0; b < 4; b++) begin
+      for (int n = 0; n < 2; n++) begin
+        energy_parts[b][3*n] = {1'b0, byte_squares[b][n]};
+        energy_parts[b][3*n+1] = {{6{cross_upper[b][n][12]}}, cross_upper[b][n], 13'd0};
+        energy_parts[b][3*n+2] = {{10{cross_lower[b][n][12]}}, cross_lower[b][n], 9'd0};
+        {energy_level1_sum[b][n], energy_level1_carry[b][n]} =
+          compress(energy_parts[b][3*n], energy_parts[b][3*n+1], energy_parts[b][3*n+2]);
+      end
+      {energy_level2_sum[b], energy_level2_carry[b]} =
+        compress(energy_level1_sum[b][0], energy_level1_carry[b][0], energy_level1_sum[b][1]);
+      {energy_level3_sum[b], energy_level3_carry[b]} =
+        compress(energy_level2_sum[b], energy_level2_carry[b], energy_level1_carry[b][1]);
+    end
   end
 
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      energy_low[b] <= {1'b0, energy_level3_sum[b][15:0]} + {1'b0, energy_level3_carry[b][15:0]};
+      energy_high_sum[b] <= energy_level3_sum[b][31:16];
+      energy_high_carry[b] <= energy_level3_carry[b][31:16];
+    end
+  end
+
+  // Resolve the high half with the low carry added in below its lowest bit, and limit the energy (bits 31:15)
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      energy_high[b] = {energy_high_sum[b], energy_low[b][16]} + {energy_high_carry[b], energy_low[b][16]};
+      energy_next[b] = (energy_high[b][16] || energy_high[b][15]) ? 15'h7fff
+                                                                  : {energy_high[b][14:1], energy_low[b][15]};
+    end
+  end
+
+  // Pick the own band for its square with a band mask decoded a cycle ahead
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)
       own_band[b] <= band_tag[4] == 2'(b);
@@ -292,9 +361,12 @@ module basis_gen (
 
   // Square the own band energy
   squarer u_square_energy (
-    .clk    (clk),
-    .value  ({1'b0, own_energy}),
-    .square (energy_square)
+    .clk          (clk),
+    .value        ({1'b0, own_energy}),
+    .byte_squares (),
+    .cross_upper  (),
+    .cross_lower  (),
+    .square       (energy_square)
   );
 
   // Delay the own band sample to meet its envelopes
@@ -323,20 +395,21 @@ module basis_gen (
 
   assign quartic = energy_square[29:15];
 
-  // Sum the other bands a cycle ahead of their limit, with the band mask decoded a cycle before that
+  // Sum the other bands in pairs two cycles ahead of their limit, with the band mask decoded a cycle before that
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)
-      other_band[b] <= 2'(b) != band_tag[7];
+      other_band[b] <= 2'(b) != band_tag[6];
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++)
-      other_energy[b] = other_band[b] ? history_energy[0][b] : '0;
-    other_sum = 17'(other_energy[0]) + 17'(other_energy[1]) + 17'(other_energy[2]) + 17'(other_energy[3]);
+      other_energy[b] = other_band[b] ? energy_delayed[b] : '0;
   end
 
   always_ff @(posedge clk) begin
-    other_total <= other_sum;
+    other_pair[0] <= 16'(other_energy[0]) + 16'(other_energy[1]);
+    other_pair[1] <= 16'(other_energy[2]) + 16'(other_energy[3]);
+    other_total <= 17'(other_pair[0]) + 17'(other_pair[1]);
   end
 
   // Gather the slot inputs
@@ -390,11 +463,19 @@ module basis_gen (
   assign source[2] = term[2];
   assign source[3] = target;
 
+  // Zero every operand outside a valid cycle, so that the lanes need no gate of their own. Each operand has its
+  // own copy of the enable to cut the fanout, and the keep stops synthesis from merging the copies.
+  (* keep *)
   always_ff @(posedge clk) begin
-    op_u0 <= source[output_route[0]];
-    op_v0 <= source[output_route[1]];
-    op_u1 <= source[output_route[2]];
-    op_v1 <= source[output_route[3]];
+    for (int o = 0; o < 4; o++)
+      operand_enable[o] <= valid_tag[STAGES - 1];
+  end
+
+  always_ff @(posedge clk) begin
+    op_u0 <= operand_enable[0] ? source[output_route[0]] : '0;
+    op_v0 <= operand_enable[1] ? source[output_route[1]] : '0;
+    op_u1 <= operand_enable[2] ? source[output_route[2]] : '0;
+    op_v1 <= operand_enable[3] ? source[output_route[3]] : '0;
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,9 @@
 module squarer (
   input  logic               clk,
   input  logic signed [15:0] value,
+  output logic        [30:0] byte_squares,
+  output logic signed [12:0] cross_upper,
+  output logic signed [12:0] cross_lower,
   output logic        [31:0] square
 );
 
@@ -48,10 +51,17 @@ module squarer (
                + low_rows[7];
   end
 
-  // Add the four parts
+  // Give the parts out as well, so that a sum of squares can add its parts in one tree. The byte squares do not
+  // overlap, so they need no add.
+  assign byte_squares = {high_high, low_low};
+  assign cross_upper = high_low_upper;
+  assign cross_lower = high_low_lower;
+
+  // Add the cross parts to the byte squares. The lowest nine bits need no add.
   always_ff @(posedge clk) begin
-    square <= {1'b0, high_high, 16'd0} + {{6{high_low_upper[12]}}, high_low_upper, 13'd0}
-            + {{10{high_low_lower[12]}}, high_low_lower, 9'd0} + {16'd0, low_low};
+    square[8:0] <= low_low[8:0];
+    square[31:9] <= {1'b0, high_high, low_low[15:9]} + {{6{high_low_upper[12]}}, high_low_upper, 4'd0}
+                  + {{10{high_low_lower[12]}}, high_low_lower};
   end
 
 endmodule

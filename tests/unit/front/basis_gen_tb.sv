@@ -142,6 +142,10 @@ module basis_gen_tb;
           $display("ERROR cycle %0d: first or last without valid", cycle);
           errors++;
         end
+        if ({op_v1, op_u1, op_v0, op_u0} !== 128'd0) begin
+          $display("ERROR cycle %0d: operands not zero without valid", cycle);
+          errors++;
+        end
         if (run_length != 0) begin
           $display("ERROR cycle %0d: valid dropped after %0d samples", cycle, run_length);
           errors++;
