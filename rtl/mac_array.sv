@@ -79,27 +79,28 @@ module mac_array #(
     logic       dot_tag [1:5];
 
     logic signed [32:0] pair_sum [PAIRS];
-    logic [PAIRS-1:0]   pair_subtract;
+    logic [PAIRS-1:0]   pair_subtract [4];
     logic signed [39:0] accumulator [PAIRS];
     logic signed [39:0] accumulator_next [PAIRS];
     logic [PAIRS-1:0]   operand_store;
     logic [PAIRS-1:0]   operand_hold;
+    logic [PAIRS-1:0]   operand_forward;
     logic [PAIRS-1:0]   accumulate;
     logic [TERMS-1:0]   read_select;
     logic               read_forward;
+    logic signed [39:0] read_out_real;
+    logic signed [39:0] read_out_imag;
     logic signed [39:0] store_read_real;
     logic signed [39:0] store_read_imag;
     logic signed [39:0] store_operand_real;
     logic signed [39:0] store_operand_imag;
     logic               next_row_done;
-    logic               next_write;
-    logic [4:0]         next_write_index;
+    logic               entry_write;
+    logic [4:0]         entry_index;
     logic [TERMS-1:0]   write_select;
-    logic signed [39:0] store_write_real;
-    logic signed [39:0] store_write_imag;
     logic               row_done;
-    logic signed [39:0] dot_low;
-    logic signed [39:0] dot_high;
+    logic [39:0]        dot_sum;
+    logic [39:0]        dot_carry;
 
     function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
         if (!value[17] && value[16:15] != '0)
@@ -156,26 +157,19 @@ module mac_array #(
         end
     end
 
-    // combine the lane operands: every solver operand is zero while unused, and the build operands are
-    // gated here, so an OR replaces the mode select in front of the multipliers
+    // Combine the lane operands. Every operand bus, the build ones included, is zero while unused, so an OR
+    // replaces the mode select in front of the multipliers.
     always_comb begin
         logic signed [15:0] u0_real, u0_imag, v0_real, v0_imag;
         logic signed [15:0] u1_real, u1_imag, v1_real, v1_imag;
-        logic signed [15:0] build [8];
-        for (int k = 0; k < 2; k++) begin
-            build[k]     = op_valid ? op_u0[16 * k +: 16] : 16'sd0;
-            build[2 + k] = op_valid ? op_u1[16 * k +: 16] : 16'sd0;
-            build[4 + k] = op_valid ? op_v0[16 * k +: 16] : 16'sd0;
-            build[6 + k] = op_valid ? op_v1[16 * k +: 16] : 16'sd0;
-        end
-        u0_real = build[0] | lane_gram[15:0];
-        u0_imag = build[1] | lane_gram[31:16];
-        u1_real = build[2] | lane_gram[15:0];
-        u1_imag = build[3] | lane_gram[31:16];
-        v0_real = build[4] | lane_row[15:0];
-        v0_imag = build[5] | lane_row[31:16];
-        v1_real = build[6] | lane_mirror[15:0];
-        v1_imag = build[7] | lane_mirror[31:16];
+        u0_real = op_u0[15:0] | lane_gram[15:0];
+        u0_imag = op_u0[31:16] | lane_gram[31:16];
+        u1_real = op_u1[15:0] | lane_gram[15:0];
+        u1_imag = op_u1[31:16] | lane_gram[31:16];
+        v0_real = op_v0[15:0] | lane_row[15:0];
+        v0_imag = op_v0[31:16] | lane_row[31:16];
+        v1_real = op_v1[15:0] | lane_mirror[15:0];
+        v1_imag = op_v1[31:16] | lane_mirror[31:16];
         lane_a[0] = u0_real;
         lane_a[1] = u0_imag;
         lane_a[2] = u0_real;
@@ -253,43 +247,73 @@ module mac_array #(
     end
 
     // pre-add each pair: row and mirror terms in the product, conj(u) v in the build, sums in a reduction.
-    // Decode the add or subtract of each pair one stage ahead. The sums load every cycle, because each is
-    // used only in the cycle after it is formed.
-    always_ff @(posedge clk) begin
-        pair_subtract[0] <= product_tag[1];
-        pair_subtract[1] <= build_tag[1] && !product_tag[1];
-        pair_subtract[2] <= 1'b0;
-        pair_subtract[3] <= product_tag[1] || build_tag[1];
+    // Decode the subtract of pairs 0, 1 and 3 one stage ahead, in one copy per byte of the sums to spread the
+    // fanout. The copies live in the generate block, where the keep stops synthesis from merging them.
+    for (genvar c = 0; c < 4; c++) begin : g_subtract
+        logic row;
+        logic build;
+        logic mirror;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            row    <= product_tag[1];
+            build  <= build_tag[1] && !product_tag[1];
+            mirror <= product_tag[1] || build_tag[1];
+        end
+
+        assign pair_subtract[c] = {mirror, 1'b0, build, row};
     end
 
+    // Subtract by inverting the second product and carrying in one through a low bit below the sum. The sums
+    // load every cycle, because each is used only in the cycle after it is formed.
     always_ff @(posedge clk) begin
         for (int e = 0; e < PAIRS; e++) begin
-            if (pair_subtract[e])
-                pair_sum[e] <= 33'(product[2 * e]) - 33'(product[2 * e + 1]);
-            else
-                pair_sum[e] <= 33'(product[2 * e]) + 33'(product[2 * e + 1]);
+            logic [32:0] invert;
+            logic [33:0] total;
+            invert = {{9{pair_subtract[3][e]}}, {8{pair_subtract[2][e]}}, {8{pair_subtract[1][e]}},
+                      {8{pair_subtract[0][e]}}};
+            total = {33'(product[2 * e]), 1'b1} + {33'(product[2 * e + 1]) ^ invert, pair_subtract[0][e]};
+            pair_sum[e] <= total[33:1];
         end
     end
 
-    // read out a store entry
+    // Read out a store entry through a one-hot select, which keeps the index bits off the data gates
+    always_comb begin
+        logic [TERMS-1:0] entry;
+        for (int k = 0; k < TERMS; k++)
+            entry[k] = lane_index == 5'(k);
+        read_out_real = '0;
+        read_out_imag = '0;
+        for (int k = 0; k < TERMS; k++) begin
+            read_out_real = read_out_real | (entry[k] ? store_real[k] : 40'sd0);
+            read_out_imag = read_out_imag | (entry[k] ? store_imag[k] : 40'sd0);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (lane_read)
-            lane_read_data <= {store_imag[lane_index], store_real[lane_index]};
+            lane_read_data <= {read_out_imag, read_out_real};
     end
 
-    // decode the store entry that the element in stage 2 reads and the one it writes in stage 3
-    assign next_row_done    = (product_tag[2] && diagonal_tag[2] && !first_row_tag[2]) || flush_tag[2];
-    assign next_write       = next_row_done || (product_tag[2] && !diagonal_tag[2]);
-    assign next_write_index = !next_row_done ? index_tag[2] : flush_tag[2] ? 5'd19 : index_tag[2] - 5'd1;
+    // Decode the store entry that the element in stage 3 passes to the store. The mirror accumulators take
+    // it at the end of stage 3, and the store is written from them in the cycle after.
+    assign next_row_done = (product_tag[2] && diagonal_tag[2] && !first_row_tag[2]) || flush_tag[2];
+    assign entry_write   = row_done || (product_tag[3] && !diagonal_tag[3]);
+    assign entry_index   = !row_done ? index_tag[3] : flush_tag[3] ? 5'd19 : index_tag[3] - 5'd1;
 
     always_ff @(posedge clk) begin
+        row_done <= next_row_done;
         for (int k = 0; k < TERMS; k++) begin
             read_select[k]  <= index_tag[1] == 5'(k);
-            write_select[k] <= next_write && next_write_index == 5'(k);
+            write_select[k] <= entry_write && entry_index == 5'(k);
         end
-        read_forward <= next_write && next_write_index == index_tag[1];
-        row_done     <= next_row_done;
     end
+
+    // Forward an entry that is still in the mirror accumulators: to the store read of the element two cycles
+    // later, and straight to the accumulator operand of the next element (row 19 reads its entry in the cycle
+    // after row 18 has formed it).
+    always_ff @(posedge clk)
+        read_forward <= entry_write && entry_index == index_tag[1];
 
     always_comb begin
         store_read_real = '0;
@@ -300,59 +324,67 @@ module mac_array #(
         end
     end
 
-    // read the store one stage early, taking the entry that stage 3 writes in the same cycle.
-    // Row 19 reads its entry right after row 18 has written it, so the forward is needed.
+    // read the store one stage early
     always_ff @(posedge clk) begin
         if (first_row_tag[2]) begin
             store_operand_real <= '0;
             store_operand_imag <= '0;
         end else if (read_forward) begin
-            store_operand_real <= store_write_real;
-            store_operand_imag <= store_write_imag;
+            store_operand_real <= accumulator[2];
+            store_operand_imag <= accumulator[3];
         end else begin
             store_operand_real <= store_read_real;
             store_operand_imag <= store_read_imag;
         end
     end
 
-    // decode the accumulator operand and enable of each pair one stage ahead:
-    // the row pairs start from the store on the diagonal, the mirror pairs on every product element
+    // Decode the accumulator operand and enable of each pair one stage ahead. The row pairs start from the
+    // store on the diagonal, the mirror pairs on every product element, and an entry formed one cycle before
+    // comes from the mirror accumulators, which for a mirror pair is its own.
     always_ff @(posedge clk) begin
         for (int e = 0; e < PAIRS; e++) begin
             logic from_store;
+            logic from_mirror;
             from_store         = (e < 2) ? product_tag[2] && diagonal_tag[2] : product_tag[2];
-            operand_store[e]   <= from_store;
-            operand_hold[e]    <= !from_store && !(!product_tag[2] && first_tag[2]);
-            accumulate[e]      <= ((e < 2) && product_tag[2]) || build_tag[2] || dot_tag[2];
+            from_mirror        = from_store && entry_write && entry_index == index_tag[2];
+            operand_store[e]   <= from_store && !from_mirror;
+            operand_forward[e] <= (e < 2) && from_mirror;
+            operand_hold[e]    <= (!from_store && !(!product_tag[2] && first_tag[2])) || ((e >= 2) && from_mirror);
+            accumulate[e]      <= product_tag[2] || build_tag[2] || dot_tag[2] || ((e >= 2) && flush_tag[2]);
         end
     end
 
-    // accumulate: the operand is zero, the accumulator or a store entry
+    // accumulate: the operand is zero, the accumulator, a store entry or a forwarded entry
     always_comb begin
         for (int e = 0; e < PAIRS; e++) begin
             logic signed [39:0] operand;
             logic signed [39:0] entry;
             entry               = e[0] ? store_operand_imag : store_operand_real;
-            operand             = (operand_store[e] ? entry : 40'sd0) | (operand_hold[e] ? accumulator[e] : 40'sd0);
+            operand             = (operand_store[e] ? entry : 40'sd0)
+                                | (operand_hold[e] ? accumulator[e] : 40'sd0)
+                                | (operand_forward[e] ? accumulator[2 + e % 2] : 40'sd0);
             accumulator_next[e] = operand + 40'(pair_sum[e]);
         end
     end
 
+    // The mirror accumulators take a finished row in the cycle that writes it, which is free of mirrored
+    // products, so every store write comes from them.
     always_ff @(posedge clk) begin
-        for (int e = 0; e < PAIRS; e++)
-            if (accumulate[e])
-                accumulator[e] <= accumulator_next[e];
+        for (int e = 0; e < PAIRS; e++) begin
+            if (accumulate[e]) begin
+                if (e >= 2 && row_done)
+                    accumulator[e] <= accumulator[e % 2];
+                else
+                    accumulator[e] <= accumulator_next[e];
+            end
+        end
     end
-
-    // write mirrored sums to their rows, and a finished row to its own entry
-    assign store_write_real = row_done ? accumulator[0] : accumulator_next[2];
-    assign store_write_imag = row_done ? accumulator[1] : accumulator_next[3];
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < TERMS; k++) begin
             if (write_select[k]) begin
-                store_real[k] <= store_write_real;
-                store_imag[k] <= store_write_imag;
+                store_real[k] <= accumulator[2];
+                store_imag[k] <= accumulator[3];
             end
         end
     end
@@ -365,14 +397,21 @@ module mac_array #(
             lane_magnitude <= lane_magnitude | magnitude(accumulator[0]) | magnitude(accumulator[1]);
     end
 
-    // add the four pair accumulators of a reduction
+    // Add the four pair accumulators of a reduction: two levels of full adders in the first cycle, so that
+    // only the second has a carry chain
     always_ff @(posedge clk) begin
         if (dot_tag[4]) begin
-            dot_low  <= accumulator[0] + accumulator[1];
-            dot_high <= accumulator[2] + accumulator[3];
+            logic [39:0] first_sum;
+            logic [39:0] first_carry;
+            first_sum   = accumulator[0] ^ accumulator[1] ^ accumulator[2];
+            first_carry = ((accumulator[0] & accumulator[1]) | (accumulator[0] & accumulator[2])
+                          | (accumulator[1] & accumulator[2])) << 1;
+            dot_sum     <= first_sum ^ first_carry ^ accumulator[3];
+            dot_carry   <= ((first_sum & first_carry) | (first_sum & accumulator[3])
+                          | (first_carry & accumulator[3])) << 1;
         end
         if (dot_tag[5])
-            lane_dot_sum <= dot_low + dot_high;
+            lane_dot_sum <= dot_sum + dot_carry;
     end
 
     // build results

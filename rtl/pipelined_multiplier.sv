@@ -31,12 +31,17 @@ module pipelined_multiplier #(
   endfunction
 
   localparam int LEVELS = level_count();
+  localparam int LOW = 8;
 
   logic [WIDTH-1:0] partial [ROWS];
   logic [WIDTH-1:0] reduced [ROWS];
   logic [WIDTH-1:0] next [ROWS];
-  logic [WIDTH-1:0] sum;
-  logic [WIDTH-1:0] carry;
+  logic [LOW:0] low_total;
+  logic [LOW-1:0] low_part;
+  logic low_carry;
+  logic [WIDTH-1:LOW] sum;
+  logic [WIDTH-1:LOW] carry;
+  logic [WIDTH-LOW:0] high_total;
 
   // Form the partial products in Baugh-Wooley form: the sign terms are inverted and a constant
   // 2^(A-1) + 2^(B-1) + 2^(A+B-1) completes them, so that no row needs sign extension.
@@ -74,15 +79,21 @@ module pipelined_multiplier #(
     end
   end
 
-  // Register the two vectors
+  // Add the low columns, which leave the tree early, and register them with the upper two vectors
+  assign low_total = reduced[0][LOW-1:0] + reduced[1][LOW-1:0];
+
   always_ff @(posedge clk) begin
-    sum <= reduced[0];
-    carry <= reduced[1];
+    low_part <= low_total[LOW-1:0];
+    low_carry <= low_total[LOW];
+    sum <= reduced[0][WIDTH-1:LOW];
+    carry <= reduced[1][WIDTH-1:LOW];
   end
 
-  // Add them
+  // Add the upper vectors, with the low carry in through a bit below them
+  assign high_total = {sum, 1'b1} + {carry, low_carry};
+
   always_ff @(posedge clk) begin
-    product <= sum + carry;
+    product <= {high_total[WIDTH-LOW:1], low_part};
   end
 
 endmodule

@@ -162,6 +162,7 @@ module solver_tb;
             op_valid <= 1'b0;
             op_first <= 1'b0;
             op_last  <= 1'b0;
+            {op_v1, op_u1, op_v0, op_u0} <= '0;
             wait (sum_valid);
             if (sum0 !== build_sums[2 * p][81:0] || sum1 !== build_sums[2 * p + 1][81:0]) begin
                 $display("FAIL build pass %0d: sum0 %021h expected %021h, sum1 %021h expected %021h", p,
@@ -191,6 +192,7 @@ module solver_tb;
         op_valid <= 1'b0;
         op_first <= 1'b0;
         op_last  <= 1'b0;
+        {op_v1, op_u1, op_v0, op_u0} <= '0;
     endtask
 
     int back_to_back_seen = 0;
