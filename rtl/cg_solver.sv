@@ -120,6 +120,20 @@ module cg_solver (
         return length;
     endfunction
 
+    // max(len - 15, 0), encoded from the leading one like the length itself
+    function automatic logic [4:0] shift_of(input logic [39:0] magnitude);
+        logic [39:0] above;
+        logic [4:0]  shift;
+        above[39] = 1'b0;
+        for (int b = 38; b >= 0; b--)
+            above[b] = above[b + 1] | magnitude[b + 1];
+        shift = 5'd0;
+        for (int b = 15; b < 40; b++)
+            if (magnitude[b] && !above[b])
+                shift = shift | 5'(b - 14);
+        return shift;
+    endfunction
+
     function automatic logic [39:0] magnitude40(input logic signed [39:0] value);
         return value ^ {40{value[39]}};
     endfunction
@@ -215,30 +229,31 @@ module cg_solver (
     logic       busy_next;
     logic       warm_next;
     logic [8:0] solve_cycle_next;
+    logic       busy_run;
+    logic       warm_run;
+    logic [8:0] solve_cycle_run;
     logic       iterating_next;
     logic [8:0] iteration_cycle_next;
     logic [3:0] iteration_next;
     logic       last_iteration_next;
 
-    // form the next state, so that every schedule decode can be registered from it
+    // form the next state, so that every schedule decode can be registered from it. The decodes take the
+    // state without solve_start: a start changes no decode, because the solver is idle and the first event
+    // of a solve is in its cycle 40, so the start pulse stays out of the decode logic.
     always_comb begin
-        busy_next            = busy;
-        warm_next            = warm;
-        solve_cycle_next     = solve_cycle;
+        busy_run             = busy;
+        warm_run             = warm;
+        solve_cycle_run      = solve_cycle;
         iterating_next       = iterating;
         iteration_cycle_next = iteration_cycle;
         iteration_next       = iteration;
-        if (accept) begin
-            busy_next        = 1'b1;
-            warm_next        = 1'b1;
-            solve_cycle_next = 9'd1;
-        end else if (final_done) begin
-            busy_next      = 1'b0;
+        if (final_done) begin
+            busy_run       = 1'b0;
             iterating_next = 1'b0;
         end else begin
             if (warm) begin
-                solve_cycle_next = solve_cycle + 9'd1;
-                warm_next        = solve_cycle != 9'(WARM_NORM);
+                solve_cycle_run = solve_cycle + 9'd1;
+                warm_run        = solve_cycle != 9'(WARM_NORM);
             end
             if (warm_at(warm, solve_cycle, FIRST_PRODUCT - 1)) begin
                 iterating_next       = 1'b1;
@@ -251,7 +266,10 @@ module cg_solver (
                 iteration_cycle_next = iteration_cycle + 9'd1;
             end
         end
-        last_iteration_next = iteration_next == (accept ? iterations : iteration_count);
+        busy_next           = accept || busy_run;
+        warm_next           = accept || warm_run;
+        solve_cycle_next    = accept ? 9'd1 : solve_cycle_run;
+        last_iteration_next = iteration_next == iteration_count;
     end
 
     always_ff @(posedge clk) begin
@@ -291,6 +309,10 @@ module cg_solver (
     logic       at_alpha_select;
     logic       at_alpha_norm;
     logic       at_product_norm;
+    logic       at_curvature_exponent;
+    logic       at_alpha_exponent;
+    logic       at_rr_exponent;
+    logic       at_beta_exponent;
     logic       at_residual_update;
     logic       at_square;
     logic       at_rr_norm;
@@ -313,9 +335,14 @@ module cg_solver (
     logic [2:0] square_index;
     logic       iteration_more;
     logic       square_warm;
+    logic       square_group_next;
+    logic [2:0] square_index_next;
 
     assign iteration_more = iterating_next && !last_iteration_next;
-    assign square_warm    = cycle_within(warm_next, solve_cycle_next, WARM_SQUARE, 5);
+    assign square_warm       = cycle_within(warm_run, solve_cycle_run, WARM_SQUARE, 5);
+    assign square_group_next = square_warm || cycle_within(iteration_more, iteration_cycle_next, SQUARE, 5);
+    assign square_index_next = square_warm ? 3'(solve_cycle_run - 9'(WARM_SQUARE))
+                                           : 3'(iteration_cycle_next - 9'(SQUARE));
 
     // decode the schedule one cycle ahead, from the next state
     always_ff @(posedge clk) begin
@@ -365,25 +392,25 @@ module cg_solver (
                                       || iteration_at(iteration_more, iteration_cycle_next, BETA_NORM);
             at_residual_update     <= iteration_at(iteration_more, iteration_cycle_next, RESIDUAL_UPDATE);
             at_square              <= iteration_at(iteration_more, iteration_cycle_next, SQUARE)
-                                      || warm_at(warm_next, solve_cycle_next, WARM_SQUARE);
+                                      || warm_at(warm_run, solve_cycle_run, WARM_SQUARE);
             at_rr_norm             <= iteration_at(iteration_more, iteration_cycle_next, RR_NORM)
-                                      || warm_at(warm_next, solve_cycle_next, WARM_NORM);
+                                      || warm_at(warm_run, solve_cycle_run, WARM_NORM);
             at_beta_select         <= iteration_at(iteration_more, iteration_cycle_next, BETA_NORM - 3);
             at_beta_norm           <= iteration_at(iteration_more, iteration_cycle_next, BETA_NORM);
             at_direction_bound     <= iteration_at(iterating_next, iteration_cycle_next, 0);
             at_direction_shift     <= iteration_at(iterating_next, iteration_cycle_next, 1);
             at_final_start         <= iteration_at(iterating_next, iteration_cycle_next, FINAL_START - 1)
                                       && last_iteration_next;
-            at_warm_stream         <= warm_at(warm_next, solve_cycle_next, WARM_PRODUCT - 3);
-            at_warm_direction      <= warm_at(warm_next, solve_cycle_next, WARM_PRODUCT - 1);
-            at_warm_exponent       <= warm_at(warm_next, solve_cycle_next, WARM_RESIDUAL - 2);
-            start_product          <= warm_at(warm_next, solve_cycle_next, WARM_PRODUCT - 1)
-                                      || warm_at(warm_next, solve_cycle_next, FIRST_PRODUCT - 1)
+            at_warm_stream         <= warm_at(warm_run, solve_cycle_run, WARM_PRODUCT - 3);
+            at_warm_direction      <= warm_at(warm_run, solve_cycle_run, WARM_PRODUCT - 1);
+            at_warm_exponent       <= warm_at(warm_run, solve_cycle_run, WARM_RESIDUAL - 2);
+            start_product          <= warm_at(warm_run, solve_cycle_run, WARM_PRODUCT - 1)
+                                      || warm_at(warm_run, solve_cycle_run, FIRST_PRODUCT - 1)
                                       || iteration_at(iteration_more, iteration_cycle_next, ITERATION - 1);
-            start_stream           <= warm_at(warm_next, solve_cycle_next, WARM_PRODUCT - 3)
-                                      || warm_at(warm_next, solve_cycle_next, FIRST_PRODUCT - 3)
+            start_stream           <= warm_at(warm_run, solve_cycle_run, WARM_PRODUCT - 3)
+                                      || warm_at(warm_run, solve_cycle_run, FIRST_PRODUCT - 3)
                                       || iteration_at(iteration_more, iteration_cycle_next, ITERATION - 3);
-            start_residual         <= warm_at(warm_next, solve_cycle_next, WARM_RESIDUAL - 1);
+            start_residual         <= warm_at(warm_run, solve_cycle_run, WARM_RESIDUAL - 1);
 
             // pAp: store groups read in 221 to 225, lane operands in 224 to 228
             curvature_group        <= cycle_within(iterating_next, iteration_cycle_next, CURVATURE - 1, 5);
@@ -392,11 +419,26 @@ module cg_solver (
             update_group           <= cycle_within(iteration_more, iteration_cycle_next, RESIDUAL_UPDATE - 1, 5);
 
             // residual norm: residual groups read in 263 to 267 (291 to 295 in the warm start)
-            square_group           <= square_warm || cycle_within(iteration_more, iteration_cycle_next, SQUARE, 5);
+            square_group           <= square_group_next;
         end
         curvature_index <= 3'(iteration_cycle_next - 9'(CURVATURE - 1));
         update_index    <= 3'(iteration_cycle_next - 9'(RESIDUAL_UPDATE - 1));
-        square_index    <= square_warm ? 3'(solve_cycle_next - 9'(WARM_SQUARE)) : 3'(iteration_cycle_next - 9'(SQUARE));
+        square_index    <= square_index_next;
+    end
+
+    // exponent adds, one cycle after each normalize
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            at_curvature_exponent <= 1'b0;
+            at_alpha_exponent     <= 1'b0;
+            at_rr_exponent        <= 1'b0;
+            at_beta_exponent      <= 1'b0;
+        end else begin
+            at_curvature_exponent <= at_alpha_reciprocal;
+            at_alpha_exponent     <= at_alpha_norm;
+            at_rr_exponent        <= at_rr_norm;
+            at_beta_exponent      <= at_beta_norm;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -552,6 +594,13 @@ module cg_solver (
             scan_tag[s] <= scan_tag[s - 1];
     end
 
+    // the lengths are registered with their tags and scales, and the largest is updated in the stage after.
+    // The scales of a word are written two cycles before the first term that needs them.
+    logic               length_valid;
+    logic [5:0]         length_tag;
+    logic signed [3:0]  length_scale;
+    logic signed [11:0] length_value;
+
     assign scan_term   = (scan_tag[3] < 6'd22) ? 5'(scan_tag[3] - 6'd2) : 5'(scan_tag[3] - 6'd22);
     assign scan_length = 12'(length_of(magnitude32(gram_data[31:0]) | magnitude32(gram_data[63:32])));
 
@@ -563,12 +612,45 @@ module cg_solver (
             end else if (scan_tag[3] == 6'd1) begin
                 for (int q = 0; q < 10; q++)
                     scale[10 + q] <= gram_data[6 * q +: 4];
-            end else if (scan_tag[3] < 6'd22) begin
-                if (scan_tag[3] == 6'd2 || scan_length - 12'(scale[scan_term]) > x_length)
-                    x_length <= scan_length - 12'(scale[scan_term]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            length_valid <= 1'b0;
+        else
+            length_valid <= scan_valid[3] && scan_tag[3] >= 6'd2;
+        length_tag   <= scan_tag[3];
+        length_scale <= scale[scan_term];
+        length_value <= scan_length;
+    end
+
+    // scale each length, then keep the largest in the next stage
+    logic               scaled_valid;
+    logic               scaled_x;
+    logic               scaled_first;
+    logic signed [11:0] scaled_length;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            scaled_valid <= 1'b0;
+        else
+            scaled_valid <= length_valid;
+        scaled_x      <= length_tag < 6'd22;
+        scaled_first  <= length_tag == 6'd2 || length_tag == 6'd22;
+        scaled_length <= (length_tag < 6'd22) ? length_value - 12'(length_scale)
+                                              : length_value + 12'(length_scale);
+    end
+
+    always_ff @(posedge clk) begin
+        if (scaled_valid) begin
+            if (scaled_x) begin
+                if (scaled_first || scaled_length > x_length)
+                    x_length <= scaled_length;
             end else begin
-                if (scan_tag[3] == 6'd22 || scan_length + 12'(scale[scan_term]) > c_length)
-                    c_length <= scan_length + 12'(scale[scan_term]);
+                if (scaled_first || scaled_length > c_length)
+                    c_length <= scaled_length;
             end
         end
     end
@@ -640,12 +722,9 @@ module cg_solver (
     logic signed [40:0] stage_ta_imag;
     logic signed [40:0] stage_tb_real;
     logic signed [40:0] stage_tb_imag;
-    logic signed [40:0] stage_ra_real;
-    logic signed [40:0] stage_ra_imag;
-    logic signed [40:0] stage_rb_real;
-    logic signed [40:0] stage_rb_imag;
+    logic signed [40:0] stage_sum_real;
+    logic signed [40:0] stage_sum_imag;
     logic [1:0]         stage_valid_tag;
-    logic [1:0]         stage_subtract_tag;
     logic [1:0]         stage_narrow_tag;
 
     // keep one bit below the result for rounding; A may move left by up to 30.
@@ -658,10 +737,29 @@ module cg_solver (
         return 41'(wide >>> amount);
     endfunction
 
-    function automatic logic signed [40:0] shift_right(input logic signed [39:0] value, input logic [6:0] amount);
+    // a subtrahend arrives inverted with a one below it, which shifts to the inverse of the shifted value
+    function automatic logic signed [40:0] shift_right(input logic signed [39:0] value, input logic [6:0] amount,
+                                                       input logic fill);
         logic signed [40:0] wide;
-        wide = {value, 1'b0};
+        wide = {value, fill};
         return wide >>> amount;
+    endfunction
+
+    // round(a, -1) + round(b, -1), or with b inverted round(a, -1) - round(NOT b, -1): both rounding bits go
+    // into a carry-save row, so that one adder remains. Neither operand is ever 2^40 - 1 or its inverse, so
+    // the halves do not wrap.
+    function automatic logic signed [40:0] round_add(input logic signed [40:0] a, input logic signed [40:0] b);
+        logic [40:0] half_a;
+        logic [40:0] half_b;
+        logic [40:0] low;
+        logic [40:0] sum;
+        logic [40:0] carry;
+        half_a = a >>> 1;
+        half_b = b >>> 1;
+        low    = {39'd0, a[0] & b[0], a[0] ^ b[0]};
+        sum    = half_a ^ half_b ^ low;
+        carry  = ((half_a & half_b) | (half_a & low) | (half_b & low)) << 1;
+        return sum + carry;
     endfunction
 
     function automatic logic [6:0] amount_a(input logic signed [11:0] shift);
@@ -675,25 +773,16 @@ module cg_solver (
     always_ff @(posedge clk) begin
         stage_ta_real <= shift_left_or_right(stage_a_real, stage_a_amount);
         stage_ta_imag <= shift_left_or_right(stage_a_imag, stage_a_amount);
-        stage_tb_real <= shift_right(stage_b_real, stage_b_amount);
-        stage_tb_imag <= shift_right(stage_b_imag, stage_b_amount);
+        stage_tb_real <= shift_right(stage_b_real, stage_b_amount, stage_subtract);
+        stage_tb_imag <= shift_right(stage_b_imag, stage_b_amount, stage_subtract);
 
-        stage_ra_real <= (stage_ta_real + 41'sd1) >>> 1;
-        stage_ra_imag <= (stage_ta_imag + 41'sd1) >>> 1;
-        stage_rb_real <= (stage_tb_real + 41'sd1) >>> 1;
-        stage_rb_imag <= (stage_tb_imag + 41'sd1) >>> 1;
+        stage_sum_real <= round_add(stage_ta_real, stage_tb_real);
+        stage_sum_imag <= round_add(stage_ta_imag, stage_tb_imag);
 
-        stage_subtract_tag <= {stage_subtract_tag[0], stage_subtract};
         stage_narrow_tag   <= {stage_narrow_tag[0], stage_narrow};
-        if (!stage_valid_tag[1]) begin
-            stage_out_real <= stage_out_real;
-            stage_out_imag <= stage_out_imag;
-        end else if (stage_subtract_tag[1]) begin
-            stage_out_real <= saturate(stage_ra_real - stage_rb_real, stage_narrow_tag[1]);
-            stage_out_imag <= saturate(stage_ra_imag - stage_rb_imag, stage_narrow_tag[1]);
-        end else begin
-            stage_out_real <= saturate(stage_ra_real + stage_rb_real, stage_narrow_tag[1]);
-            stage_out_imag <= saturate(stage_ra_imag + stage_rb_imag, stage_narrow_tag[1]);
+        if (stage_valid_tag[1]) begin
+            stage_out_real <= saturate(stage_sum_real, stage_narrow_tag[1]);
+            stage_out_imag <= saturate(stage_sum_imag, stage_narrow_tag[1]);
         end
     end
 
@@ -772,9 +861,12 @@ module cg_solver (
     logic signed [32:0] gram_loaded_imag;
     logic signed [5:0]  gram_shift;
 
+    logic element_diagonal;
+
     always_ff @(posedge clk) begin
+        element_diagonal <= element_i[2] == element_j[2];
         gram_loaded_real <= 33'(signed'(gram_data[31:0]))
-                          + ((element_i[3] == element_j[3]) ? 33'(load) : 33'sd0);
+                          + (element_diagonal ? 33'(load) : 33'sd0);
         gram_loaded_imag <= 33'(signed'(gram_data[63:32]));
         gram_shift       <= 6'(scale[element_i[3]]) + 6'(scale[element_j[3]]);
     end
@@ -802,8 +894,14 @@ module cg_solver (
         return rounded[15:0];
     endfunction
 
-    logic       residual_lane_read;
-    logic [4:0] residual_lane_index;
+    logic        residual_lane_read;
+    logic [4:0]  residual_lane_index;
+    logic [31:0] mirror_direction;
+
+    // read P(i) a stage early; rows 1 to 19 start long after the stream has written their direction
+    always_ff @(posedge clk) begin
+        mirror_direction <= {direction_imag[element_i[4]], direction_real[element_i[4]]};
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -833,7 +931,7 @@ module cg_solver (
         end else begin
             lane_gram   <= {round16(gram_shifted_imag), round16(gram_shifted_real)};
             lane_row    <= {direction_imag[element_j[5]], direction_real[element_j[5]]};
-            lane_mirror <= {direction_imag[element_i[5]], direction_real[element_i[5]]};
+            lane_mirror <= mirror_direction;
         end
     end
 
@@ -932,18 +1030,60 @@ module cg_solver (
     assign stream_vec_write         = stream_valid[6] && !stream_from_x;
     assign stream_vec_write_address = (direction_buffer ? VEC_DIRECTION1 : VEC_DIRECTION0) + 7'(stream_j[6]);
 
-    // exponent of the new direction from bounds, one guard bit
-    logic signed [11:0] ep_next;
-    assign ep_next = (iteration == 4'd1) ? er + 12'(r_length) + 12'sd1 - 12'sd15
-                                         : maximum(er + 12'(r_length), ep_bound) + 12'sd1 - 12'sd15;
+    // Form the exponent of the new direction from bounds, one guard bit: ep' = max(er + len(R), ep_bound) - 14.
+    // Each shift is formed for both outcomes of the max from terms added ahead of time (er - ep' is
+    // 14 - len(R) for the first, eb + ep - ep' is -1 - len(P) for the second), and the compare picks one.
+    logic signed [11:0] residual_top;
+    logic signed [11:0] residual_top_low;
+    logic signed [11:0] ep_bound_low;
+    logic signed [11:0] residual_room;
+    logic [5:0]         norm_offset_held;
+    logic signed [11:0] alpha_base;
+    logic signed [11:0] beta_base;
+    logic signed [11:0] direction_room;
+    logic signed [11:0] direction_length;
+    logic signed [11:0] bound_base;
+    logic [6:0]         residual_own_amount;
+    logic [6:0]         direction_own_amount;
+    logic               residual_wins;
 
     always_ff @(posedge clk) begin
-        if (at_direction_bound)
-            ep_bound <= eb + ep + 12'sd15 + 12'(p_length);
+        residual_top         <= er + 12'(r_length);
+        residual_top_low     <= er + 12'(r_length) - 12'sd14;
+        residual_room        <= er + 12'sd14;
+        direction_room       <= ep + 12'sd14 - residual_top;
+        direction_length     <= ep + 12'sd15 + 12'(p_length);
+        bound_base           <= beta_base + direction_length;
+        residual_own_amount  <= amount_a(clip(12'sd14 - 12'(r_length), -12'sd32, 12'sd14));
+        direction_own_amount <= amount_b(clip(-12'sd1 - 12'(p_length), -12'sd32, 12'sd0));
+    end
+
+    // compare residual_top with ep_bound in the cycle that forms ep_bound, from ep_bound - residual_top and
+    // the signs (a signed compare by subtraction)
+    logic signed [11:0] bound_value;
+    logic signed [11:0] bound_margin;
+    logic               bound_below;
+
+    assign bound_value   = bound_base + 12'(norm_offset_held);
+    assign bound_margin  = bound_base + 12'(norm_offset_held) - residual_top;
+    assign residual_wins = iteration == 4'd1 || bound_below;
+
+    always_ff @(posedge clk) begin
+        if (at_direction_bound) begin
+            ep_bound     <= bound_value;
+            ep_bound_low <= bound_base + 12'(norm_offset_held) - 12'sd14;
+            bound_below  <= (bound_value[11] != residual_top[11]) ? bound_value[11] : bound_margin[11];
+        end
         if (at_direction_shift) begin
-            stream_r_amount  <= amount_a(clip(er - ep_next, -12'sd32, 12'sd14));
-            stream_p_amount  <= amount_b(clip(eb + ep - ep_next, -12'sd32, 12'sd0));
-            ep               <= ep_next;
+            if (residual_wins) begin
+                stream_r_amount <= residual_own_amount;
+                stream_p_amount <= amount_b(clip(eb + direction_room, -12'sd32, 12'sd0));
+                ep              <= residual_top_low;
+            end else begin
+                stream_r_amount <= amount_a(clip(residual_room - ep_bound, -12'sd32, 12'sd14));
+                stream_p_amount <= direction_own_amount;
+                ep              <= ep_bound_low;
+            end
             direction_buffer <= (iteration == 4'd1) ? 1'b0 : !direction_buffer;
         end else if (at_warm_direction) begin
             ep <= x_length - 12'sd39;
@@ -964,6 +1104,7 @@ module cg_solver (
     logic signed [3:0]  residual_scale;
     logic [6:0]         residual_w_amount;
     logic signed [11:0] w_exponent;
+    logic signed [11:0] w_gap;
 
     assign residual_item    = start_residual ? 5'd0 : residual_count;
     assign residual_request = start_residual || residual_run;
@@ -993,7 +1134,8 @@ module cg_solver (
             residual_i[s] <= residual_i[s - 1];
         residual_scale    <= scale[residual_i[1]];
         residual_c_amount <= amount_a(clip(12'(residual_scale) - er, -12'sd32, 12'sd30));
-        residual_w_amount <= amount_b(clip(ep - er, -12'sd38, 12'sd0));
+        w_gap             <= ep - er;
+        residual_w_amount <= amount_b(clip(w_gap, -12'sd38, 12'sd0));
     end
 
     // read W(i) from the store so that it arrives with c(i)
@@ -1001,18 +1143,60 @@ module cg_solver (
     assign residual_lane_index = residual_i[1];
 
     // the start residual's exponent, from the lengths of b and W
-    logic signed [11:0] er_next;
-    logic signed [11:0] eaq;
-    assign eaq     = ea + eq;
-    assign er_next = maximum(er + ((r_length > 6'd30) ? 12'(r_length - 6'd30) : 12'sd0), eaq);
+    logic [5:0]         w_length;
+    logic signed [11:0] w_base;
+    logic signed [11:0] start_floor;
 
     always_ff @(posedge clk) begin
         if (at_warm_exponent)
-            w_exponent <= 12'(length_of(lane_magnitude)) + ep - 12'sd30;
-        if (start_residual)
-            er <= maximum(maximum(c_length - 12'sd30, w_exponent), ep);
+            w_length <= length_of(lane_magnitude);
+        w_base      <= ep - 12'sd30;
+        start_floor <= maximum(c_length - 12'sd30, ep);
+    end
+
+    // er of the start residual is needed from its third cycle on, so it is set a cycle after the start
+    logic start_exponent;
+
+    always_ff @(posedge clk) begin
+        start_exponent <= start_residual;
+        w_exponent     <= 12'(w_length) + w_base;
+    end
+
+    // The updated residual's exponent is er' = max(er + max(len(R) - 30, 0), ea + eq). ea + eq is formed in
+    // the update cycle from the held offset, the differences to both candidates beside it, and the sign of
+    // the difference (corrected for overflow) picks one.
+    logic signed [11:0] residual_grown;
+    logic signed [11:0] scaled_q;
+    logic signed [11:0] q_room;
+    logic signed [11:0] q_room_negated;
+    logic signed [11:0] r_room_negated;
+    logic [5:0]         grown_r_amount;
+    logic signed [11:0] eaq;
+    logic signed [11:0] q_margin;
+    logic signed [11:0] q_gap;
+    logic signed [11:0] r_gap;
+    logic               grown_wins;
+
+    always_ff @(posedge clk) begin
+        residual_grown <= er + ((r_length > 6'd30) ? 12'(r_length - 6'd30) : 12'sd0);
+        scaled_q       <= alpha_base + eq;
+        q_room         <= scaled_q - residual_grown;
+        q_room_negated <= residual_grown - scaled_q;
+        r_room_negated <= scaled_q - er;
+        grown_r_amount <= 6'(clip(residual_grown - er, 12'sd0, 12'sd32));
+    end
+
+    assign eaq        = scaled_q + 12'(norm_offset_held);
+    assign q_margin   = q_room + 12'(norm_offset_held);
+    assign q_gap      = q_room_negated - 12'(norm_offset_held);
+    assign r_gap      = r_room_negated + 12'(norm_offset_held);
+    assign grown_wins = (eaq[11] != residual_grown[11]) ? eaq[11] : q_margin[11];
+
+    always_ff @(posedge clk) begin
+        if (start_exponent)
+            er <= maximum(start_floor, w_exponent);
         else if (at_residual_update)
-            er <= er_next;
+            er <= grown_wins ? residual_grown : eaq;
     end
 
     // ------------------------------------------------------------------
@@ -1053,7 +1237,8 @@ module cg_solver (
     assign request_element    = update_start ? 5'd0 : update_element;
     assign update_term        = request_element - 5'd3;
     assign update_vec_read    = (update_start || update_run) && request_phase != 2'd2 && request_element < 5'd20;
-    assign update_slot        = update_run && request_phase == 2'd2 && request_element >= 5'd3;
+    // an update never starts while one runs, so the slot is decoded from the registers alone
+    assign update_slot        = update_run && update_phase == 2'd2 && update_element >= 5'd3;
     assign update_vec_write   = update_slot;
     assign update_vec_address = (request_phase == 2'd0) ? (step_buffer ? VEC_DIRECTION1 : VEC_DIRECTION0)
                                                           + 7'(request_element)
@@ -1113,43 +1298,30 @@ module cg_solver (
         end
     end
 
+    // the sources are exclusive, so each operand is an OR of gated sources and not a priority chain
     always_comb begin
-        stage_a_real   = '0;
-        stage_a_imag   = '0;
-        stage_a_amount = 7'd30;
-        stage_b_real   = '0;
-        stage_b_imag   = '0;
-        stage_b_amount = '0;
         stage_subtract = stage_from_residual;
         stage_narrow   = stage_from_x || stage_from_r;
-        if (stage_from_x) begin
-            stage_a_real   = signed'(vec_data[31:0]);
-            stage_a_imag   = signed'(vec_data[63:32]);
-            stage_a_amount = stream_x_amount;
-        end
-        if (stage_from_r) begin
-            stage_a_real   = stream_r_real;
-            stage_a_imag   = stream_r_imag;
-            stage_a_amount = stream_r_amount;
-            stage_b_real   = 40'(multiplier_product[0]);
-            stage_b_imag   = 40'(multiplier_product[1]);
-            stage_b_amount = stream_p_amount;
-        end
-        if (stage_from_residual) begin
-            stage_a_real   = signed'(gram_data[31:0]);
-            stage_a_imag   = signed'(gram_data[63:32]);
-            stage_a_amount = residual_c_amount;
-            stage_b_real   = signed'(lane_read_data[39:0]);
-            stage_b_imag   = signed'(lane_read_data[79:40]);
-            stage_b_amount = residual_w_amount;
-        end
-        if (stage_from_update) begin
-            stage_a_real   = multiplier_product[0];
-            stage_a_imag   = multiplier_product[1];
-            stage_a_amount = update_amount;
-            stage_b_real   = 40'(signed'(vec_data[31:0]));
-            stage_b_imag   = 40'(signed'(vec_data[63:32]));
-        end
+        stage_a_real   = (stage_from_x ? vec_data[31:0] : 32'd0)
+                       | (stage_from_r ? stream_r_real : 32'sd0)
+                       | (stage_from_residual ? gram_data[31:0] : 32'd0)
+                       | (stage_from_update ? multiplier_product[0] : 32'sd0);
+        stage_a_imag   = (stage_from_x ? vec_data[63:32] : 32'd0)
+                       | (stage_from_r ? stream_r_imag : 32'sd0)
+                       | (stage_from_residual ? gram_data[63:32] : 32'd0)
+                       | (stage_from_update ? multiplier_product[1] : 32'sd0);
+        stage_a_amount = (stage_from_x ? stream_x_amount : 7'd0)
+                       | (stage_from_r ? stream_r_amount : 7'd0)
+                       | (stage_from_residual ? residual_c_amount : 7'd0)
+                       | (stage_from_update ? update_amount : 7'd0);
+        stage_b_real   = (stage_from_r ? 40'(multiplier_product[0]) : 40'sd0)
+                       | (stage_from_residual ? ~signed'(lane_read_data[39:0]) : 40'sd0)
+                       | (stage_from_update ? 40'(signed'(vec_data[31:0])) : 40'sd0);
+        stage_b_imag   = (stage_from_r ? 40'(multiplier_product[1]) : 40'sd0)
+                       | (stage_from_residual ? ~signed'(lane_read_data[79:40]) : 40'sd0)
+                       | (stage_from_update ? 40'(signed'(vec_data[63:32])) : 40'sd0);
+        stage_b_amount = (stage_from_r ? stream_p_amount : 7'd0)
+                       | (stage_from_residual ? residual_w_amount : 7'd0);
     end
 
     // ------------------------------------------------------------------
@@ -1190,26 +1362,32 @@ module cg_solver (
     logic        vector_update [0:2];
     logic        vector_square [0:1];
     logic [2:0]  vector_group [0:2];
-    logic        vector_read;
     logic [2:0]  vector_read_group;
-    logic signed [6:0]  vector_r_shift;
-    logic signed [6:0]  vector_q_shift;
+    logic [5:0]         vector_r_amount;
+    logic [5:0]         vector_q_amount [4];
+    logic [5:0]         vector_r_select;
     logic signed [31:0] vector_r_real [4];
     logic signed [31:0] vector_r_imag [4];
     logic signed [32:0] vector_tr_real [4];
     logic signed [32:0] vector_tr_imag [4];
     logic signed [32:0] vector_tq_real [4];
     logic signed [32:0] vector_tq_imag [4];
-    logic signed [32:0] vector_rr_real [4];
-    logic signed [32:0] vector_rr_imag [4];
-    logic signed [32:0] vector_rq_real [4];
-    logic signed [32:0] vector_rq_imag [4];
+    logic signed [33:0] vector_difference_real [4];
+    logic signed [33:0] vector_difference_imag [4];
     logic signed [31:0] vector_new_real [4];
     logic signed [31:0] vector_new_imag [4];
     logic [39:0]        vector_magnitude;
 
-    assign vector_read       = update_tag[5] || square_group;
     assign vector_read_group = update_tag[5] ? update_tag_group[5] : square_index;
+
+    // decode the group read in the next cycle, so that the read is an AND-OR on one-hot selects
+    logic [4:0] vector_read_select;
+
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < 5; g++)
+            vector_read_select[g] <= (update_tag[4] && update_tag_group[4] == 3'(g))
+                                  || (square_group_next && square_index_next == 3'(g));
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1229,50 +1407,51 @@ module cg_solver (
             vector_group[s] <= vector_group[s - 1];
     end
 
-    // stage 0: read a residual group
+    // stage 0: read a residual group, zero in the cycles without a read
     always_ff @(posedge clk) begin
-        if (vector_read) begin
-            for (int e = 0; e < 4; e++) begin
-                vector_r_real[e] <= residual_real[4 * vector_read_group + e];
-                vector_r_imag[e] <= residual_imag[4 * vector_read_group + e];
+        for (int e = 0; e < 4; e++) begin
+            logic signed [31:0] read_real;
+            logic signed [31:0] read_imag;
+            read_real = '0;
+            read_imag = '0;
+            for (int g = 0; g < 5; g++) begin
+                read_real = read_real | (vector_read_select[g] ? residual_real[4 * g + e] : 32'sd0);
+                read_imag = read_imag | (vector_read_select[g] ? residual_imag[4 * g + e] : 32'sd0);
             end
+            vector_r_real[e] <= read_real;
+            vector_r_imag[e] <= read_imag;
         end
     end
 
-    // stage 1: shift both operands right, keeping one bit below the result
+    // stage 1: shift both operands right, keeping one bit below the result. q is inverted with a one below
+    // it (see shift_right), and it is used only in the residual update, so it is not gated.
     always_ff @(posedge clk) begin
         for (int e = 0; e < 4; e++) begin
-            logic [5:0]         r_amount;
-            logic [5:0]         q_amount;
             logic signed [31:0] q_real;
             logic signed [31:0] q_imag;
-            r_amount = vector_square[0] ? 6'(square_shift) : 6'(-vector_r_shift);
-            q_amount = 6'(-vector_q_shift);
-            q_real   = vector_update[0] ? signed'(lane_products[64 * e +: 32]) : 32'sd0;
-            q_imag   = vector_update[0] ? signed'(lane_products[64 * e + 32 +: 32]) : 32'sd0;
-            vector_tr_real[e] <= $signed({vector_r_real[e], 1'b0}) >>> r_amount;
-            vector_tr_imag[e] <= $signed({vector_r_imag[e], 1'b0}) >>> r_amount;
-            vector_tq_real[e] <= $signed({q_real, 1'b0}) >>> q_amount;
-            vector_tq_imag[e] <= $signed({q_imag, 1'b0}) >>> q_amount;
+            q_real = ~signed'(lane_products[64 * e +: 32]);
+            q_imag = ~signed'(lane_products[64 * e + 32 +: 32]);
+            vector_tr_real[e] <= $signed({vector_r_real[e], 1'b0}) >>> vector_r_select;
+            vector_tr_imag[e] <= $signed({vector_r_imag[e], 1'b0}) >>> vector_r_select;
+            vector_tq_real[e] <= $signed({q_real, 1'b1}) >>> vector_q_amount[e];
+            vector_tq_imag[e] <= $signed({q_imag, 1'b1}) >>> vector_q_amount[e];
         end
     end
 
-    // stage 2: round (r16 for the norm goes straight to the lanes)
+    // stage 2: round both and subtract (r16 for the norm goes straight to the lanes)
     always_ff @(posedge clk) begin
         for (int e = 0; e < 4; e++) begin
-            vector_rr_real[e] <= (vector_tr_real[e] + 33'sd1) >>> 1;
-            vector_rr_imag[e] <= (vector_tr_imag[e] + 33'sd1) >>> 1;
-            vector_rq_real[e] <= (vector_tq_real[e] + 33'sd1) >>> 1;
-            vector_rq_imag[e] <= (vector_tq_imag[e] + 33'sd1) >>> 1;
+            vector_difference_real[e] <= 34'(round_add(41'(vector_tr_real[e]), 41'(vector_tq_real[e])));
+            vector_difference_imag[e] <= 34'(round_add(41'(vector_tr_imag[e]), 41'(vector_tq_imag[e])));
         end
     end
 
-    // stage 3: subtract, saturate and write the new residual
+    // stage 3: saturate and write the new residual
     always_comb begin
         vector_magnitude = '0;
         for (int e = 0; e < 4; e++) begin
-            vector_new_real[e] = saturate(41'(vector_rr_real[e]) - 41'(vector_rq_real[e]), 1'b0);
-            vector_new_imag[e] = saturate(41'(vector_rr_imag[e]) - 41'(vector_rq_imag[e]), 1'b0);
+            vector_new_real[e] = saturate(41'(vector_difference_real[e]), 1'b0);
+            vector_new_imag[e] = saturate(41'(vector_difference_imag[e]), 1'b0);
             vector_magnitude   = vector_magnitude | magnitude32(vector_new_real[e])
                                                   | magnitude32(vector_new_imag[e]);
         end
@@ -1346,50 +1525,73 @@ module cg_solver (
     // ------------------------------------------------------------------
     // lengths and shifts
 
+    // eq follows q_shift by a cycle, because lane_magnitude arrives late from the lanes
+    logic q_exponent;
+
     always_ff @(posedge clk) begin
-        if (at_q_shift) begin
-            q_shift <= (length_of(lane_magnitude) > 6'd15) ? 5'(length_of(lane_magnitude) - 6'd15) : 5'd0;
-            eq      <= ep + ((length_of(lane_magnitude) > 6'd15) ? 12'(length_of(lane_magnitude) - 6'd15) : 12'sd0);
-        end
+        q_exponent <= at_q_shift;
+        if (at_q_shift)
+            q_shift <= shift_of(lane_magnitude);
+        if (q_exponent)
+            eq <= ep + 12'(q_shift);
         if (at_square) begin
-            square_shift <= (length_of(r_magnitude) > 6'd15) ? 5'(length_of(r_magnitude) - 6'd15) : 5'd0;
+            square_shift <= shift_of(r_magnitude);
             r_length     <= length_of(r_magnitude);
         end
         if (at_residual_update) begin
-            vector_r_shift <= 7'(clip(er - er_next, -12'sd32, 12'sd0));
-            vector_q_shift <= 7'(clip(eaq - er_next, -12'sd32, 12'sd0));
+            vector_r_amount    <= grown_wins ? grown_r_amount : 6'(clip(r_gap, 12'sd0, 12'sd32));
+            vector_q_amount[0] <= grown_wins ? 6'(clip(q_gap, 12'sd0, 12'sd32)) : 6'd0;
         end
+    end
+
+    // Copy the q shift once per element to cut its fanout. Plain copies would be merged by synthesis, so
+    // each copy follows the one before it; the shift is set six cycles before its first use in stage 1.
+    always_ff @(posedge clk) begin
+        for (int e = 1; e < 4; e++)
+            vector_q_amount[e] <= vector_q_amount[e - 1];
+    end
+
+    // select the r shift of stage 1 a cycle ahead: the norm's shift while the residual groups are read for
+    // it (formed at once in the first of those cycles), the update's shift otherwise
+    always_ff @(posedge clk) begin
+        if (!square_group)
+            vector_r_select <= vector_r_amount;
+        else if (at_square)
+            vector_r_select <= shift_of(r_magnitude);
+        else
+            vector_r_select <= 6'(square_shift);
     end
 
     // ------------------------------------------------------------------
     // normalizer: a positive value to 2^14 .. 2^15 - 1, truncated
 
     logic [39:0]        norm_input;
+    logic [39:0]        product_input;
     logic [15:0]        norm_mantissa;
-    logic signed [11:0] norm_exponent;
     logic               norm_positive;
     logic [5:0]         norm_length;
+    logic [5:0]         norm_offset;
 
     logic [39:0]        norm_lead;
     logic [14:0]        norm_window;
 
-    always_comb begin
-        norm_input = lane_dot_sum;
-        if (at_old_reciprocal)
-            norm_input = 40'(rr_mantissa);
-        else if (at_product_norm)
-            norm_input = 40'(multiplier_product[0]);
-    end
-
-    assign norm_positive = !norm_input[39] && norm_input != 40'd0;
-
-    // take the 15 bits from the leading one down with a one-hot select, so that no shift count is formed
-    always_comb begin
+    function automatic logic [39:0] leading_one(input logic [39:0] value);
         logic [39:0] above;
         above[39] = 1'b0;
         for (int b = 38; b >= 0; b--)
-            above[b] = above[b + 1] | norm_input[b + 1];
-        norm_lead   = norm_input & ~above;
+            above[b] = above[b + 1] | value[b + 1];
+        return value & ~above;
+    endfunction
+
+    // search both sources and select after, so that the select does not sit in front of the search
+    assign product_input = 40'(multiplier_product[0]);
+    assign norm_input    = at_product_norm ? product_input : lane_dot_sum;
+    assign norm_lead     = at_product_norm ? leading_one(product_input) : leading_one(lane_dot_sum);
+    assign norm_positive = at_product_norm ? !product_input[39] && product_input != 40'd0
+                                           : !lane_dot_sum[39] && lane_dot_sum != 40'd0;
+
+    // take the 15 bits from the leading one down with a one-hot select, so that no shift count is formed
+    always_comb begin
         norm_length = '0;
         norm_window = '0;
         for (int b = 0; b < 40; b++) begin
@@ -1400,14 +1602,13 @@ module cg_solver (
         end
     end
 
-    always_comb begin
-        if (!norm_positive) begin
-            norm_mantissa = 16'd16384;
-            norm_exponent = '0;
-        end else begin
-            norm_mantissa = {1'b0, norm_window};
-            norm_exponent = 12'(norm_length) - 12'sd15;
-        end
+    assign norm_mantissa = norm_positive ? {1'b0, norm_window} : 16'd16384;
+
+    // the exponent is the offset minus 15; its adds run in the next cycle from the held offset
+    assign norm_offset = norm_positive ? norm_length : 6'd15;
+
+    always_ff @(posedge clk) begin
+        norm_offset_held <= norm_offset;
     end
 
     // ------------------------------------------------------------------
@@ -1447,7 +1648,9 @@ module cg_solver (
     end
 
     always_ff @(posedge clk) begin
-        if (reciprocal_start)
+        if (at_old_reciprocal)
+            reciprocal_d <= rr_mantissa;
+        else if (at_alpha_reciprocal)
             reciprocal_d <= norm_mantissa;
         if (reciprocal_seed)
             reciprocal_y <= SEED[reciprocal_d[13:9]];
@@ -1462,18 +1665,17 @@ module cg_solver (
 
     logic signed [11:0] curvature_exponent;
     logic signed [11:0] rr_base;
-    logic signed [11:0] alpha_base;
-    logic signed [11:0] beta_base;
-    logic [5:0]         norm_offset;
+    logic signed [11:0] alpha_numerator;
+    logic signed [11:0] alpha_denominator;
 
-    // add everything but the normalizer's length ahead of time; its operands are stable for a cycle or more
-    // before each use, so the exponents need one short add after the length
-    assign norm_offset = norm_positive ? norm_length : 6'd15;
-
+    // add everything but the normalizer's offset ahead of time; each exponent then takes one short add from
+    // the held offset, in the cycle after its normalize
     always_ff @(posedge clk) begin
-        rr_base    <= 12'sd2 * (er + 12'(square_shift)) - 12'sd15;
-        alpha_base <= rr_exponent - 12'sd29 - curvature_exponent - ep - eq - 12'sd15;
-        beta_base  <= rr_exponent - 12'sd29 - rr_old_exponent - 12'sd15;
+        rr_base           <= 12'sd2 * (er + 12'(square_shift)) - 12'sd15;
+        alpha_numerator   <= rr_exponent - curvature_exponent - 12'sd44;
+        alpha_denominator <= ep + eq;
+        alpha_base        <= alpha_numerator - alpha_denominator;
+        beta_base         <= rr_exponent - 12'sd29 - rr_old_exponent - 12'sd15;
     end
 
     always_ff @(posedge clk) begin
@@ -1486,31 +1688,36 @@ module cg_solver (
     end
 
     always_ff @(posedge clk) begin
-        if (at_alpha_reciprocal)
-            curvature_exponent <= norm_exponent;
-        if (at_rr_norm) begin
+        if (at_curvature_exponent)
+            curvature_exponent <= 12'(norm_offset_held) - 12'sd15;
+        if (at_rr_norm)
+            rr_mantissa <= norm_mantissa;
+        if (at_rr_exponent) begin
             rr_old_exponent <= rr_exponent;
-            rr_mantissa     <= norm_mantissa;
-            rr_exponent     <= rr_base + 12'(norm_offset);
+            rr_exponent     <= rr_base + 12'(norm_offset_held);
         end
         if (at_old_reciprocal_done)
             rr_reciprocal <= reciprocal_y;
         if (at_alpha_norm) begin
             alpha       <= stopped ? 16'd0 : norm_mantissa;
-            ea          <= alpha_base + 12'(norm_offset);
             ep_step     <= ep;
             step_buffer <= direction_buffer;
         end
-        if (at_beta_norm) begin
+        if (at_alpha_exponent)
+            ea <= alpha_base + 12'(norm_offset_held);
+        if (at_beta_norm)
             beta <= norm_mantissa;
-            eb   <= beta_base + 12'(norm_offset);
-        end
+        if (at_beta_exponent)
+            eb <= beta_base + 12'(norm_offset_held);
     end
 
     // select the multiplier operands one cycle ahead, in the order of priority
     logic multiply_stream;
     logic multiply_beta;
     logic multiply_update;
+    logic multiply_stream_imag;
+    logic multiply_beta_imag;
+    logic multiply_update_imag;
     logic multiply_dy;
     logic multiply_ye;
     logic multiply_alpha;
@@ -1519,67 +1726,56 @@ module cg_solver (
     always_ff @(posedge clk) begin
         logic taken;
         if (!rst_n) begin
-            multiply_stream <= 1'b0;
-            multiply_beta   <= 1'b0;
-            multiply_update <= 1'b0;
-            multiply_dy     <= 1'b0;
-            multiply_ye     <= 1'b0;
-            multiply_alpha  <= 1'b0;
-            multiply_rr     <= 1'b0;
+            multiply_stream      <= 1'b0;
+            multiply_beta        <= 1'b0;
+            multiply_update      <= 1'b0;
+            multiply_dy          <= 1'b0;
+            multiply_ye          <= 1'b0;
+            multiply_alpha       <= 1'b0;
+            multiply_rr          <= 1'b0;
         end else begin
-            taken           = stream_valid[0] && !stream_from_x_next;
-            multiply_stream <= taken;
-            multiply_beta   <= taken && !stream_no_beta_next;
-            multiply_update <= !taken && update_read_p[2];
-            taken           = taken || update_read_p[2];
-            multiply_dy     <= !taken && reciprocal_run_next
-                               && (reciprocal_step_next == 5'd2 || reciprocal_step_next == 5'd8);
-            taken           = taken || (reciprocal_run_next
-                                        && (reciprocal_step_next == 5'd2 || reciprocal_step_next == 5'd8));
-            multiply_ye     <= !taken && reciprocal_run_next
-                               && (reciprocal_step_next == 5'd5 || reciprocal_step_next == 5'd11);
-            taken           = taken || (reciprocal_run_next
-                                        && (reciprocal_step_next == 5'd5 || reciprocal_step_next == 5'd11));
-            multiply_alpha  <= !taken && at_alpha_select;
-            multiply_rr     <= !taken && !at_alpha_select && at_beta_select;
+            taken                = stream_valid[0] && !stream_from_x_next;
+            multiply_stream      <= taken;
+            multiply_beta        <= taken && !stream_no_beta_next;
+            multiply_update      <= !taken && update_read_p[2];
+            taken                = taken || update_read_p[2];
+            multiply_dy          <= !taken && reciprocal_run_next
+                                    && (reciprocal_step_next == 5'd2 || reciprocal_step_next == 5'd8);
+            taken                = taken || (reciprocal_run_next
+                                             && (reciprocal_step_next == 5'd2 || reciprocal_step_next == 5'd8));
+            multiply_ye          <= !taken && reciprocal_run_next
+                                    && (reciprocal_step_next == 5'd5 || reciprocal_step_next == 5'd11);
+            taken                = taken || (reciprocal_run_next
+                                             && (reciprocal_step_next == 5'd5 || reciprocal_step_next == 5'd11));
+            multiply_alpha       <= !taken && at_alpha_select;
+            multiply_rr          <= !taken && !at_alpha_select && at_beta_select;
         end
     end
 
+    // Give multiplier 1 its own copies of its selects to halve their fanout. The copies have no reset, which
+    // also keeps synthesis from merging them with the originals.
+    always_ff @(posedge clk) begin
+        multiply_stream_imag <= stream_valid[0] && !stream_from_x_next;
+        multiply_beta_imag   <= stream_valid[0] && !stream_from_x_next && !stream_no_beta_next;
+        multiply_update_imag <= !(stream_valid[0] && !stream_from_x_next) && update_read_p[2];
+    end
+
+    // the selects are exclusive, so the operands are an OR of gated sources and not a priority chain
     always_comb begin
-        multiplier_a[0] = '0;
-        multiplier_b[0] = '0;
-        multiplier_a[1] = '0;
-        multiplier_b[1] = '0;
-        if (multiply_beta) begin
-            multiplier_a[0] = signed'(beta);
-            multiplier_a[1] = signed'(beta);
-        end
-        if (multiply_stream) begin
-            multiplier_b[0] = stream_p_real;
-            multiplier_b[1] = stream_p_imag;
-        end
-        if (multiply_update) begin
-            multiplier_a[0] = signed'(alpha);
-            multiplier_b[0] = signed'(vec_data[15:0]);
-            multiplier_a[1] = signed'(alpha);
-            multiplier_b[1] = signed'(vec_data[31:16]);
-        end
-        if (multiply_dy) begin
-            multiplier_a[0] = signed'(reciprocal_d);
-            multiplier_b[0] = signed'(reciprocal_y);
-        end
-        if (multiply_ye) begin
-            multiplier_a[0] = signed'(reciprocal_y);
-            multiplier_b[0] = signed'(reciprocal_e);
-        end
-        if (multiply_alpha) begin
-            multiplier_a[0] = signed'(rr_mantissa);
-            multiplier_b[0] = signed'(reciprocal_y);
-        end
-        if (multiply_rr) begin
-            multiplier_a[0] = signed'(rr_mantissa);
-            multiplier_b[0] = signed'(rr_reciprocal);
-        end
+        multiplier_a[0] = (multiply_beta ? beta : 16'd0)
+                        | (multiply_update ? alpha : 16'd0)
+                        | (multiply_dy ? reciprocal_d : 16'd0)
+                        | (multiply_ye ? reciprocal_y : 16'd0)
+                        | ((multiply_alpha || multiply_rr) ? rr_mantissa : 16'd0);
+        multiplier_b[0] = (multiply_stream ? stream_p_real : 16'sd0)
+                        | (multiply_update ? vec_data[15:0] : 16'd0)
+                        | ((multiply_dy || multiply_alpha) ? reciprocal_y : 16'd0)
+                        | (multiply_ye ? reciprocal_e : 16'd0)
+                        | (multiply_rr ? rr_reciprocal : 16'd0);
+        multiplier_a[1] = (multiply_beta_imag ? beta : 16'd0)
+                        | (multiply_update_imag ? alpha : 16'd0);
+        multiplier_b[1] = (multiply_stream_imag ? stream_p_imag : 16'sd0)
+                        | (multiply_update_imag ? vec_data[31:16] : 16'd0);
     end
 
     // ------------------------------------------------------------------
