@@ -267,10 +267,12 @@ t + 3.
 
 The lanes do not select their operands by mode. Each operand bus (``lane_gram``, ``lane_row``, ``lane_mirror``,
 ``lane_u``, ``lane_v`` and ``lane_factor``) must be zero in every cycle in which its mode does not use it, the q16
-group is zero outside the cycle in which it reaches the multipliers, and the build operands are gated with
-``op_valid``. The lanes then OR their sources together, which keeps the mode signals, with hundreds of loads each,
-out of the multiplier stage. The store is read one stage ahead of the accumulator, and an entry written in the
-same cycle is forwarded (row 19 reads its entry in the cycle after row 18 has written it).
+group is zero outside the cycle in which it reaches the multipliers, and ``basis_gen`` drives the build operands to
+zero whenever ``op_valid`` is low. The lanes then OR their sources together, which keeps the mode signals, with
+hundreds of loads each, out of the multiplier stage. The store is read one stage ahead of the accumulator and
+written one cycle after it, from the mirror accumulators, which take a finished row in the cycle that writes it.
+An entry formed one or two cycles before is forwarded from them (row 19 reads its entry in the cycle after row 18
+has formed it).
 
 =======================  ===  ====  ===============================================================================
 signal                   dir  bits  function
@@ -278,7 +280,7 @@ signal                   dir  bits  function
 ``lane_product``         in   1     a product element is at the multiplier inputs
 ``lane_diagonal``        in   1     the element is on the diagonal (its mirrored product is dropped)
 ``lane_first_row``       in   1     the element is in row 0 (the store entries start from zero)
-``lane_flush``           in   1     no element; the row sums of row 19 go to the store in cycle t + 3
+``lane_flush``           in   1     no element; the row sums of row 19 go to the store in cycle t + 4
 ``lane_index``           in   5     column j of the element, or the store entry of a read
 ``lane_gram``            in   32    A(i, j), complex 16-bit
 ``lane_row``             in   32    P(j)

@@ -121,7 +121,8 @@ Units
   ``pass_start``, ``pass_subband``, ``pass_u0``, ``pass_v0``, ``pass_u1``, ``pass_v1``; reads of both subband
   memories (``sub_ref_req``, ``sub_ref_addr``, ``sub_ref_rdata``, ``sub_fb_*``); to ``mac_array``: ``op_valid``,
   ``op_first``, ``op_last``, ``op_u0``, ``op_v0``, ``op_u1``, ``op_v1`` (complex 16-bit), one sample a cycle,
-  m = 10 to 255, 246 cycles with ``op_valid`` high in a row.
+  m = 10 to 255, 246 cycles with ``op_valid`` high in a row. The four operand buses are zero in every cycle in
+  which ``op_valid`` is low.
 
 ``mac_array`` (clk_lanes)
   Build inputs from ``basis_gen`` as above; ``sum_valid``, ``sum0``, ``sum1`` after the last sample of a pass.

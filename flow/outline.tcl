@@ -38,6 +38,21 @@ set die_height [expr { $core_height + 2.0 * $margin }]
 set die_width [expr { round($aspect * $die_height / $site_width) * $site_width }]
 set core_width [expr { $die_width - 2.0 * $margin }]
 
+# Keep the outline fixed at RTL freeze, once flow/freeze_outline.txt names it
+set freeze_file $::env(FLOW_DIR)/freeze_outline.txt
+if { [file exists $freeze_file] } {
+  set stream [open $freeze_file]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^\s*DIE_WIDTH_UM\s*=\s*([0-9.]+)} $line -> value] } { set die_width $value }
+    if { [regexp {^\s*DIE_HEIGHT_UM\s*=\s*([0-9.]+)} $line -> value] } { set die_height $value }
+  }
+  close $stream
+  set core_width [expr { $die_width - 2.0 * $margin }]
+  set core_height [expr { $die_height - 2.0 * $margin }]
+  puts [format "outline: fixed at RTL freeze, utilization %.1f%%" \
+    [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $die_width - $margin }] [expr { $die_height - $margin }]]

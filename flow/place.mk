@@ -7,4 +7,5 @@ export PLACE_DENSITY = 0.60
 # scan stitch buffers the scan enable and the resize step that follows buffers the rest once.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
