@@ -10,6 +10,7 @@ RESULTS := $(BUILD)/results/asap7/grackle_dpd/base
 LOGS := $(BUILD)/logs/asap7/grackle_dpd/base
 REPORTS := $(BUILD)/reports/asap7/grackle_dpd/base
 STAMPS := $(BUILD)/stamps
+VIEWS := $(BUILD)/views
 
 RTL ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
@@ -28,7 +29,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci early check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts grt route finish gds views signoff ci early check-floorplan picture clean FORCE
 
 all: place
 
@@ -43,8 +44,14 @@ endef
 
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.mk $(CONSTRAINTS)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk $(CONSTRAINTS) flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
-	flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl flow/via_stacks.tcl flow/check_floorplan.tcl
-PLACE_INPUTS := flow/config.mk flow/place.mk $(CONSTRAINTS) flow/pins.tcl flow/scan_stitch.tcl flow/check_place.tcl flow/report_place.tcl
+	flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl flow/via_stacks.tcl flow/check_floorplan.tcl \
+	$(wildcard flow/freeze_outline.txt)
+PLACE_INPUTS := flow/config.mk flow/place.mk $(CONSTRAINTS) flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place.tcl flow/report_place.tcl
+CTS_INPUTS := flow/config.mk flow/cts.mk $(CONSTRAINTS) flow/clock_prepare.tcl flow/clock_repair.tcl
+GRT_INPUTS := flow/config.mk flow/route.mk flow/route_prepare.tcl flow/route_antennas.tcl
+ROUTE_INPUTS := flow/config.mk flow/route.mk
+FINISH_INPUTS := flow/config.mk flow/finish.mk flow/final_prepare.tcl flow/final_timing.tcl
+VIEWS_INPUTS := flow/config.mk flow/finish.mk flow/views.tcl $(CONSTRAINTS)
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE))
@@ -54,6 +61,24 @@ $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS) FORCE
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS) FORCE
 	$(call stamp,$(RESULTS)/2_floorplan.odb $(PLACE_INPUTS),$(DONT_USE))
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb $(CTS_INPUTS) FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(CTS_INPUTS),$(DONT_USE))
+
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb $(GRT_INPUTS) FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(GRT_INPUTS),$(DONT_USE))
+
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS),$(DONT_USE))
+
+$(STAMPS)/finish: $(RESULTS)/5_route.odb $(FINISH_INPUTS) FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(FINISH_INPUTS),$(DONT_USE))
+
+$(STAMPS)/gds: $(RESULTS)/6_final.odb FORCE
+	$(call stamp,$(RESULTS)/6_final.def)
+
+$(STAMPS)/views: $(RESULTS)/6_final.gds $(VIEWS_INPUTS) FORCE
+	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(VIEWS_INPUTS))
 
 # Stages
 # The synthesized netlist is the first to meet the SDC. OpenSTA only warns about a name that matches nothing,
@@ -69,9 +94,43 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
+# The clock tree step also repairs setup and hold at both corners, once the SRAM clock pins are on the tree
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(STAMPS)/finish
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds
+
+# Hand-off views
+# Each timing model is written in a session that loads its corner alone.
+$(VIEWS)/grackle_dpd.lef: $(STAMPS)/views
+	@mkdir -p $(VIEWS)
+	for corner in fast typ slow; do \
+		GRACKLE_VIEWS=$(CURDIR)/$(VIEWS) $(ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	@for view in grackle_dpd_ff.lib grackle_dpd_tt.lib grackle_dpd_ss.lib grackle_dpd.lef grackle_dpd.v grackle_dpd.spef \
+		grackle_dpd.sdc grackle_dpd.gds; do \
+		test -s $(VIEWS)/$$view || { echo "view $$view missing"; exit 1; }; done
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+views: $(VIEWS)/grackle_dpd.lef
 
 # Checks
 # These judge the databases as they are and never start a stage, so run make place first.
@@ -87,7 +146,18 @@ picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/3_place.odb runs/place_layout.png
 
 clean:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS)
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(VIEWS)
+
+# Sign-off
+# Rebuilds everything from the sources, then runs the sign-off command and the project's own checks. Both
+# always run, and the target fails if either fails.
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds views
+	status=0; \
+	signoff run signoff/grackle_dpd.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Continuous-integration checks, as .ci/run calls them
 include scripts/checks.mk

@@ -33,3 +33,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 include $(FLOW_DIR)/synth.mk $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/finish.mk

@@ -1,0 +1,6 @@
+# Antenna repair after global routing
+
+# Repair with a ratio margin, so that the detailed router's small detours stay within the rule
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
