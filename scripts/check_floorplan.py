@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import subprocess
@@ -38,6 +39,7 @@ UTILIZATION = (52.0, 54.0)
 OUTLINE_ASPECT = (1.245, 1.255)
 M7_OFFSET = 16
 M7_PITCH = 64
+M7_WIDTH = 32
 
 DUMP = r"""
 read_db $::env(CHECK_ODB)
@@ -233,6 +235,118 @@ close $out
 """
 
 
+FINAL_DUMP = r"""
+import json
+import sys
+
+import odb
+
+PHYSICAL = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
+            "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
+UPPER = {"M7", "M8", "M9"}
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def um(value):
+    return value / dbu
+
+
+def box(rect):
+    return [um(rect.xMin()), um(rect.yMin()), um(rect.xMax()), um(rect.yMax())]
+
+
+layout = {"die": box(block.getDieArea()), "core": box(block.getCoreArea())}
+
+# Cells and macros
+cell_area = macro_area = 0.0
+cells = physical = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    area = um(master.getWidth()) * um(master.getHeight())
+    if master.isBlock():
+        macro_area += area
+    elif master.getType() in PHYSICAL:
+        physical += 1
+    else:
+        cells += 1
+        cell_area += area
+layout.update(cell_area=cell_area, macro_area=macro_area, cells=cells, physical_cells=physical)
+
+if sys.argv[3] == "routing":
+    # M7 track grid
+    m7 = database.getTech().findLayer("M7")
+    grid = block.findTrackGrid(m7)
+    layout["m7_grid"] = [list(grid.getGridPatternX(i)) for i in range(grid.getNumGridPatternsX())] if grid else []
+
+    # Routing obstructions on M7
+    layout["m7_obstructions"] = [box(o.getBBox()) for o in block.getObstructions()
+                                 if o.getBBox().getTechLayer() and o.getBBox().getTechLayer().getName() == "M7"]
+
+    # Signal wiring on M7 and above, and nets left without wires
+    upper = []
+    routed = unrouted = 0
+    first_unrouted = []
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            if len(net.getITerms()) + len(net.getBTerms()) > 1:
+                unrouted += 1
+                if len(first_unrouted) < 5:
+                    first_unrouted.append(net.getName())
+            continue
+        routed += 1
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                piece = shape.shape
+                if piece.isVia():
+                    via = piece.getTechVia() or piece.getVia()
+                    x, y = piece.getViaXY()
+                    for part in via.getBoxes():
+                        layer = part.getTechLayer()
+                        if layer is not None and layer.getName() in UPPER:
+                            upper.append([net.getName(), layer.getName(), um(x + part.xMin()), um(y + part.yMin()),
+                                          um(x + part.xMax()), um(y + part.yMax())])
+                elif shape.layer.getName() in UPPER:
+                    upper.append([net.getName(), shape.layer.getName()] + box(piece))
+    layout.update(signal_upper=upper, routed_nets=routed, unrouted_nets=unrouted, first_unrouted=first_unrouted)
+
+    # Supply pins and special wiring by net and layer
+    supply = {}
+    m7_power = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        record = supply.setdefault(net.getName(), {"pins": {}, "followpins": {}, "straps": {}})
+        for bterm in net.getBTerms():
+            for bpin in bterm.getBPins():
+                for pin_box in bpin.getBoxes():
+                    name = pin_box.getTechLayer().getName()
+                    record["pins"][name] = record["pins"].get(name, 0) + 1
+        for swire in net.getSWires():
+            for special in swire.getWires():
+                if special.isVia():
+                    continue
+                name = special.getTechLayer().getName()
+                kind = "followpins" if special.getWireShapeType() == "FOLLOWPIN" else "straps"
+                record[kind][name] = record[kind].get(name, 0) + 1
+                if name == "M7":
+                    m7_power.append(box(special))
+    layout.update(supply=supply, m7_power=m7_power)
+
+with open(sys.argv[2], "w") as handle:
+    json.dump(layout, handle)
+"""
+
 def load_layout(odb, halo):
     """Read the facts that the checks need from a database through OpenROAD."""
     with tempfile.TemporaryDirectory() as folder:
@@ -251,6 +365,21 @@ def load_layout(odb, halo):
             return json.load(handle)
 
 
+def load_final(odb, part):
+    """Read the facts of a final database through OpenROAD's Python."""
+    with tempfile.TemporaryDirectory() as folder:
+        script = os.path.join(folder, "final_dump.py")
+        result = os.path.join(folder, "final.json")
+        with open(script, "w") as handle:
+            handle.write(FINAL_DUMP)
+        run = subprocess.run(["openroad", "-python", script, odb, result, part], capture_output=True, text=True,
+                             timeout=3600)
+        if run.returncode != 0 or not os.path.exists(result):
+            sys.stderr.write(run.stdout[-3000:] + run.stderr[-3000:])
+            raise RuntimeError(f"could not read {odb}")
+        with open(result) as handle:
+            return json.load(handle)
+
 def read_settings(path):
     """Read the plain assignments of a make file."""
     settings = {}
@@ -265,11 +394,13 @@ def read_settings(path):
 class Checker:
     def __init__(self):
         self.failures = 0
+        self.missed = []
 
     def check(self, passed, text):
         print(f"{'pass' if passed else 'FAIL'}  {text}")
         if not passed:
             self.failures += 1
+            self.missed.append(text)
 
 
 def check_settings(checker, settings):
@@ -408,15 +539,136 @@ def check_chains(checker, layout):
                       f"chain {index} does not end on a synchronizer's first stage")
 
 
+def check_final_outline(checker, layout, freeze_path):
+    """Judge the final outline and utilization. Returns False when the outline has no frozen value to meet."""
+    die, core = layout["die"], layout["core"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * (layout["cell_area"] + layout["macro_area"]) / core_area
+    print(f"die {width:.3f} x {height:.3f} um, {width * height:.1f} um2; core {core[2] - core[0]:.3f} x "
+          f"{core[3] - core[1]:.3f} um")
+    print(f"core utilization {utilization:.1f}% ({layout['cells']} cells of {layout['cell_area']:.1f} um2 and "
+          f"macros of {layout['macro_area']:.1f} um2; {layout['physical_cells']} taps, fill and decaps left out)")
+    checker.check(layout["cells"] > 0 and utilization <= 100.0, f"core utilization {utilization:.1f}% is possible")
+    aspect = width / height
+    checker.check(OUTLINE_ASPECT[0] <= aspect <= OUTLINE_ASPECT[1], f"outline aspect {aspect:.4f}:1")
+    if not os.path.exists(freeze_path):
+        print(f"NOT CHECKED  outline against the RTL freeze: {freeze_path} does not exist")
+        return False
+    frozen = read_settings(freeze_path)
+    try:
+        frozen_width, frozen_height = float(frozen["DIE_WIDTH_UM"]), float(frozen["DIE_HEIGHT_UM"])
+    except (KeyError, ValueError):
+        checker.check(False, f"{freeze_path} gives DIE_WIDTH_UM and DIE_HEIGHT_UM")
+        return True
+    checker.check(abs(width - frozen_width) < 0.0005 and abs(height - frozen_height) < 0.0005,
+                  f"outline {width:.3f} x {height:.3f} um equals the RTL freeze's {frozen_width:.3f} x "
+                  f"{frozen_height:.3f} um")
+    return True
+
+
+def kept_tracks(die):
+    """Centres of the M7 tracks kept free, in um."""
+    first = math.ceil((die[0] * 1000 - M7_OFFSET) / (3 * M7_PITCH))
+    last = math.floor((die[2] * 1000 - M7_OFFSET) / (3 * M7_PITCH))
+    return [(M7_OFFSET + 3 * M7_PITCH * k) / 1000.0 for k in range(first, last + 1)]
+
+
+def check_final_routing(checker, layout):
+    die = layout["die"]
+    half = M7_WIDTH / 2000.0
+    tracks = kept_tracks(die)
+    grid = layout["m7_grid"]
+    checker.check(len(grid) == 1 and grid[0][0] % (3 * M7_PITCH) == M7_OFFSET and grid[0][2] == M7_PITCH,
+                  f"M7 tracks at {M7_OFFSET / 1000} + {M7_PITCH / 1000} k um (grid {grid})")
+    checker.check(layout["routed_nets"] > 0 and layout["unrouted_nets"] == 0,
+                  f"{layout['routed_nets']} signal nets routed, {layout['unrouted_nets']} not"
+                  + (f" (first {layout['first_unrouted']})" if layout["unrouted_nets"] else ""))
+
+    # Signal wires on kept tracks and above M7
+    on_kept = []
+    for net, layer, x0, y0, x1, y1 in layout["signal_upper"]:
+        if layer != "M7":
+            continue
+        first = math.ceil(((x0 - half) * 1000 - M7_OFFSET) / (3 * M7_PITCH))
+        if (M7_OFFSET + 3 * M7_PITCH * first) / 1000.0 - half < x1:
+            on_kept.append(f"{net} at x {x0:.3f}")
+    m7_shapes = sum(1 for shape in layout["signal_upper"] if shape[1] == "M7")
+    checker.check(not on_kept, f"no signal wire on the {len(tracks)} kept M7 tracks ({m7_shapes} signal shapes on M7"
+                  + (f", {len(on_kept)} on kept tracks, first {on_kept[:3]})" if on_kept else ")"))
+    above = [shape for shape in layout["signal_upper"] if shape[1] != "M7"]
+    checker.check(not above, "no signal routing above M7"
+                  + (f" ({len(above)} shapes, first on {above[0][0]} on {above[0][1]})" if above else ""))
+
+    # Obstructions over the whole height of every kept track
+    uncovered = []
+    for x in tracks:
+        spans = sorted((b[1], b[3]) for b in layout["m7_obstructions"] if b[0] <= x - half + 0.0005
+                       and b[2] >= x + half - 0.0005)
+        reach = die[1]
+        for low, high in spans:
+            if low > reach + 0.0005:
+                break
+            reach = max(reach, high)
+        if reach < die[3] - 0.0005:
+            uncovered.append(x)
+    checker.check(tracks and not uncovered, f"routing obstructions over {len(tracks) - len(uncovered)} of "
+                  f"{len(tracks)} kept M7 tracks, full die height"
+                  + (f", first open track at x {uncovered[0]:.3f}" if uncovered else ""))
+
+    # Power grid
+    supply = layout["supply"]
+    for net in ("VDD", "VSS"):
+        record = supply.get(net, {"pins": {}, "followpins": {}, "straps": {}})
+        pins = record["pins"]
+        checker.check(set(pins) == {"M8", "M9"}, f"{net} pins on M8 and M9 ({pins})")
+        straps = record["straps"]
+        checker.check(all(straps.get(layer, 0) > 0 for layer in ("M5", "M6", "M8", "M9")),
+                      f"{net} straps on M5, M6, M8 and M9 ({straps})")
+        followpins = record["followpins"]
+        checker.check(all(followpins.get(layer, 0) > 0 for layer in ("M1", "M2")),
+                      f"{net} follow-pins on M1 and M2 ({followpins})")
+    crossing = [b for b in layout["m7_power"] if any(x - half < b[2] and b[0] < x + half for x in tracks)]
+    checker.check(layout["m7_power"] and not crossing, f"{len(layout['m7_power'])} M7 power shapes, none on a kept "
+                  f"track" + (f" ({len(crossing)} on, first at x {crossing[0][0]:.3f})" if crossing else ""))
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--floorplan", required=True, help="database after the floorplan's first step")
-    parser.add_argument("--placed", required=True, help="placed database")
+    parser.add_argument("--floorplan", help="database after the floorplan's first step")
+    parser.add_argument("--placed", help="placed database")
     parser.add_argument("--settings", nargs="+", default=["Makefile", "flow/config.mk", "flow/synth.mk",
                         "flow/floorplan.mk", "flow/place.mk"], help="flow settings")
+    parser.add_argument("--final-outline", metavar="ODB", help="final database: outline and utilization only")
+    parser.add_argument("--freeze", default="flow/freeze_outline.txt", help="outline fixed at RTL freeze")
+    parser.add_argument("--final-routing", metavar="ODB", help="final database: M7 reservation and power grid only")
     arguments = parser.parse_args()
 
     checker = Checker()
+    if arguments.final_outline:
+        print(f"checking the outline of {arguments.final_outline}")
+        layout = load_final(arguments.final_outline, "outline")
+        frozen = check_final_outline(checker, layout, arguments.freeze)
+        die = layout["die"]
+        figures = f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um"
+        if checker.failures:
+            print(f"FAIL outline: {'; '.join(checker.missed)}")
+            return 1
+        if not frozen:
+            print(f"NOT CHECKED outline: {figures}, no outline frozen at RTL freeze in {arguments.freeze}")
+            return 1
+        print(f"PASS outline: {figures}, aspect and RTL freeze outline met")
+        return 0
+    if arguments.final_routing:
+        print(f"checking the routing layers of {arguments.final_routing}")
+        check_final_routing(checker, load_final(arguments.final_routing, "routing"))
+        if checker.failures:
+            print(f"FAIL routing_layers: {'; '.join(checker.missed)}")
+            return 1
+        print("PASS routing_layers: kept M7 tracks free and obstructed, nothing above M7 but supply, grid complete")
+        return 0
+    if not arguments.floorplan or not arguments.placed:
+        parser.error("--floorplan and --placed are required")
+
     settings = {}
     for path in arguments.settings:
         settings.update(read_settings(path))
@@ -433,7 +685,6 @@ def main():
     check_chains(checker, placed)
     print(f"floorplan check: {checker.failures} failed")
     return 1 if checker.failures else 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
