@@ -15,4 +15,5 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r03_power_grid_stacks`        floorplan                                                    20,353
 :doc:`r04_first_placement`          placement      -799      -947.5    -14.8                     23,130
 :doc:`r05_placement_pipelined`      placement      -670      -543.0    -14.7                     21,989
+:doc:`r06_placement_repaired`       placement      -9.1      -0.12     -14.8                     21,609
 ==================================  =============  ========  ========  =========  ========  ===  ==========
