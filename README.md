@@ -8,16 +8,17 @@ for 80 predistorter coefficients by conjugate gradient. It is one flat level, `g
 
 ![Placed layout](runs/place_layout.png)
 
-The picture is the placed design of run r05 (solver red, lanes green, bank blue, basis orange, feedback
+The picture is the placed design of run r06 (solver red, lanes green, bank blue, basis orange, feedback
 capture purple, link magenta, sequencer yellow-green, reference capture cyan, SRAMs hatched).
 
 ## Status
 
-The design is **not signed off**. The RTL, its reference model and testbench are complete at full size, and
-the flow reaches detailed placement. The first placement missed the clock by 0.8 ns, and after pipelining the
-RTL from its paths the second misses it by 0.67 ns, mostly in the solver's exponent logic and the lanes. The
-block is about three times its planned cell count, just inside the ceiling that the size check allows. Clock trees, routing, GDS and the full sign-off run have not been made yet. What is open stands in
-`signoff/pending` and in the table below.
+The design is **not signed off**. The RTL, its reference model and testbench are complete at full size. The
+flow places the design within the placed-timing target (run r06: clk_tx setup WNS -9 ps with ideal clocks,
+after RTL changes on the paths that sizing could not fix and a setup repair at placement). Clock trees,
+routing, GDS and the full sign-off run are being brought up. The block is about three times its planned cell
+count, inside the ceiling that the size check allows. What is open stands in `signoff/pending` and in the
+table below.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,10 +27,10 @@ block is about three times its planned cell count, just inside the ceiling that 
 | model error against a double-precision solve | -45 dB or better | -51.5 dB | `tests/test_model.py` |
 | bench runs passing | 12 of 12 | 12 of 12 | `signoff --only bench` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.9% and 99.6%; passed | `signoff --only coverage,mutants` |
-| cells after synthesis | about 50,000 planned, 150,000 logic cells allowed by the size check | 158,359 (146,502 logic) | r05 |
-| outline | 1.25:1 at 53% starting utilization | 268.002 x 214.380 um die, 1.2501:1, 53.0% | r05 |
-| placed setup WNS, clk_tx | -0.051 ns or better (5% of the period) | -0.670 ns (3,517 endpoints) | r05 |
-| placed setup WNS, clk_orx and clk_ctl | -0.051 ns or better; met | +0.051 ns, +0.657 ns | r05 |
+| cells after synthesis | about 50,000 planned, 150,000 logic cells allowed by the size check | 153,302 (141,408 logic) | r06 |
+| outline | 1.25:1 at 53% starting utilization | 266.652 x 213.300 um die, 1.2501:1, 53.0% | r06 |
+| placed setup WNS, clk_tx | -0.051 ns or better (5% of the period) | -0.009 ns (47 endpoints) | r06 |
+| placed setup WNS, clk_orx and clk_ctl | -0.051 ns or better; met | +0.002 ns, +0.708 ns | r06 |
 | hold, skew, insertion, SLVT share, IR drop, DRC, LVS | as the plan lists | not run | |
 
 ## Using it
