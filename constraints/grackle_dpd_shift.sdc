@@ -36,3 +36,9 @@ set_input_delay {*}$scan_outside -max 2500 $shift_inputs
 set_input_delay {*}$scan_outside -min 0 $shift_inputs
 set_output_delay {*}$scan_outside -max 2500 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
+
+# Synchronizers
+# scan_clk drives all three trees in this mode, so a crossing becomes a path of one clock between two trees whose
+# insertion delays differ by up to 200 ps. With scan_en high every scan flop takes SI, and a synchronizer's first
+# stage captures nothing at D, so the hold check at that D is false here. Its SI path keeps its check.
+set_false_path -hold -to [get_pins {*.first_stage*/D}]

@@ -65,6 +65,21 @@ from = ["*.write_gray", "*.read_gray", "u_fb_capture.drop_gray"]
 reason = "Gray-coded FIFO pointers and the Gray-coded dropped-sample counter"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_link.u_command_fifo.read_pointer[3]", "u_ctl_link.u_command_fifo.write_pointer[3]",
+  "u_ctl_link.u_response_fifo.read_pointer[3]", "u_ctl_link.u_response_fifo.write_pointer[3]",
+  "u_fb_capture.u_fifo.write_pointer[4]"]
+reason = "The top bit of a Gray pointer equals the top bit of its binary pointer, so synthesis keeps one register for both, under the binary name"
+
+# Placed before the qualified entry so that it takes this crossing first
+[[crossing]]
+scheme = "other"
+from = ["u_fb_capture.u_fifo.store*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "A scan chain ends on a feedback FIFO word. scan_out is observed only in shift mode, where scan_clk clocks every register; in the functional mode it has a false path and carries no data"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*.store*"]
 reason = "FIFO words are read only after the write pointer that covers them has been synchronized"
