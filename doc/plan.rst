@@ -115,6 +115,14 @@ and hung on the register tree, at most 40 ps ahead of their interface registers 
 80 ps skew limit counts every sink, SRAM clock pins included. The rest of each SRAM input's hold need comes from
 one or two hold buffers an input (about 1,400 cells), so the halos on the pin side leave room for them.
 
+The flow places each clock mux at its port and fixes it there before the tree is built, because the placer and
+the tree builder both pull a mux towards the middle of its sinks, which left the port driving a long wire ahead
+of the tree. Each SRAM clock pin gets an SLVT buffer of its own, since its 25 fF pin would slow a shared leaf,
+and the buffer is hung on the register-tree net whose arrival comes closest to 20 ps ahead of the mean arrival
+at the registers that feed the SRAM. Far more hold buffers are needed than the estimate above, most of them on
+scan inputs where a chain passes from one clock-gate branch to another, so the hold-fix area is reported by
+clock domain after every full run.
+
 Setup uncertainty is 30 ps on clk_tx and clk_orx and 75 ps on clk_ctl, hold uncertainty 10 ps. Port budgets
 count from the mean clock arrival at the port registers.
 
