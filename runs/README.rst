@@ -3,7 +3,8 @@ Flow runs
 
 Each row is one run of the flow, with the stage that it reached. WNS and TNS are setup slack at the slow corner
 and hold the worst hold slack at the fast corner, over all clocks, with ideal clocks before the clock tree, as
-``grackle_place.rpt`` in the run's report folder gives them. Overflow is global routing overflow and DRC the detailed
+``grackle_place.rpt`` in the run's report folder gives them, and from the flow's extracted final report
+(``6_grackle_timing.rpt``) for a run that reaches GDS. Overflow is global routing overflow and DRC the detailed
 router's count, both blank until a run reaches those stages. Area is standard-cell area without macros. A
 record of each run that decided something is kept beside this table.
 
@@ -16,4 +17,5 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r04_first_placement`          placement      -799      -947.5    -14.8                     23,130
 :doc:`r05_placement_pipelined`      placement      -670      -543.0    -14.7                     21,989
 :doc:`r06_placement_repaired`       placement      -9.1      -0.12     -14.8                     21,609
+:doc:`r07_first_full_pass`          GDS            -26.7     -0.46     +1.5       0         0    23,238
 ==================================  =============  ========  ========  =========  ========  ===  ==========
