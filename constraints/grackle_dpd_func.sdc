@@ -60,9 +60,6 @@ set_output_delay {*}$tx_outside -max 2500 [get_ports {scan_out[*]}]
 set_output_delay {*}$tx_outside -min 0 [get_ports {scan_out[*]}]
 # The scan outputs are observed only in shift mode, where their budget is set
 set_false_path -to [get_ports {scan_out[*]}]
-# The scan inputs reach only SI pins. With scan_en held low every scan flop loads D (the cell's next state is
-# SE ? SI : D in the kit's Liberty), so nothing that arrives on scan_in is captured in this mode
-set_false_path -from [get_ports {scan_in[*]}]
 
 # Resets
 # Each reset pin is asynchronous and enters its domains only through reset synchronizers, so it is bounded by one

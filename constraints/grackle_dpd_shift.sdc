@@ -46,16 +46,4 @@ set_false_path -hold -to [get_pins {*.first_stage*/D}]
 # FIFO words
 # The FIFO stores and the registers that read their words lie on different trees in this mode. With scan_en high
 # those registers load SI, so nothing is captured at their D pins, and only the D hold check is dropped.
-set_false_path -hold -from [get_cells {u_fb_capture.u_fifo.store* u_ctl_link.u_command_fifo.store* u_ctl_link.u_response_fifo.store*}] \
-  -to [get_pins {*$_*/D}]
-
-# Resets
-# Each reset pin stays asynchronous in shift mode and reaches its registers through the test-mode bypass, so it
-# is bounded by one 983.04 MHz period as in the functional mode
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_tx_n rst_orx_n rst_ctl_n}]
-# No hold or removal check from the reset pins, which stay still while the chains shift
-set_false_path -hold -from [get_ports {rst_tx_n rst_orx_n rst_ctl_n}]
-
-# Functional outputs
-# The tester observes only scan_out while the chains shift, so the other outputs carry no hold requirement here
-set_false_path -hold -to [get_ports {coef_* pkt_out_* pkt_in_ready}]
+set_false_path -hold -from [get_cells {*_fifo.store* u_fb_capture.u_fifo.store*}] -to [get_pins {*$_*/D}]

@@ -197,9 +197,8 @@ In shift mode the SE pin of every scan flip-flop is on the scan enable tree, whi
 at 1, and the kit's Liberty gives the mux-D flip-flop the next state SE ? SI : D. No D pin is captured while
 the chains shift, so the shift constraints drop the hold checks at the D pins of the synchronizers' first stages
 and of the registers that read FIFO words, which lie on a different tree from their sources in that mode. The
-functional constraints drop the paths from ``scan_in``, which reach only SI pins, for the same reason with
-SE at 0. The SI paths keep every check in both modes, and the scan shift simulation shifts each chain through
-its lockup latches on the routed netlist.
+SI paths keep every check in both modes, and the scan shift simulation shifts each chain through its lockup
+latches on the routed netlist.
 
 Margins
 -------

@@ -59,7 +59,9 @@ Sign-off
 
 ``signoff run signoff/grackle_dpd.toml``, complete, in both modes at SS, TT and FF, on ``6_final.odb`` and
 ``6_final.gds``. The pending list of that run still held rows from before routing, and a check with nothing
-to fail under its row fails for that alone, so the table gives the result of each check's own items.
+to fail under its row fails for that alone, so the run ended with ``SIGNOFF FAIL`` and 11 checks passed by its
+verdict line. The table gives the result of each check's own items, by which 24 passed. The pending list now
+holds only the checks that missed on their own items.
 
 ==================  =======================================================================================
 check               result in r07
@@ -73,6 +75,7 @@ crossings           passed
 equiv               passed
 rtl                 open: 4,541 of 20,122 registers and 219 of 930 macro inputs not matched to the RTL
 placement, macros   passed
+routing             passed (the router's checker afresh, opens, shorts)
 grid, antenna       passed (the kit has no antenna rules)
 power, ir           passed: 99.7 mW at TT, drop 1.18% on VDD and 1.24% on VSS
 parasitics          passed
@@ -85,6 +88,8 @@ sdc, constrained    passed
 exceptions          passed, with a note that the false paths inside scan_clk need the project's proof
 drc                 open: 16 markers of M6.AUX.3 near (260.6, 89.0), in 119 of 594 windows
 lvs                 passed (SRAMs as black boxes)
+goals               passed (CG iteration against its bound, lane count)
+record              open: no runs/signoff.csv yet
 ==================  =======================================================================================
 
 The slack misses::
@@ -94,11 +99,29 @@ The slack misses::
    output_hold/shift/SS -0.058 ns  u_ctl_link.u_responder.pkt_out_data[31] to pkt_out_data[31], 34 endpoints
    removal/shift/FF     -0.015 ns  rst_tx_n to g_tx_copy[0].stage/RESETN, 8 endpoints
 
-Each is a path whose capture does not happen in its mode. The scan inputs reach only SI pins, which scan_en
-deselects in the functional mode. In shift mode every scan flop loads SI, so the FIFO words' readers capture
-nothing at D, the tester does not observe the functional outputs, and the reset pins are asynchronous as in the
-functional mode. After the run the constraints gained these exceptions, each with its reason, and the proof
-went into the plan's Test section.
+The shift-mode hold misses at the FIFO words' readers are paths whose capture does not happen in that mode: every
+scan flop loads SI while the chains shift. After the run the shift constraints dropped the D hold checks of
+those readers, with the reason beside the exception and the proof in the plan's Test section. Two more
+exceptions were tried and taken out again, because the constrained check requires a clocked port to keep its
+hold check: a false path from ``scan_in`` in the functional mode, which also removed the bound on the chain's
+crossing into clk_ctl, and a hold false path on the functional outputs in shift mode. A maximum delay on the
+reset pins in shift mode was also taken out, since in test mode the reset pins drive the whole reset tree
+through the bypass and not only the synchronizers. The scan_in setup miss in the functional mode, the shift
+output hold and the shift removal from ``rst_tx_n`` stay open. They need the scan inputs timed against their
+own shift budget in the functional mode and hold buffers on the test-mode paths, which the flow does not repair
+because it times the functional mode only.
+
+With the committed constraints, ``signoff run --only slack,sdc,constrained,exceptions`` on the same database
+gives::
+
+   setup/func/SS        -2.018 ns  scan_in[0] to u_ctl_link.u_command_fifo.store[4][6]/SI, 54 endpoints
+   output_hold/shift/SS -0.058 ns  u_ctl_link.u_responder.pkt_out_data[31] to pkt_out_data[31], 34 endpoints
+   hold/shift/SS        -0.044 ns  scan_in[6] to u_raw_ref.wdata_q[126]/SI, 7 endpoints
+   removal/shift/FF     -0.015 ns  rst_tx_n to g_tx_copy[0].stage/RESETN, 8 endpoints
+
+A run with the scan_in paths cut showed the rest of clk_tx at -26.7 ps on 38 endpoints at SS
+(``u_cg_solver.lane_group[2]`` to ``u_mac_array.group_real[3][27]``), clk_orx and clk_ctl met, and functional
+hold met at SS, TT and FF.
 
 Own checks
 ----------

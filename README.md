@@ -15,10 +15,10 @@ feedback capture purple, link magenta, sequencer yellow-green, reference capture
 
 The design is **not signed off**. The RTL, its reference model and testbench are complete at full size, and the
 flow takes the design to a routed GDS with no router violations (run r07). The complete sign-off run on it
-passed 22 of its checks, among them the bench on both netlists, equivalence, crossings, placement, grid, power,
-IR drop and LVS, and left open setup and hold on scan and test paths, slew on the unbuffered scan clock net, one
-DRC rule at the east edge, the clk_tx insertion delay and the RTL comparison. Constraint fixes for the scan paths
-followed the run and are checked separately in r07's record. The block is about three times its planned cell
+passed 24 of its checks on their own items, among them the bench on both netlists, equivalence, crossings,
+routing, grid, power, IR drop and LVS, and left open setup and hold on scan and test paths, slew on the unbuffered scan clock net, one
+DRC rule at the east edge, the clk_tx insertion delay and the RTL comparison. A fix of the shift constraints
+followed the run and was checked with the timing checks alone (r07's record). The block is about three times its planned cell
 count, inside the ceiling that the size check allows. Everything open stands in `signoff/pending`.
 
 The RTL is frozen at commit 2832fd0, with the die outline fixed at 266.652 x 213.300 um (56,876.9 um2) in
@@ -35,8 +35,8 @@ The RTL is frozen at commit 2832fd0, with the die outline fixed at 266.652 x 213
 | outline | 1.25:1 at 53% starting utilization | 266.652 x 213.300 um, 1.2501:1, 53.0% | r06, frozen |
 | placed setup WNS, clk_tx | -0.051 ns or better | -0.009 ns (47 endpoints) | r06 |
 | placed setup WNS, clk_orx and clk_ctl | -0.051 ns or better; met | +0.002 ns, +0.708 ns | r06 |
-| routed setup, clk_tx at SS (flow's extraction) | met | -0.027 ns | r07 |
-| hold at SS, TT and FF, both modes | met | func met at every corner; shift missed by 93 ps before the constraint fixes | r07 |
+| routed setup, clk_tx at SS | met | -0.027 ns (38 endpoints), and -2.02 ns on the scan_in paths | r07 sign-off |
+| hold at SS, TT and FF, both modes | met | func met at every corner; shift -58 ps on functional outputs, -44 ps from scan_in | r07 sign-off |
 | insertion delay, skew (clk_tx, clk_orx) | 350 ps, 80 ps | 412 / 66 ps, 236 / 31 ps | r07, `make own-checks` |
 | SRAM clock lead at SS | at most 40 ps | up to 57 ps | r07, `make own-checks` |
 | SLVT share | at most 25% of cells | 4.8% | r07, `make own-checks` |
