@@ -121,7 +121,11 @@ gives::
 
 A run with the scan_in paths cut showed the rest of clk_tx at -26.7 ps on 38 endpoints at SS
 (``u_cg_solver.lane_group[2]`` to ``u_mac_array.group_real[3][27]``), clk_orx and clk_ctl met, and functional
-hold met at SS, TT and FF.
+hold met at SS, TT and FF. In the rerun with the committed constraints, sdc, constrained and exceptions passed
+(SIGNOFF PARTIAL, slack open).
+
+The own-check self-test on damaged copies of these results saw every check fail as intended except TT hold,
+which failed on the damaged copy because the swapped cells were left without parasitics, and not on a hold miss.
 
 Own checks
 ----------
