@@ -47,9 +47,10 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk $(CONSTRAINTS) flow/outline
 	flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl flow/via_stacks.tcl flow/check_floorplan.tcl \
 	$(wildcard flow/freeze_outline.txt)
 PLACE_INPUTS := flow/config.mk flow/place.mk $(CONSTRAINTS) flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place.tcl flow/report_place.tcl
-CTS_INPUTS := flow/config.mk flow/cts.mk $(CONSTRAINTS) flow/clock_prepare.tcl flow/clock_repair.tcl
+CTS_INPUTS := flow/config.mk flow/cts.mk $(CONSTRAINTS) flow/clock_prepare.tcl flow/clock_repair.tcl flow/shift_hold.tcl
 GRT_INPUTS := flow/config.mk flow/route.mk flow/route_prepare.tcl flow/route_antennas.tcl
 ROUTE_INPUTS := flow/config.mk flow/route.mk
+ROUTE_REPAIR_INPUTS := flow/config.mk flow/route.mk flow/route_repair.tcl $(CONSTRAINTS)
 FINISH_INPUTS := flow/config.mk flow/finish.mk flow/final_prepare.tcl flow/final_timing.tcl
 VIEWS_INPUTS := flow/config.mk flow/finish.mk flow/views.tcl $(CONSTRAINTS)
 
@@ -70,6 +71,9 @@ $(STAMPS)/grt: $(RESULTS)/4_cts.odb $(GRT_INPUTS) FORCE
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS),$(DONT_USE))
+
+$(STAMPS)/route_repair: $(RESULTS)/5_2_route_drt.odb $(ROUTE_REPAIR_INPUTS) FORCE
+	$(call stamp,$(RESULTS)/5_2_route_drt.odb $(ROUTE_REPAIR_INPUTS),$(DONT_USE))
 
 $(STAMPS)/finish: $(RESULTS)/5_route.odb $(FINISH_INPUTS) FORCE
 	$(call stamp,$(RESULTS)/5_route.odb $(FINISH_INPUTS),$(DONT_USE))
@@ -94,15 +98,24 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
-# The clock tree step also repairs setup and hold at both corners, once the SRAM clock pins are on the tree
+# The clock tree step also repairs setup and hold at both corners, once the SRAM clock pins are on the tree,
+# and then hold in shift mode
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold run
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing keeps its database apart, so that the post-route repair can start again without it
+$(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route_repair
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_repair run
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish

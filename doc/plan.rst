@@ -118,10 +118,17 @@ one or two hold buffers an input (about 1,400 cells), so the halos on the pin si
 The flow places each clock mux at its port and fixes it there before the tree is built, because the placer and
 the tree builder both pull a mux towards the middle of its sinks, which left the port driving a long wire ahead
 of the tree. Each SRAM clock pin gets an SLVT buffer of its own, since its 25 fF pin would slow a shared leaf,
-and the buffer is hung on the register-tree net whose arrival comes closest to 20 ps ahead of the mean arrival
+and the buffer is hung on the register-tree net whose arrival comes closest to 10 ps ahead of the mean arrival
 at the registers that feed the SRAM. Far more hold buffers are needed than the estimate above, most of them on
 scan inputs where a chain passes from one clock-gate branch to another, so the hold-fix area is reported by
 clock domain after every full run.
+
+``scan_clk`` and ``test_mode`` run from the south edge to the three muxes, and each scan port to the head or
+tail of its chain anywhere in the core. The functional mode holds ``test_mode`` constant and gives ``scan_clk``
+no clock, so timing repair passes over these nets. Before the tree is built, the flow gives each port a chain of
+buffers to every group of its loads, one buffer every 45 um, moves each mux's select inverter beside the mux,
+and runs one round of design repair with ``test_mode`` released, which buffers the reset bypass behind it. Each
+lockup latch is moved beside the flip-flop that drives it, so that it joins that flip-flop's leaf of the tree.
 
 Setup uncertainty is 30 ps on clk_tx and clk_orx and 75 ps on clk_ctl, hold uncertainty 10 ps. Port budgets
 count from the mean clock arrival at the port registers.
@@ -199,6 +206,12 @@ the chains shift, so the shift constraints drop the hold checks at the D pins of
 and of the registers that read FIFO words, which lie on a different tree from their sources in that mode. The
 SI paths keep every check in both modes, and the scan shift simulation shifts each chain through its lockup
 latches on the routed netlist.
+
+The flow repairs hold in shift mode in a session of its own after the tree, with the shift constraints alone,
+because the functional constraints time neither the scan inputs against ``scan_clk`` nor the outputs and resets
+in test mode. After detailed routing, the block is extracted and timed at both corners. Any setup or hold miss
+is then repaired on global-route parasitics with 10 ps of extra setup margin, the nets that changed are routed
+again, and the block is extracted once more before fill.
 
 Margins
 -------

@@ -55,36 +55,15 @@ proc mean_arrival { instances corner } {
 # Candidates are the nets below the SRAM's own root net, through tree buffers only, so that no SRAM moves behind
 # a clock gate or behind another SRAM's buffer, and with a driver within 80 um of the clock pin. Each SRAM gets a
 # buffer of its own at the pin, because its 25 fF clock pin would slow a shared leaf. The net whose arrival at SS
-# plus 50 ps for that buffer and its wire comes closest to 20 ps ahead of the mean arrival at the registers that
-# feed the SRAM wins.
-set lead 20e-12
+# plus 50 ps for that buffer and its wire comes closest to 10 ps ahead of the mean arrival at the registers that
+# feed the SRAM wins. The registers' own spread comes on top, and every lead must stay within 40 ps.
+set lead 10e-12
 set buffer_delay 50e-12
 set buffer_cell BUFx8_ASAP7_75t_SL
-set reach [expr { 80 * [$block getDbUnitsPerMicron] }]
-dict for {name connection} $::sram_clock_roots {
-  lassign $connection pin_name root_name
-  set inst [$block findInst $name]
-  set iterm [$inst findITerm $pin_name]
+set ::reach [expr { 80 * [$block getDbUnitsPerMicron] }]
 
-  set inputs {}
-  foreach other [$inst getITerms] {
-    if { [$other isInputSignal] && [$other getNet] != "NULL" } {
-      lappend inputs [get_pins $name/[[$other getMTerm] getName]]
-    }
-  }
-  set feeding {}
-  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-    if { [string first / [get_full_name $start]] >= 0 } {
-      dict set feeding [get_full_name [get_cells -of_objects $start]] 1
-    }
-  }
-  set target [mean_arrival [dict keys $feeding] slow]
-  if { $target == "" } {
-    utl::error FLW 801 "no clocked register feeds $name"
-  }
-  set target [expr { $target - $lead - $buffer_delay }]
-
-  set pin_box [$iterm getBBox]
+proc pick_net { root_name pin_box target } {
+  set block [ord::get_db_block]
   set best NULL
   set best_error 0
   set nearest NULL
@@ -113,7 +92,7 @@ dict for {name connection} $::sram_clock_roots {
       set nearest $net
       set nearest_distance $distance
     }
-    if { $distance > $reach } {
+    if { $distance > $::reach } {
       continue
     }
     set time [rise_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
@@ -130,8 +109,40 @@ dict for {name connection} $::sram_clock_roots {
     set best $nearest
   }
   if { $best == "NULL" } {
-    utl::error FLW 803 "no net of the $root_name tree found for $name"
+    utl::error FLW 803 "no net of the $root_name tree found"
   }
+  return $best
+}
+
+proc driver_arrival { net } {
+  set driver [$net getFirstOutput]
+  return [rise_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+}
+
+dict for {name connection} $::sram_clock_roots {
+  lassign $connection pin_name root_name
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin_name]
+
+  set inputs {}
+  foreach other [$inst getITerms] {
+    if { [$other isInputSignal] && [$other getNet] != "NULL" } {
+      lappend inputs [get_pins $name/[[$other getMTerm] getName]]
+    }
+  }
+  set feeding {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if { [string first / [get_full_name $start]] >= 0 } {
+      dict set feeding [get_full_name [get_cells -of_objects $start]] 1
+    }
+  }
+  set target [mean_arrival [dict keys $feeding] slow]
+  if { $target == "" } {
+    utl::error FLW 801 "no clocked register feeds $name"
+  }
+  set pin_box [$iterm getBBox]
+  set best [pick_net $root_name $pin_box [expr { $target - $lead - $buffer_delay }]]
+
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clkbuf_sram_$name]
   set buffered [odb::dbNet_create $block clknet_sram_$name]
   $buffered setSigType CLOCK
@@ -149,6 +160,25 @@ dict for {name connection} $::sram_clock_roots {
   $buffer setPlacementStatus PLACED
   dict set ::sram_clock_roots $name [list $pin_name $root_name [dict keys $feeding]]
   puts "clock tree: $name/$pin_name on [$best getName] through [$buffer getName]"
+}
+
+# Hang each SRAM again with the delay that its own buffer and wire showed
+# The delay from the chosen net's driver to the SRAM pin differs from the first guess by up to 40 ps, with the
+# length of the wire to the buffer, so one corrected pick follows.
+estimate_parasitics -placement
+dict for {name connection} $::sram_clock_roots {
+  lassign $connection pin_name root_name feeding
+  set iterm [[$block findInst $name] findITerm $pin_name]
+  set input [[$block findInst clkbuf_sram_$name] findITerm A]
+  set through [expr { [rise_arrival [get_pins $name/$pin_name] slow] - [driver_arrival [$input getNet]] }]
+  set target [expr { [mean_arrival $feeding slow] - $lead - $through }]
+  set best [pick_net $root_name [$iterm getBBox] $target]
+  if { $best != [$input getNet] } {
+    $input disconnect
+    $input connect $best
+    puts [format "clock tree: %s/%s moved to %s, %.1f ps through its buffer" $name $pin_name [$best getName] \
+      [sta::time_sta_ui $through]]
+  }
 }
 
 # Report the SRAM clock lead over the registers that feed each SRAM

@@ -3,10 +3,12 @@
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 
-# SLVT buffers keep each tree under the insertion delay limit
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-# A buffer every 60 um carries the clock from the muxes at the edge to the clock gates in the middle
-export CTS_BUF_DISTANCE = 60
+# Tree builder arguments
+# SLVT buffers up to BUFx16f and a buffer every 80 um keep each tree under the insertion delay limit. Without
+# dummy loads the builder balances the ungated registers against the gated trees with fewer levels, which took
+# about 30 ps of insertion and 10 ps of skew off clk_tx.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 80 \
+	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -dont_use_dummy_load
 
 # Timing repair waits for the SRAM clock pins and the propagated port budgets, so it runs in the post hook
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -17,3 +19,6 @@ export TNS_END_PERCENT = 20
 
 # The stock metrics reports time every path again after each stage
 export SKIP_REPORT_METRICS = 1
+
+# Shift-mode hold repair after the tree, in a session of its own
+export GRACKLE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/grackle_dpd_shift.sdc

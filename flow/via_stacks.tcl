@@ -15,6 +15,12 @@ set half_landing [expr { round(0.082 * [$block getDbUnitsPerMicron]) }]
 set cut_offset [expr { round(0.055 * [$block getDbUnitsPerMicron]) }]
 set ::m7_track_offset [expr { round(0.016 * [$block getDbUnitsPerMicron]) }]
 set ::m7_track_pitch [expr { round(0.064 * [$block getDbUnitsPerMicron]) }]
+set half_pad 0
+foreach box [$via67 getBoxes] {
+  if { [[$box getTechLayer] getName] == "M6" } {
+    set half_pad [expr { max($half_pad, -[$box xMin], [$box xMax]) }]
+  }
+}
 
 # Move a position to the nearest free M7 track
 proc free_track { x } {
@@ -23,6 +29,15 @@ proc free_track { x } {
     incr track
   }
   return [expr { $::m7_track_offset + $track * $::m7_track_pitch }]
+}
+
+# Step a position along free M7 tracks
+proc next_free_track { x direction } {
+  set x [expr { $x + $direction * $::m7_track_pitch }]
+  if { round(double($x - $::m7_track_offset) / $::m7_track_pitch) % 3 == 0 } {
+    set x [expr { $x + $direction * $::m7_track_pitch }]
+  }
+  return $x
 }
 
 proc strap_boxes { net layer } {
@@ -61,6 +76,16 @@ foreach net_name {VDD VSS} {
       }
       if { !$below } {
         continue
+      }
+
+      # Keep the V6 pads on the rail
+      # A rail ends at the last M5 strap of its net, and a stack moved off a kept track there would stick out
+      # of the rail end and bend M6 (M6.AUX.3).
+      while { $x + $half_pad > [$rail xMax] } {
+        set x [next_free_track $x -1]
+      }
+      while { $x - $half_pad < [$rail xMin] } {
+        set x [next_free_track $x 1]
       }
       odb::dbSBox_create $stacks $m7 [expr { $x - $half_track }] [expr { $y - $half_landing }] \
         [expr { $x + $half_track }] [expr { $y + $half_landing }] STRIPE

@@ -28,12 +28,16 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
-# The scan ports have no function in the functional mode, where the SDC gives them their shift-mode budget
-# against clk_tx
+# The scan ports have no function in the functional mode and are held still by the tester. scan_in gets a
+# quarter period against clk_tx, scan_out its shift-mode budget.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
 output_ns = [0.0, 2.5]
 
 [[inserted]]
