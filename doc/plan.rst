@@ -209,9 +209,10 @@ latches on the routed netlist.
 
 The flow repairs hold in shift mode in a session of its own after the tree, with the shift constraints alone,
 because the functional constraints time neither the scan inputs against ``scan_clk`` nor the outputs and resets
-in test mode. After detailed routing, the block is extracted and timed at both corners. Any setup or hold miss
-is then repaired on global-route parasitics with 10 ps of extra setup margin, the nets that changed are routed
-again, and the block is extracted once more before fill.
+in test mode. After detailed routing, the block is extracted and timed at both corners, and the stage checks
+that every signal net has wires. Timing repair on the routed block is not part of the flow: buffering and
+resizing made the detailed router take the whole block as unrouted, and threshold-voltage swaps dropped the
+wires of the swapped cells' nets. Setup has to be met by the stages before routing.
 
 Margins
 -------

@@ -18,4 +18,6 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r05_placement_pipelined`      placement      -670      -543.0    -14.7                     21,989
 :doc:`r06_placement_repaired`       placement      -9.1      -0.12     -14.8                     21,609
 :doc:`r07_first_full_pass`          GDS            -26.7     -0.46     +1.5       0         0    23,238
+:doc:`r08_clean_backend`            GDS            -40.6     -0.88     +7.7       0         0    23,091
+:doc:`r09_register_names`           placement      -10.9     -0.13     -14.7                     21,590
 ==================================  =============  ========  ========  =========  ========  ===  ==========
