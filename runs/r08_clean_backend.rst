@@ -71,3 +71,56 @@ Netlist names
 The first sign-off run on this layout failed ``structure`` with 14 loops and 14 nets with fighting drivers:
 each scan output chain left its old net under the port's name, which is the port in Verilog. The finish
 stage now renames such nets (``flow/final_prepare.tcl``), and that stage alone was run again.
+
+Own checks
+----------
+
+``make own-checks`` on the final database:
+
+===============  =======  =================================================================================
+check            result   figure
+===============  =======  =================================================================================
+clock_tree       FAIL     clk_tx 345/74 ps, clk_orx 206/40 ps; SRAM lead 54 ps at ``u_sub_ref`` and ``u_vec``
+slvt_share       pass     3.0% of cells
+hold_fix_area    pass     1,022.6 um2, 4.43% of standard-cell area
+tt_hold          pass     func +20.9 ps, shift +15.2 ps
+outline          pass     266.652 x 213.300 um
+routing_layers   pass     M7 tracks kept, nothing above M7 but supply
+reset_xcheck     pass     1,979 samples, no unknown control output
+scan_shift       pass     16 chains shift their length and pattern
+===============  =======  =================================================================================
+
+On the layout with the port-named nets, ``reset_xcheck`` had failed with an unknown nibble on ``pkt_out_data``
+and ``routing_layers`` with 11 unrouted nets. Both pass on the final layout.
+
+Sign-off
+--------
+
+``signoff run signoff/grackle_dpd.toml --record``, complete, in both modes at SS, TT and FF, on the final
+layout (after the rename)::
+
+   SIGNOFF FAIL grackle_dpd (not signed off): 22 passed; failed: routing, drc, lvs, electrical; open: rtl,
+   slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============  =======================================================================================
+check          result in r08
+=============  =======================================================================================
+structure      passed once the port-named nets were renamed
+slack          open: clk_tx setup -40.6 ps at SS (46 endpoints); every hold item passed in both modes
+clocks         passed (the lockup latch's clock slew of r07 is gone)
+electrical     failed: 97 pins over 0.32 ns at SS, worst 0.366 ns; r07's 1.10 ns test-port nets are gone
+routing        failed: the router's checker run afresh finds corner spacing on M2 to M6 (12,995 in all)
+drc            failed: V1.M2.EN.2 (40,857), M3.S.6 (2,466), M2.S.6 (382) and 18 database shapes missing
+               from the GDS; M6.AUX.3 is gone
+lvs            failed on the same 18 missing shapes
+rtl            open, as in r07 (runs/r09 for the cause)
+other checks   passed (bench, coverage, mutants, gatesim, equiv, crossings, placement, macros, grid,
+               power, ir, parasitics, corners, sdc, constrained, exceptions, goals)
+=============  =======================================================================================
+
+The routing, DRC and LVS failures are new against r07, whose detailed route was checked clean by the same
+run. The flow's own detailed route of r08 ended with no violations, the marker locations lie on ordinary
+logic cells (``_198690_``, ``u_basis_gen.ref_q[18]`` and others), not on the new tree or repeater cells, and
+their cause was not found in this run. Not checked: whether ``5_2_route_drt.odb`` already carries them, and
+whether the GDS of the first finish of r08 (before the rename) had them. ``runs/signoff.csv`` holds this run's
+figures.

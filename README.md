@@ -18,8 +18,10 @@ flow takes the design from a clean build to a routed GDS with no router violatio
 scan and test ports repeater chains, moved the clock gates and lockup latches, brought clk_tx insertion to
 345 ps, repairs hold in shift mode after the tree, and keeps the power grid's via stacks on their rails. The
 open items of its complete sign-off run and of the project's own checks stand in `signoff/pending` and in the
-table below: setup on clk_tx after routing (-40.6 ps), the RTL comparison, whose cause and fix are in run r09
-but not yet routed, and the clock lead of three SRAMs. The block is about three times its planned cell count,
+table below: setup on clk_tx after routing (-40.6 ps), new routing, DRC and LVS failures whose cause is not
+found yet (r07's routing was clean), slew on 97 pins, the RTL comparison, whose cause and fix are in run r09
+but not yet routed, and the clock lead of three SRAMs. The complete sign-off run of r08 ended SIGNOFF FAIL
+with 22 checks passed. The block is about three times its planned cell count,
 inside the ceiling that the size check allows.
 
 The RTL is frozen at commit 2832fd0, with the die outline fixed at 266.652 x 213.300 um (56,876.9 um2) in
@@ -42,6 +44,9 @@ The RTL is frozen at commit 2832fd0, with the die outline fixed at 266.652 x 213
 | SRAM clock lead at SS | at most 40 ps | up to 54 ps (u_sub_ref, u_vec) | r08, `make own-checks` |
 | SLVT share | at most 25% of cells | 3.0% | r08, `make own-checks` |
 | hold-fix area | under 10% of standard-cell area | 4.43% (1,023 um2) | r08, `make own-checks` |
+| routing, DRC, LVS | clean; no class beyond a stock block's | 12,995 corner-spacing markers, 40,857 of V1.M2.EN.2, 18 shapes missing from the GDS | r08 sign-off |
+| static IR drop | 3% per rail | passed | r08 sign-off |
+| M7 reservation, supply layers | one M7 track in three free; M8 and M9 supply | met | r08, `make own-checks` |
 | RTL comparison (sign-off `rtl`) | passes | 4,541 registers unpaired; passes on the r09 placement | r08, r09 |
 
 ## Using it
