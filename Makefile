@@ -42,7 +42,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.mk $(CONSTRAINTS)
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl $(CONSTRAINTS)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk $(CONSTRAINTS) flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl flow/via_stacks.tcl flow/check_floorplan.tcl \
 	$(wildcard flow/freeze_outline.txt)

@@ -91,3 +91,9 @@ max = 0.0
 figure = "bench_lanes"
 min = 4.0
 max = 12.0
+
+# Outline fixed at RTL freeze: 266.652 x 213.300 um, 1.25:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 56876.0
+max = 56878.0

@@ -70,8 +70,7 @@ reason = "Gray-coded FIFO pointers and the Gray-coded dropped-sample counter"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctl_link.u_command_fifo.read_pointer[3]", "u_ctl_link.u_command_fifo.write_pointer[3]",
-  "u_ctl_link.u_response_fifo.read_pointer[3]", "u_ctl_link.u_response_fifo.write_pointer[3]",
+from = ["u_ctl_link.u_command_fifo.read_pointer[3]", "u_ctl_link.u_response_fifo.write_pointer[3]",
   "u_fb_capture.u_fifo.write_pointer[4]"]
 reason = "The top bit of a Gray pointer equals the top bit of its binary pointer, so synthesis keeps one register for both, under the binary name"
 
