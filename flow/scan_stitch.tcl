@@ -235,6 +235,7 @@ close $chain_file
 set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
 set branch_master [$db findMaster BUFx8_ASAP7_75t_L]
 set scan_enable [$block findNet scan_en]
+unset_dont_touch [get_nets scan_en]
 
 # Place a buffer at the centre of its loads and move the loads onto its output
 proc drive_group { master name input_net iterms } {
