@@ -1,8 +1,13 @@
 Integration notes
 =================
 
-This page is for the chip team that places Grackle-DPD in the transmit chain. It covers what you must connect,
-drive and check around the block. The ports and their behaviour are in :doc:`interface`.
+Grackle-DPD is delivered as one hard block, ``grackle_dpd``, of 266.652 x 213.300 um in ASAP7. Its signal pins
+lie on all four edges, its supplies are M8 and M9 straps, and one M7 track in three is left free over the whole
+block for your buses. This page is for you as the chip team that places the block in a transmit chain. What the
+block does at its ports is specified in :doc:`interface`, and its structure and floorplan in :doc:`plan`.
+
+Every figure on this page names the run that produced it. The hand-off views of each run are built by
+``make views`` into ``build/flow/views``.
 
 Connections
 -----------
@@ -13,34 +18,280 @@ Connections
   drift, because every path between them goes through a dual-clock FIFO.
 * Feed ``coef_data``, ``coef_addr`` and ``coef_strobe`` to the predistorter's coefficient memory. A strobe may
   come in any ``clk_tx`` cycle during the write-out of a subband, and the port never waits.
-* Connect the packet link to the control fabric on ``clk_ctl``. Input and output delays of 1.35 ns are assumed
-  on that side.
+* Connect the packet link to the control fabric on ``clk_ctl``.
 * Tie ``test_mode`` and ``scan_en`` low in functional operation.
 
-Pins lie on the edges given in :doc:`plan` (reference and coefficient ports west, feedback east, packet link
-north, scan south). The supplies are M8 and M9 straps. One M7 track in three is free over the whole block for
-buses that cross it.
+Pin map
+-------
+
+Every signal pin is registered right at its pin inside the block. The flow places each group of pins within a
+fixed span of its edge, so positions can move within that span from one run to the next. Take the exact
+positions from ``grackle_dpd.lef``. The positions below are the pin centres of run r08, measured along the edge
+from the block's south-west corner.
+
+=====  =====  ====================================================  =================
+edge   layer  pins                                                  position (um)
+=====  =====  ====================================================  =================
+west   M4     ``ref_data[63:0]``, ``ref_valid``                     48.0 to 78.3
+west   M4     ``clk_tx``                                            106.7
+west   M4     ``rst_tx_n``                                          119.4
+west   M4     ``coef_addr[6:0]``, ``coef_data[63:0]``,              183.0 to 208.1
+              ``coef_strobe``
+east   M4     ``fb_data[63:0]``, ``fb_valid``                       71.5 to 106.6
+east   M4     ``rst_orx_n``, ``clk_orx``                            106.7, 106.8
+north  M5     ``pkt_in_data[31:0]``, ``pkt_in_valid``,              146.7 to 149.9
+              ``pkt_in_ready``
+north  M5     ``rst_ctl_n``, ``clk_ctl``                            155.6, 156.4
+north  M5     ``pkt_out_data[31:0]``, ``pkt_out_valid``,            170.8 to 179.1
+              ``pkt_out_ready``
+south  M5     ``scan_out[15:0]``, ``scan_en``, ``scan_in[15:0]``    80.1 to 83.1
+south  M5     ``test_mode``, ``scan_clk``                           156.1, 156.6
+=====  =====  ====================================================  =================
+
+Port timing
+-----------
+
+The block was closed against the budgets below, which are the specification's. A budget is the delay that
+your side may take outside the block, counted from the mean clock arrival at the block's port registers.
+Every input is assumed to be driven by BUFx2_ASAP7_75t_R, and every output to drive 10 fF.
+
+Functional mode (``test_mode`` and ``scan_en`` low):
+
+===============================================  =========  ==============  ==============
+ports                                            clock      outside, max    outside, min
+===============================================  =========  ==============  ==============
+``ref_data``, ``ref_valid`` (in)                 clk_tx     460 ps          0 ps
+``coef_data``, ``coef_addr``, ``coef_strobe``    clk_tx     410 ps          0 ps
+(out)
+``fb_data``, ``fb_valid`` (in)                   clk_orx    510 ps          0 ps
+``pkt_in_data``, ``pkt_in_valid``,               clk_ctl    1,350 ps        0 ps
+``pkt_out_ready`` (in)
+``pkt_in_ready``, ``pkt_out_data``,              clk_ctl    1,350 ps        0 ps
+``pkt_out_valid`` (out)
+``scan_in`` (in, held still)                     clk_tx     250 ps          0 ps
+``rst_tx_n``, ``rst_orx_n``, ``rst_ctl_n``       none       1,000 ps to     no hold check
+                                                            every domain
+===============================================  =========  ==============  ==============
+
+``scan_out`` has no function in this mode and is not timed.
+
+Scan shift mode (``test_mode`` and ``scan_en`` high, ``scan_clk`` at 100 MHz): every input other than the
+clocks has a budget of 2,500 ps against ``scan_clk``, and so has every output, with 0 ps as the minimum.
+
+The timing models turn these budgets into requirements at the block's own pins. The table gives the worst
+pin of each group in the functional mode, read back from the models of run r08 with the clocks arriving at the
+block's clock pins without delay and no load beyond the output pin. Setup and hold count from the clock edge at the block's clock
+pin, and already hold the block's clock insertion delay, which is why a setup time can be negative.
+
+======  =========  ===============  ==============  ========================
+corner  clock      input setup      input hold      clock to output
+======  =========  ===============  ==============  ========================
+SS      clk_tx     32.7 ps          117.2 ps        379.4 to 521.4 ps
+SS      clk_orx    49.3 ps          88.2 ps
+SS      clk_ctl    207.6 ps         40.4 ps         482.7 to 573.3 ps
+TT      clk_tx     -24.1 ps         118.6 ps        299.5 to 389.2 ps
+TT      clk_orx    4.6 ps           74.6 ps
+TT      clk_ctl    125.9 ps         40.8 ps         339.4 to 397.3 ps
+FF      clk_tx     -55.3 ps         126.2 ps        257.4 to 318.4 ps
+FF      clk_orx    -19.3 ps         73.0 ps
+FF      clk_ctl    81.9 ps          44.7 ps         259.2 to 300.3 ps
+======  =========  ===============  ==============  ========================
+
+Clocks and resets
+-----------------
+
+==========  ===========  ===========================================================================
+clock       frequency    source and rule
+==========  ===========  ===========================================================================
+clk_tx      983.04 MHz   the transmit chain's clock generator (32 x 30.72 MHz), core clock
+clk_orx     983.04 MHz   the observation receiver, same reference as clk_tx, any phase
+clk_ctl     400 MHz      the control fabric, asynchronous to both
+scan_clk    100 MHz      the tester, used only with ``test_mode`` high
+==========  ===========  ===========================================================================
+
+Inside the block each clock enters through a clock multiplexer next to its pin and drives its own tree. The
+models give the insertion delay of each tree from the clock pin to the registers as clock-tree-path arcs, the
+shortest and the longest with the block's derates. Run r08:
+
+======  ==============  ==============  ==============
+corner  clk_tx          clk_orx         clk_ctl
+======  ==============  ==============  ==============
+SS      225 to 318 ps   133 to 172 ps   111 to 132 ps
+TT      178 to 264 ps   105 to 142 ps   87 to 105 ps
+FF      154 to 238 ps   91 to 127 ps    74 to 91 ps
+======  ==============  ==============  ==============
+
+Each reset is asynchronous and active low. Hold it low for at least its minimum length with every clock that it
+clears running. A shorter reset, or one given while one of those clocks is stopped, leaves the feedback or
+packet FIFOs undefined until the next full reset.
+
+==============  =========================================  ===============================================
+reset           clears                                     minimum length
+==============  =========================================  ===============================================
+``rst_tx_n``    the clk_tx domain, both packet FIFOs,      24 ``clk_ctl`` cycles (60 ns)
+                the feedback FIFO
+``rst_orx_n``   the clk_orx domain, the feedback FIFO      24 ``clk_orx`` cycles (24.4 ns)
+``rst_ctl_n``   the clk_ctl domain, both packet FIFOs      24 ``clk_ctl`` cycles (60 ns)
+==============  =========================================  ===============================================
+
+The resets may be asserted and released in any order, alone or together, because no FIFO release waits for
+the other clock. The rules that remain are these:
+
+* After restarting a stopped ``clk_orx``, apply ``rst_orx_n``, because a FIFO side whose clock was stopped
+  during a reset has not cleared its pointers.
+* After ``rst_ctl_n`` the first word sent on ``pkt_in`` must be a header.
+* Commands in flight when ``rst_tx_n`` asserts get no response, so use a response time-out on the host and read
+  ``STATUS.TX_RESET_SEEN``.
+* After each ``rst_tx_n`` or ``rst_orx_n`` the feedback latency may change by one FIFO entry. Estimate the loop
+  delay again from a capture (read the raw memories through ``DEBUG_SELECT`` and ``DEBUG_DATA0`` to
+  ``DEBUG_DATA3``) and write ``CAPTURE_OFFSET``, which also clears ``ALIGN_STALE``. Start an adaptation only
+  when ``ALIGN_STALE`` is clear.
+* With ``test_mode`` high, every synchronized reset follows its pin directly.
+
+Reserved M7 tracks
+------------------
+
+The block routes its signals on M2 to M7 and keeps every third M7 track free over its whole height for buses
+that cross it. The free tracks are vertical and lie at x = 0.016 + 0.192 k um from the block's west edge, for
+k = 0 to 1,388 (1,389 tracks), each 32 nm wide on the kit's M7 grid (offset 0.016 um, pitch 0.064 um). The other
+M7 tracks carry the block's own wiring and power vias, and the abstract obstructs exactly that metal on M7.
+
+To keep the free tracks on your M7 grid, place the block in R0 or MX at an x that is a multiple of 0.064 um.
+Mirrored about the y axis (MY or R180), the tracks fall between the grid's tracks.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are pins on M8 and M9, and the block uses neither layer for signals.
+
+=====  =====  ==========================================  ============
+net    layer  straps                                      count
+=====  =====  ==========================================  ============
+VDD    M9     vertical, 1.6 um wide, every 21.504 um      12
+VSS    M9     vertical, 1.6 um wide, every 21.504 um      13
+VDD    M8     horizontal, 0.288 um wide, every 5.4 um     39
+VSS    M8     horizontal, 0.288 um wide, every 5.4 um     39
+=====  =====  ==========================================  ============
+
+Connect your grid to the M9 straps. M8 and M9 over the block belong to its grid, so route nothing of your own
+there.
+
+Static IR drop is limited by the specification to 3% per rail, and the drops of the block and of your grid add.
+Fed ideally at its M9 pins, the block drops 1.24% on VDD (8.71 mV) and 1.23% on VSS (8.61 mV) at 95.7 mW in
+run r08, with the SRAMs at 5 mW per 256x128, 3 mW per 256x64 and 2 mW for the 128x64. Your grid must therefore
+deliver both rails to the block's M9 pins within the remaining 1.75%.
+
+SRAM models
+-----------
+
+The nine SRAMs (fakeram_256x128, fakeram_256x64 and fakeram7_128x64) have a typical view only. The block's
+timing takes that view at every corner with a 10% derate, so every figure that rests on an SRAM path (internal
+setup and hold, the block's sign-off slack and its power) is an estimate. The port timing does not pass
+through an SRAM, since every port is registered at its pin, but the block's internal closure behind the
+ports does.
 
 Timing views
 ------------
 
-The hand-off contains Liberty views at SS, TT and FF, each written in its own session with one corner loaded,
-so that the fast view carries the fast clock-to-output. Every figure that involves an SRAM rests on the macros'
-typical-only view with a 10% derate, and is an estimate.
+``make views`` writes the following from the final database of a run:
 
-Software
---------
+======================================  ==================================================================
+file                                    contents
+======================================  ==================================================================
+``grackle_dpd.gds``                     the layout
+``grackle_dpd.lef``                     the abstract: outline, pins, supply pins and obstructions
+``grackle_dpd_ss.lib``, ``_tt``,        timing models at SS (0.63 V, 100 C), TT and FF
+``_ff``
+``grackle_dpd.v``                       the netlist without physical cells (taps, fill, decaps)
+``grackle_dpd.spef``                    the parasitics, one file for every corner since the kit has one set
+                                        of extraction rules
+``grackle_dpd_func.sdc``,               each mode's constraints, with the port budgets resolved to a
+``grackle_dpd_shift.sdc``               reference register pin of this layout
+``grackle_dpd_model.sdc``               the constraints that the timing models were written from
+``hold_fix_area.csv``                   the hold-fix cell area by clock domain
+======================================  ==================================================================
 
-After each ``rst_tx_n`` or ``rst_orx_n``, the feedback latency may change by one FIFO entry, so estimate the loop
-delay again from a capture (read the raw memories through ``DEBUG_SELECT`` and ``DEBUG_DATA``) and write
-``CAPTURE_OFFSET``, which also clears ``ALIGN_STALE``. Start an adaptation only when ``ALIGN_STALE`` is clear.
+Each timing model is written by OpenROAD's ``write_timing_model`` in a session that loads its corner alone,
+because with several corners loaded the fast model takes the slow clock-to-output delays. The session reads
+the routed database and its SPEF, and the functional constraints without ``set_driving_cell`` and ``set_load``.
+A driving cell on a clock port would be counted into every arc and make hold at your level look better than it
+is, and the output tables carry their own loads. The clocks are propagated with a source latency of zero.
 
-After ``rst_ctl_n`` the first word sent on ``pkt_in`` must be a header. Commands in flight when ``rst_tx_n``
-asserts get no response, so use a response time-out on the host and read ``STATUS.TX_RESET_SEEN``.
+The models contain setup and hold at every data input against its clock, clock-to-output tables against load
+at every output, setup arcs from the resets (their 1,000 ps bound), and the clock-tree-path arcs. The checks
+and delays already hold the block's own derates (5% on cells and wires, 10% on the SRAMs), so leave the block
+out of your own cell derates. The models leave out:
 
-Resets
-------
+* the scan shift mode, and every scan port except ``scan_in``, which keeps the functional arcs of its 250 ps
+  budget against ``clk_tx``. ``scan_out[15]`` keeps one clock-to-output arc from ``clk_orx`` despite the false
+  path, and you can ignore it;
+* hold and removal at the reset pins, which have no hold check;
+* the dependence of setup and hold on the input slew, which are single values;
+* power and leakage;
+* supply pins, which appear as plain inputs ``VDD`` and ``VSS`` of zero capacitance.
 
-Hold each reset for at least its minimum length (:doc:`interface`, Resets) with its clocks running. After
-restarting a stopped ``clk_orx``, apply ``rst_orx_n``, because a FIFO side whose clock was stopped during a reset
-has not cleared its pointers.
+Read the abstract after the kit's technology LEF, read each model into its own corner, and instantiate
+``grackle_dpd``. Time the block with propagated clocks that reach its clock pins: the arcs count from those pins
+and already contain the block's insertion delay, and timing does not add the clock-tree-path arcs again. A
+clock tree builder that reads them balances the block's registers against yours. For flat timing, read
+``grackle_dpd.v`` with ``read_spef -path`` of the block's instance and your own parasitics. The two mode SDCs
+are the block's own constraints, for timing it alone.
+
+``make views`` reads every view back before it ends, with ``scripts/check_views.sh``, and fails when one cannot
+be read:
+
+* the abstract and the three models in OpenROAD, with the block instantiated in a wrapper netlist: same pins
+  and directions in both, every data port of the three clocks with a setup and a hold path at every corner;
+* the abstract against the layout and the plan: the frozen outline, every pin on its planned edge, supply pins
+  only on M8 and M9, obstructions on M1 to M7, every metal shape of the GDS inside the abstract's pins and
+  obstructions on its layer, and no M7 shape of the abstract on a reserved track;
+* the netlist with the SPEF and each mode's SDC in OpenSTA at SS, failing on any warning, such as a name that
+  matches nothing, and on any net without parasitics.
+
+The abstract is written twice and merged. OpenROAD's abstract writer merges shapes that lie close together,
+which closes reserved M7 tracks between two of the block's wires, and draws clock wires of a non-default rule
+a few nanometres short of their metal. The M7 obstructions are therefore taken from an exact abstract, and each
+clock wire gets an obstruction of its own before the abstract is written.
+
+Hold-fix area
+-------------
+
+The specification limits hold-fix cells to 10% of the standard-cell area. The report counts every buffer that
+hold repair inserted under the clock domain of the endpoints that it serves. A cell on a scan input serves the
+shift paths and counts under ``scan_clk``, and a cell whose endpoints lie in several domains is shared. Run
+r08:
+
+=======================  =======  ===========  ================  ======================
+domain                   cells    area (um2)   of hold-fix area  of standard-cell area
+=======================  =======  ===========  ================  ======================
+clk_tx                   1,939    141.35       13.8%             0.61%
+clk_orx                  229      16.69        1.6%              0.07%
+clk_ctl                  450      32.81        3.2%              0.14%
+scan_clk                 9,418    686.57       67.1%             2.97%
+shared                   1,992    145.22       14.2%             0.63%
+all                      14,028   1,022.64     100%              4.43%
+=======================  =======  ===========  ================  ======================
+
+Of the shared cells, 1,987 serve clk_tx and scan_clk together, mostly on SRAM write data whose register also
+feeds the next scan flop. The standard-cell area is 23,091.3 um2.
+
+Open items
+----------
+
+The table lists what was open when the views were last built. The final run replaces the figures and names
+itself in the last column.
+
+==================================  ===========================================================  =====
+item                                figure                                                       run
+==================================  ===========================================================  =====
+sign-off                            SIGNOFF FAIL, 22 checks passed                               r08
+setup, clk_tx at SS                 -40.6 ps after routing (46 endpoints)                        r08
+routing, DRC, LVS                   corner-spacing markers, V1.M2.EN.2 and 18 shapes missing     r08
+                                    from the GDS, cause not found
+slew                                97 pins over 320 ps at SS, worst 366 ps                      r08
+SRAM clock lead                     up to 54.4 ps against 40 ps (u_sub_ref, u_vec)               r08
+RTL comparison                      4,283 registers not matched to the RTL                       r08
+view read-back                      passed, on views rebuilt from the r08 database               r08
+hold-fix area                       4.43% of standard-cell area, limit 10%                       r08
+IR drop                             1.24% of 3%                                                  r08
+==================================  ===========================================================  =====

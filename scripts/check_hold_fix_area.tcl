@@ -64,8 +64,9 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Give each hold-fix cell the domain of the registers that it serves
-# These are the timing endpoints in its fanout. A cell whose endpoints lie in several domains is counted under
-# all of their names joined, and an output port counts under the clock of the data that reaches it.
+# These are the timing endpoints in its fanout. An output port counts under the clock of the data that reaches
+# it. Scan inputs (SI and SE pins, lockup latches and the scan outputs) only capture while the chains shift, so
+# their endpoints count under scan_clk. A cell whose endpoints lie in several domains is shared.
 set domains {}
 foreach entry $hold_cells {
   lassign $entry name area
@@ -74,46 +75,72 @@ foreach entry $hold_cells {
   foreach end [get_fanout -from $outputs -endpoints_only -flat] {
     set end_name [get_full_name $end]
     if { [string first / $end_name] < 0 } {
+      if { [string match scan_out* $end_name] } {
+        lappend clocks scan_clk
+        continue
+      }
       foreach clock [get_property $end clock_domains] {
         lappend clocks [get_name $clock]
       }
       continue
     }
-    set inst [get_full_name [get_cells -of_objects $end]]
+    set cell [get_cells -of_objects $end]
+    if { [get_property $end lib_pin_name] in {SI SE} || [string match DLL* [get_property $cell ref_name]] } {
+      lappend clocks scan_clk
+      continue
+    }
+    set inst [get_full_name $cell]
     if { [dict exists $clock_of $inst] } {
       lappend clocks {*}[dict get $clock_of $inst]
     }
   }
-  set domain [join [lsort -unique $clocks] +]
-  if { $domain == "" } {
-    set domain none
+  set clocks [lsort -unique $clocks]
+  set domain [expr { [llength $clocks] == 1 ? $clocks : ([llength $clocks] ? "shared" : "unassigned") }]
+  set keys [list $domain]
+  if { $domain == "shared" } {
+    lappend keys "shared [join $clocks +]"
   }
-  dict update domains $domain record {
-    if { ![info exists record] } {
-      set record {0 0.0}
+  foreach key $keys {
+    dict update domains $key record {
+      if { ![info exists record] } {
+        set record {0 0.0}
+      }
+      lassign $record count total
+      set record [list [incr count] [expr { $total + $area }]]
     }
-    lassign $record count total
-    set record [list [incr count] [expr { $total + $area }]]
   }
 }
 
 # Write the report by domain
+# Every clock gets a row, even an empty one, and each set of domains that shares cells a row after the total
+# of shared cells.
+set hold_area 0.0
+foreach entry $hold_cells {
+  set hold_area [expr { $hold_area + [lindex $entry 1] }]
+}
+set rows {clk_tx clk_orx clk_ctl scan_clk shared}
+foreach key [lsort [dict keys $domains]] {
+  if { $key ni $rows } {
+    lappend rows $key
+  }
+}
 file mkdir $out
 set report [file join $out hold_fix_area.csv]
 set handle [open $report w]
-puts $handle "domain,cells,area_um2,percent_of_standard_cell_area"
-set hold_area 0.0
-foreach domain [lsort [dict keys $domains]] {
-  lassign [dict get $domains $domain] count area
-  set hold_area [expr { $hold_area + $area }]
-  set share [expr { 100.0 * $area / $cell_area }]
-  puts $handle [format "%s,%d,%.2f,%.2f" $domain $count $area $share]
-  puts [format "hold_fix_area: %-16s %6d cells %9.2f um2 %6.2f%%" $domain $count $area $share]
+puts $handle "domain,cells,area_um2,percent_of_hold_fix_area,percent_of_standard_cell_area"
+puts [format "hold_fix_area: %-30s %6s %10s %8s %9s" domain cells "area um2" "of fix" "of cells"]
+foreach domain $rows {
+  lassign [expr { [dict exists $domains $domain] ? [dict get $domains $domain] : {0 0.0} }] count area
+  set fix_share [expr { $hold_area > 0 ? 100.0 * $area / $hold_area : 0.0 }]
+  set cell_share [expr { 100.0 * $area / $cell_area }]
+  puts $handle [format "%s,%d,%.2f,%.2f,%.2f" $domain $count $area $fix_share $cell_share]
+  puts [format "hold_fix_area: %-30s %6d %10.2f %7.2f%% %8.2f%%" $domain $count $area $fix_share $cell_share]
 }
 set share [expr { 100.0 * $hold_area / $cell_area }]
-puts $handle [format "all,%d,%.2f,%.2f" [llength $hold_cells] $hold_area $share]
-puts $handle [format "standard cells,,%.2f,100.00" $cell_area]
+puts $handle [format "all,%d,%.2f,100.00,%.2f" [llength $hold_cells] $hold_area $share]
+puts $handle [format "standard cells,,%.2f,,100.00" $cell_area]
 close $handle
+puts [format "hold_fix_area: %-30s %6d %10.2f %7.2f%% %8.2f%%" all [llength $hold_cells] $hold_area 100.0 $share]
 puts "hold_fix_area: report written to $report"
 
 set figures [format "hold-fix cells %.1f um2, %.2f%% of %.1f um2 standard-cell area, limit %.0f%%" $hold_area $share \
