@@ -46,13 +46,13 @@ SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk $(CONSTRAINTS) flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl flow/via_stacks.tcl flow/check_floorplan.tcl \
 	$(wildcard flow/freeze_outline.txt)
-PLACE_INPUTS := flow/config.mk flow/place.mk $(CONSTRAINTS) flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place.tcl flow/report_place.tcl
+PLACE_INPUTS := flow/config.mk flow/place.mk $(CONSTRAINTS) flow/pins.tcl flow/place_prepare.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place.tcl flow/report_place.tcl
 CTS_INPUTS := flow/config.mk flow/cts.mk $(CONSTRAINTS) flow/clock_prepare.tcl flow/clock_repair.tcl flow/shift_hold.tcl
 GRT_INPUTS := flow/config.mk flow/route.mk flow/route_prepare.tcl flow/route_antennas.tcl
 ROUTE_INPUTS := flow/config.mk flow/route.mk
 ROUTE_REPAIR_INPUTS := flow/config.mk flow/route.mk flow/route_repair.tcl $(CONSTRAINTS)
 FINISH_INPUTS := flow/config.mk flow/finish.mk flow/final_prepare.tcl flow/final_timing.tcl
-VIEWS_INPUTS := flow/config.mk flow/finish.mk flow/views.tcl $(CONSTRAINTS)
+VIEWS_INPUTS := flow/config.mk flow/finish.mk flow/views.tcl $(CONSTRAINTS) $(RESULTS)/6_final.spef
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE))
@@ -124,16 +124,27 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds
 
 # Hand-off views
-# Each timing model is written in a session that loads its corner alone.
-$(VIEWS)/grackle_dpd.lef: $(STAMPS)/views
+# Each timing model is written in a session that loads its corner alone, and each mode's constraints in one of
+# their own. The hold-fix report by clock domain joins them, and the views are then read back as the chip level
+# reads them. A hold-fix share over its limit stops no hand-off: the own checks judge it.
+VIEWS_CHECK := $(BUILD)/views_check
+$(VIEWS)/grackle_dpd.lef: $(STAMPS)/views scripts/check_views.sh scripts/check_views.tcl scripts/check_views.py \
+		scripts/check_hold_fix_area.tcl
+	rm -rf $(VIEWS) $(VIEWS_CHECK)
 	@mkdir -p $(VIEWS)
 	for corner in fast typ slow; do \
 		GRACKLE_VIEWS=$(CURDIR)/$(VIEWS) $(ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
-	@for view in grackle_dpd_ff.lib grackle_dpd_tt.lib grackle_dpd_ss.lib grackle_dpd.lef grackle_dpd.v grackle_dpd.spef \
-		grackle_dpd.sdc grackle_dpd.gds; do \
-		test -s $(VIEWS)/$$view || { echo "view $$view missing"; exit 1; }; done
+	for mode in func shift; do \
+		GRACKLE_VIEWS=$(CURDIR)/$(VIEWS) GRACKLE_VIEW_MODE=$$mode $(ORFS) CORNERS=slow \
+			RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode run || exit 1; \
+	done
+	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_OUT=$(VIEWS) taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit \
+		scripts/check_hold_fix_area.tcl > $(LOGS)/views_hold_fix_area.log 2>&1 || true
+	@grep -E '^(hold_fix_area|PASS|FAIL)' $(LOGS)/views_hold_fix_area.log || true
+	@test -s $(VIEWS)/hold_fix_area.csv || { echo "hold-fix report not written (log $(LOGS)/views_hold_fix_area.log)"; exit 1; }
+	PYTHON_EXE=$(PYTHON_EXE) taskset -c $(FLOW_CPUS) scripts/check_views.sh --views $(VIEWS) --out $(VIEWS_CHECK)
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -146,14 +157,29 @@ gds: $(RESULTS)/6_final.gds
 views: $(VIEWS)/grackle_dpd.lef
 
 # Checks
-# These judge the databases as they are and never start a stage, so run make place first.
+# These judge the databases as they are and never start a stage, so run make place first. With
+# PLACEMENT=global they judge the global placement of make global-place instead, as CI does.
+PLACEMENT ?= detailed
+PLACED = $(RESULTS)/$(if $(filter global,$(PLACEMENT)),3_3_place_gp,3_place).odb
+
+# Global placement alone, for CI. The scan stitch runs at its end, so the chains exist there. It shares the
+# placement stamp, so a change to the placement inputs runs it again, and make place still runs every step.
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+global-place: $(RESULTS)/3_3_place_gp.odb
+
 check-floorplan:
-	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(PLACED) \
+		$(if $(filter global,$(PLACEMENT)),--global-placement)
 
 early:
-	signoff run signoff/grackle_dpd.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/grackle_dpd.toml --early $(PLACED) --out $(BUILD)/signoff/early
 
-ci: place check-floorplan early
+ci: global-place
+	$(MAKE) --no-print-directory PLACEMENT=global check-floorplan early scanshift
+
+.PHONY: global-place
 
 picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/3_place.odb runs/place_layout.png

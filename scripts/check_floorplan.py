@@ -91,6 +91,42 @@ foreach inst [$block getInsts] {
 }
 puts $out "\"intruders\": \[[join [lrange $intruders 0 19] ,]\], \"intruder_count\": [llength $intruders],"
 
+# Rows within a macro keep-out
+set near_rows 0
+foreach row [$block getRows] {
+  set strip [$row getBBox]
+  foreach macro $halos {
+    if { [$strip xMax] > [$macro xMin] - $halo && [$strip xMin] < [$macro xMax] + $halo \
+      && [$strip yMax] > [$macro yMin] - $halo && [$strip yMin] < [$macro yMax] + $halo } {
+      incr near_rows
+      break
+    }
+  }
+}
+puts $out "\"rows\": [llength [$block getRows]], \"near_rows\": $near_rows,"
+
+# Supply pins off their supply net
+# Cells that placement adds get their supply nets from the grid's connection rules only at the final stage, so
+# apply the rules here, in this session alone, and count what they leave open.
+if { [llength [$block getGlobalConnects]] } {
+  global_connect
+}
+set supply_pins 0
+set open_supply {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type != "POWER" && $type != "GROUND" } { continue }
+    incr supply_pins
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != $type } {
+      lappend open_supply [quote "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+puts $out "\"supply_pins\": $supply_pins, \"open_supply\": \[[join [lrange $open_supply 0 19] ,]\],"
+puts $out "\"open_supply_count\": [llength $open_supply],"
+
 # Ports
 set pins {}
 foreach bterm [$block getBTerms] {
@@ -476,10 +512,23 @@ def check_macros(checker, layout):
     checker.check(narrowest is not None and narrowest >= BAND_UM - 0.05,
                   f"band over the south macros at least {BAND_UM:.0f} um ({narrowest:.1f} um)")
 
-    # Keep-outs
+
+def check_keepouts(checker, layout, legalized):
+    checker.check(layout["rows"] > 0 and layout["near_rows"] == 0,
+                  f"no row within {HALO_UM} um of a macro ({layout['near_rows']} of {layout['rows']} rows)")
+    if not legalized:
+        print(f"not judged  cells within {HALO_UM} um of a macro: global placement has not put the cells on rows yet")
+        return
     checker.check(layout["intruder_count"] == 0,
                   f"no cell within {HALO_UM} um of a macro ({layout['intruder_count']} found"
                   + (f", first {layout['intruders'][0]})" if layout["intruders"] else ")"))
+
+
+def check_supply(checker, layout):
+    count = layout["open_supply_count"]
+    checker.check(layout["supply_pins"] > 0 and count == 0,
+                  f"{layout['supply_pins']} supply pins on VDD or VSS after the grid's connection rules"
+                  + (f", {count} not, first {layout['open_supply'][:3]}" if count else ""))
 
 
 def check_pins(checker, layout):
@@ -636,6 +685,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", help="database after the floorplan's first step")
     parser.add_argument("--placed", help="placed database")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the placed database is a global placement, whose cells are not on rows yet")
     parser.add_argument("--settings", nargs="+", default=["Makefile", "flow/config.mk", "flow/synth.mk",
                         "flow/floorplan.mk", "flow/place.mk"], help="flow settings")
     parser.add_argument("--final-outline", metavar="ODB", help="final database: outline and utilization only")
@@ -680,7 +731,9 @@ def main():
     placed = load_layout(arguments.placed, HALO_UM)
     checker.check(placed["unplaced"] == 0, f"every cell placed ({placed['unplaced']} not)")
     check_macros(checker, placed)
+    check_keepouts(checker, placed, not arguments.global_placement)
     check_pins(checker, placed)
+    check_supply(checker, placed)
     check_power(checker, placed)
     check_chains(checker, placed)
     print(f"floorplan check: {checker.failures} failed")

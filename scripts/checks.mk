@@ -1,11 +1,12 @@
 # Own checks: four-state reset, scan shift and the targets that sign-off does not measure
 
-CHECK_RESULTS ?= build/flow/results/asap7/grackle_dpd/base
+CHECK_RESULTS ?= $(RESULTS)
 
 # Extra arguments, for example XCHECK_ARGS="--odb build/flow/results/asap7/grackle_dpd/base/3_place.odb"
 XCHECK_ARGS ?=
-SCAN_ODB ?= $(CHECK_RESULTS)/3_place.odb
+SCAN_ODB ?= $(PLACED)
 SCAN_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
+SCAN_OUT ?= $(BUILD)/scan
 
 .PHONY: xcheck scanshift own-checks own-checks-selftest
 
@@ -13,12 +14,12 @@ xcheck:
 	scripts/reset_xcheck.sh $(XCHECK_ARGS)
 
 scanshift:
-	scripts/scan_shift.sh --odb $(SCAN_ODB) --chains $(SCAN_CHAINS)
+	scripts/scan_shift.sh --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) --out $(SCAN_OUT)
 
 # Own checks on the final results
 # OWN_RESULTS holds 4_cts.odb, 6_final.odb and scan_chains.txt. OWN_SPEF, if set, replaces the TT extraction.
 OWN_RESULTS ?= $(CHECK_RESULTS)
-OWN_DIR ?= build/flow/own
+OWN_DIR ?= $(BUILD)/own
 OWN_SPEF ?=
 FREEZE_OUTLINE ?= flow/freeze_outline.txt
 OPENROAD_SCRIPT := openroad -no_init -no_splash -exit

@@ -59,7 +59,7 @@ memory at its peak (r07, r08), so give a machine of 48 GB some swap before `make
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, as `.ci/run` calls them (about 1.5 hours) |
+| `make test` | the continuous-integration checks, as `.ci/run` calls them (43 minutes, see below) |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage runs again when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
@@ -69,6 +69,18 @@ memory at its peak (r07, r08), so give a machine of 48 GB some swap before `make
 | `make views` | the hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make own-checks` | the project's own checks on the final database (clock trees, SLVT share, hold-fix area, TT hold, outline, M7 reservation, reset and scan simulations) |
 | `make signoff` | rebuilds everything from a clean checkout, then runs `signoff run` and the own checks (several hours) |
+
+`.ci/run` installs PyYAML, NumPy and pytest where they are missing and calls `make test`. While the flow runs
+through global placement in the background, the reference model and unit tests,
+`signoff run --only lock,design,bench,coverage,mutants` and the four-state reset simulation run on the sources.
+The scan stitch runs at the end of global placement, so the floorplan and scan check
+(`make check-floorplan PLACEMENT=global`), the same check on a damaged copy, the scan shift simulation and
+`signoff run --early` then judge that database. CI fails on a constraint that names nothing (synthesis stage and
+`--early`), an unconstrained endpoint (`--early`), an illegal macro (floorplan stage and floorplan check) and an
+unconnected supply pin (floorplan stage and floorplan check). One run from an empty build folder at commit
+f142b15, with four threads on four cores (`NUM_CORES=4 FLOW_CPUS=8-11`) that other jobs kept busy throughout,
+took 43 minutes against the specification's aim of 20. The flow took 35 minutes of it (synthesis 18), the checks
+of the sources 37 (mutants 31), and the checks of the placement another 6.
 
 ## Documents
 
