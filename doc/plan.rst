@@ -65,16 +65,26 @@ die (um)                               about 197 x 158  272.700 x 218.160  268.0
 =====================================  ===============  =================  =================
 
 Most of the count is in the 16 x 16 multipliers and squarers (about 1,400 cells a multiplier after the carry-save
-rewrite), the solver's register files and shifters, and the lanes' recirculation store. The logic cells stay
-below the 150,000 that the size check allows against the locked ceiling of 100,000 cells, with little margin.
-The plan's rule for the lane count (4 lanes when they come nearer the planned size and meet their own bound of
-500 cycles) points to 4 lanes, which would remove about half of ``mac_array``. The solver is built for 8 lanes
-only, so that change has not been made.
+rewrite), the solver's register files and shifters, and the lanes' recirculation store. The size check allows
+1.5 times the 100,000 cells of the locked limits, buffers and ties aside. The synthesis that ``make test`` ran at
+commit f142b15 gave 153,009 cells, of which 141,129 are logic cells, so the margin is 8,871 logic cells (5.9%).
 
 The lane count is 8. One CG iteration on a 20-term block may take at most 1,600/LANES + 100 cycles (300 at 8
 lanes), and the schedule in :doc:`solver` takes fewer. Above 8 lanes the 210 triangle reads bind: 12 lanes would
-need about 282 cycles against a bound of 233. Four lanes were not chosen, because the block would shrink well
-below the planned size for a bound of 500 cycles that the solve does not need.
+need about 282 cycles against a bound of 233. Four lanes would loosen the bound to 500 cycles and make the
+block smaller, but not by much. Synthesized alone with the flow's settings at the same commit, ``mac_array`` has
+this size:
+
+=====================  ===========  ===========  ===========
+figure                 4 lanes      8 lanes      difference
+=====================  ===========  ===========  ===========
+cells                  21,369       32,709       11,340
+logic cells            19,481       30,378       10,897
+area (um2, Yosys)      2,766        4,151        1,385
+=====================  ===========  ===========  ===========
+
+At 4 lanes the block would still hold about 130,000 logic cells, far above its estimate of 50,000. The solver's
+schedule is built around 8 lanes, so the lane count stays at the planned 8.
 
 Memories
 --------
@@ -111,17 +121,26 @@ Four clock gates stop the bank, basis generator, lanes and solver outside their 
 
 Each tree is built from its mux output with SLVT buffers, and clock wiring on M5 and M6, because an LVT tree
 across this die leaves no margin under the 350 ps insertion limit. SRAM clock pins are taken off the macro tree
-and hung on the register tree, at most 40 ps ahead of their interface registers at SS (about 24 ps at FF). The
-80 ps skew limit counts every sink, SRAM clock pins included. The rest of each SRAM input's hold need comes from
-one or two hold buffers an input (about 1,400 cells), so the halos on the pin side leave room for them.
+and hung on the register tree. The 80 ps skew limit counts every sink, SRAM clock pins included.
+
+An SRAM's clock lead is the clock arrival at the latest register that launches a path into any of its inputs,
+less the arrival at its clock pin, and it must be at most 40 ps at SS (about 24 ps at FF). Both arrivals are
+those of the rising edge at SS with the constraints' derates, taken midway between early and late, as for the
+port budgets. A lead adds hold margin to every path into the SRAM and takes the same time from its setup, so the
+latest of those registers bounds it. The registers that capture the read data do not count, because a lead only
+adds setup time to the read path, and the 218 ps from clock to data covers its hold. The rest of each SRAM
+input's hold need comes from one or two hold buffers an input (about 1,400 cells), so the halos on the pin side
+leave room for them.
 
 The flow places each clock mux at its port and fixes it there before the tree is built, because the placer and
 the tree builder both pull a mux towards the middle of its sinks, which left the port driving a long wire ahead
 of the tree. Each SRAM clock pin gets an SLVT buffer of its own, since its 25 fF pin would slow a shared leaf,
-and the buffer is hung on the register-tree net whose arrival comes closest to 10 ps ahead of the mean arrival
-at the registers that feed the SRAM. Far more hold buffers are needed than the estimate above, most of them on
-scan inputs where a chain passes from one clock-gate branch to another, so the hold-fix area is reported by
-clock domain after every full run.
+and the buffer is hung on the net of the ungated register tree, within 80 um of the pin, that brings the lead
+closest to 20 ps. The tree's levels lie far apart in time at any one pin, so the goal sits in the middle of the
+allowed lead, and the flow measures each lead again and moves a pin up to three times. Where no net within reach
+is early enough, the SRAM is clocked after its latest register, which the lead allows and hold repair covers.
+Far more hold buffers are needed than the estimate above, most of them on scan inputs where a chain passes from
+one clock-gate branch to another, so the hold-fix area is reported by clock domain after every full run.
 
 ``scan_clk`` and ``test_mode`` run from the south edge to the three muxes, and each scan port to the head or
 tail of its chain anywhere in the core. The functional mode holds ``test_mode`` constant and gives ``scan_clk``

@@ -23,46 +23,60 @@ set ::clock_tree_built 1
 source $::env(GRACKLE_SDC)
 estimate_parasitics -placement
 
-proc rise_arrival { pin corner } {
+# Rising-edge arrival of each clock at a pin, midway between early and late
+proc rise_arrivals { pin corner } {
   sta::worst_slack_cmd max
+  set times {}
   dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
     if { [dict exists $corners $corner] } {
-      return [dict get $corners $corner]
+      dict set times $clock [dict get $corners $corner]
     }
   }
-  return {}
+  return $times
 }
 
-proc mean_arrival { instances corner } {
-  set times {}
-  foreach name $instances {
-    foreach pin [get_pins -of_objects [get_cells $name]] {
-      if { [get_property $pin direction] == "input" && [sta::is_clock $pin] } {
-        set time [rise_arrival $pin $corner]
-        if { $time != "" } {
-          lappend times $time
-        }
-      }
+# Latest arrival at the registers that launch into an SRAM's inputs, in the SRAM's clock
+proc latest_launch { name clock_pin clock corner } {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if { [get_full_name $pin] != $clock_pin } {
+      lappend inputs $pin
     }
   }
-  if { ![llength $times] } {
-    return {}
+  set latest ""
+  set register ""
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if { ![get_property $start is_register_clock] } {
+      continue
+    }
+    set times [rise_arrivals $start $corner]
+    if { [dict exists $times $clock] && ($latest == "" || [dict get $times $clock] > $latest) } {
+      set latest [dict get $times $clock]
+      set register [get_full_name $start]
+    }
   }
-  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  return [list $latest $register]
+}
+
+proc net_arrival { net clock } {
+  set driver [$net getFirstOutput]
+  set times [rise_arrivals [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+  return [expr { [dict exists $times $clock] ? [dict get $times $clock] : "" }]
 }
 
 # Hang each SRAM clock pin on the register tree
 # Candidates are the nets below the SRAM's own root net, through tree buffers only, so that no SRAM moves behind
 # a clock gate or behind another SRAM's buffer, and with a driver within 80 um of the clock pin. Each SRAM gets a
-# buffer of its own at the pin, because its 25 fF clock pin would slow a shared leaf. The net whose arrival at SS
-# plus 50 ps for that buffer and its wire comes closest to 10 ps ahead of the mean arrival at the registers that
-# feed the SRAM wins. The registers' own spread comes on top, and every lead must stay within 40 ps.
-set lead 10e-12
-set buffer_delay 50e-12
+# buffer of its own at the pin, because its 25 fF clock pin would slow a shared leaf. The net that puts the pin
+# closest to 20 ps ahead of the latest register launching into the SRAM wins, at SS. The lead must stay within
+# 40 ps, and the goal of 20 ps leaves room for the coarse steps between the tree's levels.
+set lead_goal 20e-12
+set lead_tolerance 10e-12
+set lead_limit 40e-12
 set buffer_cell BUFx8_ASAP7_75t_SL
 set ::reach [expr { 80 * [$block getDbUnitsPerMicron] }]
 
-proc pick_net { root_name pin_box target } {
+proc pick_net { root_name pin_box clock target } {
   set block [ord::get_db_block]
   set best NULL
   set best_error 0
@@ -95,7 +109,7 @@ proc pick_net { root_name pin_box target } {
     if { $distance > $::reach } {
       continue
     }
-    set time [rise_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+    set time [net_arrival $net $clock]
     if { $time == "" } {
       continue
     }
@@ -114,34 +128,25 @@ proc pick_net { root_name pin_box target } {
   return $best
 }
 
-proc driver_arrival { net } {
-  set driver [$net getFirstOutput]
-  return [rise_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
-}
-
+# Hang each pin first with 50 ps for its buffer and wire
+set through 50e-12
 dict for {name connection} $::sram_clock_roots {
   lassign $connection pin_name root_name
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin_name]
 
-  set inputs {}
-  foreach other [$inst getITerms] {
-    if { [$other isInputSignal] && [$other getNet] != "NULL" } {
-      lappend inputs [get_pins $name/[[$other getMTerm] getName]]
-    }
+  set clocks [dict keys [rise_arrivals [get_pins -of_objects [get_nets $root_name] -filter "direction == output"] \
+    slow]]
+  if { [llength $clocks] != 1 } {
+    utl::error FLW 802 "$root_name carries [llength $clocks] clocks"
   }
-  set feeding {}
-  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-    if { [string first / [get_full_name $start]] >= 0 } {
-      dict set feeding [get_full_name [get_cells -of_objects $start]] 1
-    }
-  }
-  set target [mean_arrival [dict keys $feeding] slow]
-  if { $target == "" } {
-    utl::error FLW 801 "no clocked register feeds $name"
+  set clock [lindex $clocks 0]
+  lassign [latest_launch $name $name/$pin_name $clock slow] latest register
+  if { $latest == "" } {
+    utl::error FLW 801 "no register in $clock launches into $name"
   }
   set pin_box [$iterm getBBox]
-  set best [pick_net $root_name $pin_box [expr { $target - $lead - $buffer_delay }]]
+  set best [pick_net $root_name $pin_box $clock [expr { $latest - $lead_goal - $through }]]
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clkbuf_sram_$name]
   set buffered [odb::dbNet_create $block clknet_sram_$name]
@@ -158,37 +163,53 @@ dict for {name connection} $::sram_clock_roots {
   }
   $buffer setLocation $x [$pin_box yCenter]
   $buffer setPlacementStatus PLACED
-  dict set ::sram_clock_roots $name [list $pin_name $root_name [dict keys $feeding]]
-  puts "clock tree: $name/$pin_name on [$best getName] through [$buffer getName]"
+  dict set ::sram_clock_roots $name [list $pin_name $root_name $clock]
+  puts [format "clock tree: %s/%s on %s, latest launch %.1f ps at %s" $name $pin_name [$best getName] \
+    [sta::time_sta_ui $latest] $register]
 }
 
-# Hang each SRAM again with the delay that its own buffer and wire showed
-# The delay from the chosen net's driver to the SRAM pin differs from the first guess by up to 40 ps, with the
-# length of the wire to the buffer, so one corrected pick follows.
-estimate_parasitics -placement
-dict for {name connection} $::sram_clock_roots {
-  lassign $connection pin_name root_name feeding
-  set iterm [[$block findInst $name] findITerm $pin_name]
-  set input [[$block findInst clkbuf_sram_$name] findITerm A]
-  set through [expr { [rise_arrival [get_pins $name/$pin_name] slow] - [driver_arrival [$input getNet]] }]
-  set target [expr { [mean_arrival $feeding slow] - $lead - $through }]
-  set best [pick_net $root_name [$iterm getBBox] $target]
-  if { $best != [$input getNet] } {
-    $input disconnect
-    $input connect $best
-    puts [format "clock tree: %s/%s moved to %s, %.1f ps through its buffer" $name $pin_name [$best getName] \
-      [sta::time_sta_ui $through]]
+# Move each pin whose lead is off its goal, with the delay that its own buffer and wire showed
+# That delay differs from the first guess by up to 40 ps with the length of the wire to the buffer, and the new
+# loads shift the leaves that they join, so up to three corrected picks follow.
+for { set round 1 } { $round <= 3 } { incr round } {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {name connection} $::sram_clock_roots {
+    lassign $connection pin_name root_name clock
+    set iterm [[$block findInst $name] findITerm $pin_name]
+    set input [[$block findInst clkbuf_sram_$name] findITerm A]
+    set latest [lindex [latest_launch $name $name/$pin_name $clock slow] 0]
+    set arrival [dict get [rise_arrivals [get_pins $name/$pin_name] slow] $clock]
+    if { abs($latest - $arrival - $lead_goal) <= $lead_tolerance } {
+      continue
+    }
+    set through [expr { $arrival - [net_arrival [$input getNet] $clock] }]
+    set best [pick_net $root_name [$iterm getBBox] $clock [expr { $latest - $lead_goal - $through }]]
+    if { $best != [$input getNet] } {
+      $input disconnect
+      $input connect $best
+      incr moved
+      puts [format "clock tree: %s/%s moved to %s, lead was %.1f ps, %.1f ps through its buffer" $name $pin_name \
+        [$best getName] [sta::time_sta_ui [expr { $latest - $arrival }]] [sta::time_sta_ui $through]]
+    }
+  }
+  if { !$moved } {
+    break
   }
 }
 
-# Report the SRAM clock lead over the registers that feed each SRAM
+# Report the SRAM clock lead over the latest register launching into each SRAM
 estimate_parasitics -placement
 dict for {name connection} $::sram_clock_roots {
-  lassign $connection pin_name root_name feeding
-  set pin [get_pins $name/$pin_name]
+  lassign $connection pin_name root_name clock
   foreach corner $::env(CORNERS) {
-    set lead [expr { [mean_arrival $feeding $corner] - [rise_arrival $pin $corner] }]
+    set latest [lindex [latest_launch $name $name/$pin_name $clock $corner] 0]
+    set lead [expr { $latest - [dict get [rise_arrivals [get_pins $name/$pin_name] $corner] $clock] }]
     puts [format "clock tree: %s lead %.1f ps at the %s corner" $name [sta::time_sta_ui $lead] $corner]
+    if { $corner == "slow" && $lead > $lead_limit } {
+      utl::warn FLW 804 [format "%s lead %.1f ps over %.0f ps" $name [sta::time_sta_ui $lead] \
+        [sta::time_sta_ui $lead_limit]]
+    }
   }
 }
 file delete $::env(REPORTS_DIR)/4_clock_skew.rpt

@@ -33,19 +33,109 @@ set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
 
-# Remove the OCV derates, so that insertion and skew are those of the tree itself
-unset_timing_derate
-
 # Estimate wires as the flow does after the tree, clock nets on M5
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Rising-edge arrival of each clock at a pin, midway between early and late
+proc rise_arrivals { pin corner } {
+  sta::worst_slack_cmd max
+  set times {}
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    if { [dict exists $corners $corner] } {
+      dict set times $clock [dict get $corners $corner]
+    }
+  }
+  return $times
+}
+
+# Latest arrival at the registers that launch into an SRAM's inputs, in the SRAM's clock
+proc latest_launch { name clock_pin clock corner } {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if { [get_full_name $pin] != $clock_pin } {
+      lappend inputs $pin
+    }
+  }
+  set latest ""
+  set register ""
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if { ![get_property $start is_register_clock] } {
+      continue
+    }
+    set times [rise_arrivals $start $corner]
+    if { [dict exists $times $clock] && ($latest == "" || [dict get $times $clock] > $latest) } {
+      set latest [dict get $times $clock]
+      set register [get_full_name $start]
+    }
+  }
+  return [list $latest $register]
+}
+
+# Measure the lead of each SRAM clock pin over the latest register that launches into the SRAM
+# Arrivals keep the constraints' derates and are taken midway between early and late, as the clock tree step
+# takes them when it picks each SRAM's tree net. Registers that capture the read data do not count.
+if { [info commands ::clock_arrival::at_vertex] == "" } {
+  fail "$sdc does not load the mean clock arrival procedures"
+}
+set corners [sta::scenes]
+if { [llength $corners] != 1 } {
+  fail "[llength $corners] corners loaded, one expected"
+}
+set corner [lindex $corners 0]
+set misses {}
+set summary {}
+set worst_lead ""
+foreach macro [[ord::get_db_block] getInsts] {
+  if { ![[$macro getMaster] isBlock] } {
+    continue
+  }
+  set name [$macro getName]
+  set clock_pins {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if { [sta::is_clock $pin] } {
+      lappend clock_pins $pin
+    }
+  }
+  if { [llength $clock_pins] != 1 } {
+    fail "$name has [llength $clock_pins] clock pins"
+  }
+  set clock_pin [lindex $clock_pins 0]
+  set times [rise_arrivals $clock_pin $corner]
+  if { [dict size $times] != 1 } {
+    fail "the clock pin of $name has [dict size $times] clocks"
+  }
+  set clock [lindex [dict keys $times] 0]
+  set sram_arrival [dict get $times $clock]
+  lassign [latest_launch $name [get_full_name $clock_pin] $clock $corner] latest register
+  if { $latest == "" } {
+    fail "no register in $clock launches into $name"
+  }
+  set lead [expr { ($latest - $sram_arrival) * 1e12 }]
+  set verdict ""
+  if { $lead > $lead_limit } {
+    lappend misses "$name lead"
+    set verdict " over"
+  }
+  puts [format "clock_tree: %-18s clock %6.1f ps  latest launch %6.1f ps  lead %6.1f ps%s" $name \
+    [expr { $sram_arrival * 1e12 }] [expr { $latest * 1e12 }] $lead $verdict]
+  puts "clock_tree:         latest launch at $register"
+  if { $worst_lead == "" || $lead > $worst_lead } {
+    set worst_lead $lead
+  }
+}
+if { $worst_lead == "" } {
+  fail "no SRAM in the database"
+}
+
+# Remove the OCV derates, so that insertion and skew are those of the tree itself
+unset_timing_derate
+
 # Collect the arrival of each clock's rising edge at every sink
 # Sinks are the clock pins of flops, latches and SRAMs. Clock gates are part of the tree and are not sinks.
 set arrivals {}
-set clock_of {}
-set pin_of {}
+set sinks 0
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
@@ -54,19 +144,14 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set clock [get_name [lindex $clocks 0]]
-  set inst [get_full_name [get_cells -of_objects $pin]]
   set arrival [get_property $pin arrival_max_rise]
   if { ![string is double -strict $arrival] } {
     fail "no arrival at [get_full_name $pin]"
   }
   dict lappend arrivals $clock [list $arrival [get_full_name $pin]]
-  dict set clock_of $inst $clock
-  dict set pin_of $inst [list $pin $arrival]
+  incr sinks
 }
-puts "clock_tree: [dict size $pin_of] sinks with one clock, $unclocked with none or several"
-
-set misses {}
-set summary {}
+puts "clock_tree: $sinks sinks with one clock, $unclocked with none or several"
 
 # Measure insertion delay and skew per clock
 foreach clock $reported_clocks {
@@ -91,68 +176,6 @@ foreach clock $reported_clocks {
     $latest $skew [expr { $bound ? $verdict : " (reported only)" }]]
   puts "clock_tree:         latest $latest_pin, earliest $earliest_pin"
   lappend summary [format "%s %.0f/%.0f" $clock $latest $skew]
-}
-
-# Measure the lead of each SRAM clock pin over its interface registers
-# These are the registers that start paths into its inputs or end paths from its outputs, in its own clock.
-set worst_lead ""
-foreach macro [[ord::get_db_block] getInsts] {
-  set name [$macro getName]
-  if { ![[$macro getMaster] isBlock] } {
-    continue
-  }
-  if { ![dict exists $pin_of $name] } {
-    fail "the clock pin of $name has no clock or more than one"
-  }
-  set inst [get_cells $name]
-  lassign [dict get $pin_of $name] clock_pin sram_arrival
-  set inputs {}
-  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-    if { $pin != $clock_pin } {
-      lappend inputs $pin
-    }
-  }
-  set outputs [get_pins -of_objects $inst -filter "direction == output"]
-  set registers {}
-  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-    if { [get_property $start is_register_clock] } {
-      dict set registers [get_full_name [get_cells -of_objects $start]] 1
-    }
-  }
-  foreach end [get_fanout -from $outputs -endpoints_only -flat] {
-    if { [string first / [get_full_name $end]] >= 0 } {
-      dict set registers [get_full_name [get_cells -of_objects $end]] 1
-    }
-  }
-  set leads {}
-  foreach register [dict keys $registers] {
-    if { [dict exists $pin_of $register] && [dict get $clock_of $register] == [dict get $clock_of $name] } {
-      lappend leads [expr { [lindex [dict get $pin_of $register] 1] - $sram_arrival }]
-    }
-  }
-  if { ![llength $leads] } {
-    fail "no interface register found for $name"
-  }
-  set most [tcl::mathfunc::max {*}$leads]
-  set least [tcl::mathfunc::min {*}$leads]
-  set total 0.0
-  foreach lead $leads {
-    set total [expr { $total + $lead }]
-  }
-  set mean [expr { $total / [llength $leads] }]
-  set verdict ""
-  if { $most > $lead_limit } {
-    lappend misses "$name lead"
-    set verdict " over"
-  }
-  puts [format "clock_tree: %-18s clock %6.1f ps  lead over %4d registers %6.1f to %6.1f ps, mean %6.1f ps%s" \
-    $name $sram_arrival [llength $leads] $least $most $mean $verdict]
-  if { $worst_lead == "" || $most > $worst_lead } {
-    set worst_lead $most
-  }
-}
-if { $worst_lead == "" } {
-  fail "no SRAM clock pin among the sinks"
 }
 lappend summary [format "SRAM lead %.0f" $worst_lead]
 
