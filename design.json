@@ -17,7 +17,7 @@
     {"port": "clk_tx", "period_ns": 1.01725, "target_ns": 1.01725},
     {"port": "clk_orx", "period_ns": 1.01725, "target_ns": 1.01725},
     {"port": "clk_ctl", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_tx_n", "active": "low", "sync": false},
   "more_resets": [

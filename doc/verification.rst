@@ -3,8 +3,9 @@ Verification
 
 Grackle-DPD is verified at its ports by one self-checking testbench, ``tb/grackle_dpd_tb.sv``. It was written
 from :doc:`interface` and :doc:`numerics` and from the reference model's vectors in ``tests/cases``, without
-reference to the RTL beyond its port list. Every check is made at the top-level ports. The bench neither reaches
-inside the design nor overrides its parameters.
+reference to the RTL beyond its port list, with one exception: the cycles of a Gram write-back, which the
+specification does not give, were measured once on the RTL to place one reset sweep (see `Runs`_). Every check is
+made at the top-level ports. The bench neither reaches inside the design nor overrides its parameters.
 
 Top-level testbench
 -------------------
@@ -19,14 +20,16 @@ by ``+test=NAME``, takes ``+seed=N`` for its random choices (1 by default), and 
     tb/run.sh              # all runs
     tb/run.sh basic link   # some runs
 
-The script builds into ``build/bench/``, writes one log per run there, and prints each verdict with its processor
-time. The sign-off check ``signoff run signoff/grackle_dpd.toml --only bench`` builds and runs the same entries.
+The script builds into ``build/bench/``, or into the folder that ``BENCH_BUILD`` names, writes one log per run
+there, and prints each verdict with its processor time. The sign-off check ``signoff run
+signoff/grackle_dpd.toml --only bench`` builds and runs the same entries.
 
 Structure
 ~~~~~~~~~
 
 ``clk_tx`` runs at the period given, ``clk_orx`` at the same period with a phase drawn from the seed, and
-``clk_ctl`` at 400 MHz with its own drawn phase. ``scan_clk``, ``scan_en`` and ``test_mode`` stay low. Every reset
+``clk_ctl`` at 400 MHz with its own drawn phase. ``scan_en`` stays low. ``test_mode`` and ``scan_clk`` stay low
+except in one step of ``resets_all``, where ``scan_clk`` runs at its 10 ns period in test mode. Every reset
 edge is moved at least 6 ps away from every clock edge, so that no reset changes in the time step of an edge.
 
 The bench models the control fabric. Command words wait in a queue and are offered on ``pkt_in`` with optional
@@ -42,7 +45,8 @@ reference from 100 ``clk_tx`` cycles after the start packet is taken, the feedba
 runs drive counter-coded streams, in which every sample carries its own index, so that the raw capture memories
 show exactly which samples were taken.
 
-Every coefficient strobe is compared with the model's ``coef_<a>.hex``, in address order, and any strobe outside
+The cases ``taps`` and ``workload15`` come from ``tests/bench_cases.py``, which runs the same model. Every
+coefficient strobe is compared with the model's ``coef_<a>.hex``, in address order, and any strobe outside
 an adaptation is an error. After each adaptation ``STATUS`` must show ``DONE``, no error bit, ``STEP`` 0 and the
 model's ``SOLVE_STOPPED`` bits, and ``ADAPT_COUNT`` must have risen by one. While an adaptation runs, ``STATUS``
 is polled and ``STEP`` must follow the order 1, 2, 3, 4, 8, 5, 9, 6, 10, 7, 11. Memories are compared through
@@ -74,8 +78,9 @@ Runs
 run            what it does and checks                                                               covers
 =============  ====================================================================================  ==============
 workload       three adaptations back to back on the same data at ``CG_ITERATIONS`` 3, 4 and 5,      R1, R7, R8
-               every strobe against the model, then a fourth at 15 with its strobes counted; T(n)
-               from the start packet to the last strobe must be linear in n; prints ``FIGURE
+               then a fourth at 15, every strobe against the model (``workload15`` for the fourth);
+               T(n) from the start packet to the last strobe must be linear in n; the length of
+               each step as the polls see it must stay below its bound; prints ``FIGURE
                cg_iteration_cycles`` (T(4) - T(3)) / 4 and ``FIGURE lanes 8``. Its activity is the
                power workload.
 basic          reset values of every register; start, configuration write and debug read refused in  R1, R3
@@ -93,18 +98,31 @@ reset_tx       ``rst_tx_n`` at its minimum length cutting a command after 1, 4 a
                words that would pass as headers must be dropped) and a stalled response after 1 and
                5 words (zeros and ``CUT``); in analysis, in the Gram build and in the coefficient
                write-out of other data; each followed by refused accesses in the first cycle and
-               register reset values; then a whole adaptation and Gram memory 0 against the model
+               register reset values; then in each of the 24 cycles 4934 to 4957 after the
+               reference starts, which hold the whole write-back of the first build pass, each
+               followed by the clear and both written Gram words read as zero; then a whole
+               adaptation against the model, whose first strobe must come 34,744 cycles after the
+               reference starts, and Gram memory 0
 reset_orx      feedback latency equal in two captures; ``rst_orx_n`` alone and both release orders   R10, S3
                with ``rst_tx_n``: ``ALIGN_STALE``, ``DROP_COUNT`` 0, latency constant and within a
-               word; ``rst_orx_n`` in a capture ends the adaptation with ``FEEDBACK_BROKEN`` and
-               sends nothing; the next capture is whole
+               word; ``rst_orx_n`` after each eighth of a period of ``clk_orx`` phase, latency
+               within a word each time; ``rst_orx_n`` in a capture ends the adaptation with
+               ``FEEDBACK_BROKEN`` and sends nothing; the next capture is whole
 reset_ctl      ``rst_ctl_n`` cutting a command at every word position and a response after every     R2, S6
                word, all during an adaptation; no stale word after the reset, the next header
-               answered; a pulse during the write-out; the adaptation still matches the model
-resets_all     all resets together from a random point of an adaptation with traffic, each           11, S4
-               R released at its own minimum length; register reset values and a whole capture
-               after; ``rst_tx_n`` swept over 16 phases and word positions of a command burst,
-               ``rst_ctl_n`` over 8, ``rst_orx_n`` over 12 phases of streaming feedback
+               answered; ``rst_ctl_n`` and ``rst_orx_n`` pulsed together every 151 cycles through
+               the builds of subbands 0 and 1 (about 400 pulses, so every cycle of a build pass is
+               hit); a pulse during the write-out; the adaptation still matches the model
+resets_all     all resets together from a random point of an adaptation with traffic, each released  R11, S4
+               at its own minimum length; register reset values and a whole capture after;
+               ``rst_tx_n`` swept over 16 phases and word positions of a command burst,
+               ``rst_ctl_n`` over 8; ``rst_orx_n`` in each of 16 ``clk_orx`` cycles and
+               ``rst_tx_n`` in each of 8 cycles of streaming feedback, latency within a word after;
+               ``rst_orx_n`` in each of 12 cycles while a fast ``clk_orx`` drops words,
+               ``DROP_COUNT`` 0 after; ``rst_tx_n`` and then ``rst_ctl_n`` in each ``clk_tx`` cycle
+               from the first word of three commands taken to their last response word taken; a
+               reset and clear run on ``scan_clk`` in test mode, ``STATUS`` 0xC0 at once when
+               functional mode returns
 orx_stopped    ``clk_orx`` stopped through a start: time-out within ``CAPTURE_TIMEOUT``, only that   R12
                bit set; ``rst_tx_n`` leaves reset with ``clk_orx`` stopped; ``rst_orx_n`` held
                through a start with an abort: again only the time-out; a whole capture after
@@ -113,66 +131,124 @@ fb_gaps        latency equal with and without ``fb_valid`` gaps, one just before
                odd offset counted over gaps; phase drift over one period with no drop and no
                underflow; a fast ``clk_orx`` counts drops and sets ``ALIGN_STALE``, a slow one
                underflows; ``rst_orx_n`` clears ``DROP_COUNT``; drops in a capture with an abort
-               give only ``FEEDBACK_BROKEN``
+               give only ``FEEDBACK_BROKEN``; ``clk_tx`` stopped for 40 ``clk_orx`` cycles, once
+               while streaming and once right after ``rst_orx_n``, counts drops and leaves the same
+               full-FIFO latency both times
 link           120 commands back to back with idle cycles and ``pkt_out_ready`` stalls against a     R5
                register shadow; back pressure until ``pkt_in_ready`` falls; headers with bad check
                bytes dropped up to the next good one; every unknown opcode; a write of 20 words;
                ``pkt_in_ready`` unchanged by ``pkt_in_valid`` toggled between edges
-abort          abort in the capture (raw memories whole), in the analysis (subband memory whole),    interface
+abort          abort in the capture (raw memories whole), in the analysis (subband memory whole),    interface, R6
                and with a refused start in solve 1 (exactly the 40 strobes of subbands 0 and 1);
                abort in the last solve (80 strobes, ``ABORTED``, uncounted); abort and start in one
-               write while idle
+               write while idle; then ``rst_tx_n``, the whole vector memory zero after the clear,
+               and the ``taps`` case: its prototype taps, ``AVERAGING_SHIFT`` 0, two adaptations
+               each aborted in solve 0 (20 strobes, ``SOLVE_STOPPED`` of subband 0), the vector
+               memory after each, and the subband memories and Gram memory 0 after the second
 =============  ====================================================================================  ==============
 
 Results
 ~~~~~~~
 
-Every run passes on the RTL. These processor times were measured with ``tb/run.sh``:
+Every run passes on the RTL. These processor times were measured one run after another on one core of a loaded
+host, with the bench's own binary:
 
 =============  ======  =============  ======
 run            s       run            s
 =============  ======  =============  ======
-workload       3.00    reset_ctl      0.65
-basic          1.10    resets_all     0.16
-average        2.30    orx_stopped    0.04
-fullscale      3.55    fb_gaps        0.26
-reset_tx       1.31    link           0.05
-reset_orx      0.06    abort          1.75
+workload       5.71    reset_ctl      1.36
+basic          1.88    resets_all     0.36
+average        6.02    orx_stopped    0.05
+fullscale      6.42    fb_gaps        0.39
+reset_tx       2.87    link           0.07
+reset_orx      0.15    abort          3.34
 =============  ======  =============  ======
 
-The total is 14.3 s. The workload measures T(3) = 124,183, T(4) = 125,303, T(5) = 126,423 and T(15) = 137,623
-cycles, so one CG iteration takes 280 cycles against the specification's bound of 300 at 8 lanes. The sign-off
-coverage check finds 99.9% of lines and 99.6% of branches reached, and its mutant check catches 27 of 30 mutants
-over all modules and 14 of 20 in control logic. The survivors change a clock enable by one cycle, the unselected
-scan clock input, reset values that are overwritten before use, a FIFO pointer clear in the cycle after its reset
-ends, a lane store read whose data nothing uses, the solver's residual record, or the clamp of the other-band
-envelope between 32,639 and 32,767, which no case reaches.
+The total is 28.6 s. The reset sweeps, the ``taps`` case and the test-mode step account for about 3.3 s of it,
+which is the difference in the changed runs against the same runs without them, timed in turn on that core. The
+sign-off bench check ``signoff run signoff/grackle_dpd.toml --only bench,mutants,coverage`` reports 28.9 s of
+simulation for all twelve runs.
+
+The workload measures T(3) = 124,183, T(4) = 125,303, T(5) = 126,423 and T(15) = 137,623 cycles, so one CG
+iteration takes 280 cycles against the specification's bound of 300 at 8 lanes. The polls see the analysis steps
+last at most 2,615 cycles, the builds 29,207 and the solves at 15 iterations 4,885, against bounds of 8,192,
+131,072 and 16,384.
+
+In the same sign-off run the coverage check finds 99.9% of lines and 99.7% of branches reached. The mutant check
+catches 29 of 30 mutants over all modules and 14 of 20 in control logic. The seven survivors change nothing that
+reaches a port, as far as the checks below could show:
+
+========================================================  =====================================================
+survivor                                                  why no port shows it
+========================================================  =====================================================
+``adapt_seq`` bank clock enable raised one cycle late     the enable still rises before the bank's start pulse,
+(``bank_use`` stuck at 0 in ``bank_clk_en``)              and the bank is idle in the one cycle it loses
+``adapt_seq`` diagonal load sum loaded in every cycle     the sum loaded a cycle early is the same, because the
+but its own (``diagonal_low`` inverted)                   written word is already stable then, and only the
+                                                          cycle after is used
+``mac_array`` ``last_tag`` reset lost                     with ``op_valid`` low in reset the tags flush within
+                                                          three cycles, well inside the minimum reset
+``cg_solver`` ``vector_update`` and ``stream_valid``      the solver stops with these bits set after a reset,
+reset values inverted                                     and the next warm start overwrites everything that
+                                                          they load. The vector memory writes of the solve
+                                                          after a reset were compared word for word with and
+                                                          without the change and are the same.
+``cg_solver`` residual write strobe stuck at 1            it ORs into the residual magnitude only zero or the
+                                                          last residual element, which is in it already. This
+                                                          was followed at every residual norm of the basic,
+                                                          average, fullscale and workload runs.
+``async_fifo`` read pointer clear in the first cycle      the feedback FIFO's Gray read pointer is already zero
+after reset (feedback FIFO)                               then, and the read side cannot pop in that cycle
+                                                          because its start flag is still clear
+========================================================  =====================================================
+
+The earlier survivors are caught now: the clamp of the other-band envelope just below 32,767 by the ``taps`` case
+(coefficient 18 of subband 0 differs), and the unselected scan clock input of the ``clk_tx`` clock mux by the
+test-mode step of ``resets_all``.
 
 Each kind of check was seen to fail once on a bad input, by editing a copy of the bench:
 
-=========================================================  ========  ==============================================
-fault put in                                               run       failure
-=========================================================  ========  ==============================================
-expected coefficient 37 off by one LSB                     basic     coefficient 37 mismatch
-expected Gram memory 0 word 100 off by one LSB             basic     Gram memory 0 word 100 mismatch
-feedback words swapped in pairs                            basic     coefficient 0 mismatch, 40 errors
-T(5) one cycle longer                                      workload  T(n) is not linear
-coded feedback shifted only when gaps are on               fb_gaps   raw feedback word 3 is the wrong sample
-``clk_orx`` not sped up                                    fb_gaps   ``DROP_COUNT`` 0 after 25 extra words
-ready rule one ``clk_ctl`` edge stricter than specified    all       ``pkt_in_ready`` high after the reset
-cut commands not marked at ``rst_tx_n`` assertion          resets    ``CUT`` trailer for a command not cut
-=========================================================  ========  ==============================================
+=========================================================  ==========  ============================================
+fault put in                                               run         failure
+=========================================================  ==========  ============================================
+expected coefficient 37 off by one LSB                     basic       coefficient 37 mismatch
+expected Gram memory 0 word 100 off by one LSB             basic       Gram memory 0 word 100 mismatch
+feedback words swapped in pairs                            basic       coefficient 0 mismatch, 40 errors
+T(5) one cycle longer                                      workload    T(n) is not linear
+coded feedback shifted only when gaps are on               fb_gaps     raw feedback word 3 is the wrong sample
+``clk_orx`` not sped up                                    fb_gaps     ``DROP_COUNT`` 0 after 25 extra words
+ready rule one ``clk_ctl`` edge stricter than specified    all         ``pkt_in_ready`` high after the reset
+cut commands not marked at ``rst_tx_n`` assertion          resets      ``CUT`` trailer for a command not cut
+expected residual record word 65 off by one LSB            abort       vector memory word 65 mismatch
+vector memory word 100 expected nonzero after the clear    abort       vector memory word 100 mismatch
+Gram word 1 expected nonzero after a write-back reset      reset_tx    Gram memory 0 word 1, 24 errors
+``PROTOTYPE7`` left at its default in the ``taps`` case    abort       coefficient 0 mismatch, 40 errors
+first strobe expected one cycle later                      reset_tx    the schedule moved
+analysis bound taken as 2,048                              workload    step 2 too near its bound
+``iter4`` values expected at 15 iterations                 workload    coefficient 0 mismatch, 40 errors
+full-FIFO latency expected one word longer after reset     fb_gaps     latency after filling in reset differs
+100 instead of 300 ``scan_clk`` cycles after the release   resets_all  ``STATUS`` 0xC2 after test mode
+``ALIGN_STALE`` expected clear after ``rst_orx_n`` pulses  reset_ctl   ``STATUS`` mismatch after the pulses
+``DROP_COUNT`` 1 expected after ``rst_orx_n``              resets_all  ``DROP_COUNT`` 0, 12 errors
+one response word expected after ``rst_ctl_n``             resets_all  0 response words, 37 errors
+latency allowance taken as minus one sample                reset_orx   latency more than a word off, 8 errors
+=========================================================  ==========  ============================================
 
 Limits
 ~~~~~~
 
 * Verilator is two-state, so the unknown-value checks do nothing in these runs. The four-state reset simulation
   covers unknown outputs after reset.
-* A reset in the Gram build lands in a random cycle, which is seldom a write cycle of the write-back. The
-  following adaptation against the model shows that the clear removed whatever was written.
-* Every model case uses the default prototype taps, so non-default taps reach only the register checks.
-  ``AVERAGING_SHIFT`` 0 and the step bounds of analysis, build and solve are not exercised.
-* The model gives no vector memory contents, so only its x copy and its zero upper bits are checked, and the
-  residual record's values are not.
-* The feedback latency never moved by a word across the resets in these runs, so the one-word allowance is not
-  exercised. The synchronizers resolve without metastability in simulation.
+* The write-back window of the ``reset_tx`` sweep was measured on the RTL, as the specification gives no build
+  timing. The first-strobe check fails if the schedule moves, and the window must then be measured again.
+* The feedback latency is the same after every reset, at every ``clk_orx`` phase of the sweep, because the
+  synchronizers resolve without metastability in simulation. The one-word allowance is therefore never reached,
+  and the bench checks only that the latency stays within it.
+* No step but the capture can overrun its bound from the ports. The schedule does not depend on the data, and
+  nothing outside the block can stall an analysis, build or solve. The bench checks that each step stays well
+  inside its bound, and ``orx_stopped`` checks the capture bound.
+* The ``taps`` case builds and solves subband 0 alone, so the residual records of the other subbands are checked
+  only as the zeros of the clear. The other model cases check only the vector memory's x copy and zero upper
+  bits.
+* In test mode the bench runs only a reset and the clear, and checks nothing at the ports while test mode is on.
+  The scan chains are covered by the scan shift simulation.

@@ -105,6 +105,7 @@ module grackle_dpd_tb;
   int coef_seen = 0;
   int coef_limit = 0;
   longint coef_last_cycle = 0;
+  longint coef_first_cycle = 0;
 
   longint tx_release_cycle = 0;
   real orx_reset_min_ns = 24.5;
@@ -172,6 +173,7 @@ module grackle_dpd_tb;
   real orx_phase_ns = 0.0;
   real ctl_phase_ns = 0.0;
   bit orx_stopped = 1'b0;
+  bit tx_stopped = 1'b0;
   real tx_last_edge = 0.0;
   real tx_next_edge = 0.0;
   real orx_last_edge = 0.0;
@@ -186,6 +188,10 @@ module grackle_dpd_tb;
     real half;
     half = tx_period_ns / 2.0;
     forever begin
+      if (tx_stopped && !clk_tx) begin
+        tx_next_edge = 1.0e12;
+        wait (!tx_stopped);
+      end
       tx_last_edge = $realtime;
       tx_next_edge = $realtime + half;
       #(half);
@@ -253,6 +259,16 @@ module grackle_dpd_tb;
   task automatic clear_of_edges();
     while (near_clock_edge($realtime)) begin
       #(0.007);
+    end
+  endtask
+
+  // Give scan_clk some cycles at its 10 ns period
+  task automatic pulse_scan_clk(input int cycles);
+    repeat (cycles) begin
+      #5.0;
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
     end
   endtask
 
@@ -905,6 +921,9 @@ module grackle_dpd_tb;
                          coef_expected[coef_addr]));
         end
       end
+      if (coef_seen == 0) begin
+        coef_first_cycle = tx_cycle;
+      end
       coef_seen++;
       coef_last_cycle = tx_cycle;
     end
@@ -916,6 +935,8 @@ module grackle_dpd_tb;
   logic [127:0] expected_wide [0:255];
   logic [63:0] expected_narrow [0:252];
   string case_name = "";
+  string coef_case = "";
+  int stopped_override = -1;
 
   function automatic string case_file(input string name);
     return {"tests/cases/", case_name, "/", name};
@@ -937,7 +958,7 @@ module grackle_dpd_tb;
                        case_config[0], case_config[1], case_config[2], case_config[3], case_config[4]));
   endtask
 
-  task automatic load_vectors(input int index);
+  task automatic load_vectors(input int index, input int coefficients = 80);
     foreach (ref_words[i]) begin
       ref_words[i] = 64'hDEAD_BEEF_DEAD_BEEF;
     end
@@ -949,9 +970,13 @@ module grackle_dpd_tb;
     end
     $readmemh(case_file($sformatf("ref_%0d.hex", index)), ref_words);
     $readmemh(case_file($sformatf("fb_%0d.hex", index)), fb_words);
-    $readmemh(case_file($sformatf("coef_%0d.hex", index)), coef_expected);
+    if (coef_case != "") begin
+      $readmemh({"tests/cases/", coef_case, "/coef_0.hex"}, coef_expected);
+    end else begin
+      $readmemh(case_file($sformatf("coef_%0d.hex", index)), coef_expected);
+    end
     if (ref_words[511] == 64'hDEAD_BEEF_DEAD_BEEF || fb_words[1023] == 64'hDEAD_BEEF_DEAD_BEEF
-        || coef_expected[79] == 64'hDEAD_BEEF_DEAD_BEEF) begin
+        || coef_expected[coefficients - 1] == 64'hDEAD_BEEF_DEAD_BEEF) begin
       fail($sformatf("case %s adaptation %0d: vector files missing or short", case_name, index));
     end
   endtask
@@ -969,6 +994,9 @@ module grackle_dpd_tb;
   endfunction
 
   function automatic logic [3:0] expected_stopped(input int index);
+    if (stopped_override >= 0) begin
+      return 4'(stopped_override);
+    end
     return 4'(case_config[7] >> (4 * index));
   endfunction
 
@@ -1017,6 +1045,10 @@ module grackle_dpd_tb;
     expect_register(REG_PROTOTYPE0 + 8'd5, sign_extend16(default_tap(5)), "refused write while busy");
   endtask
 
+  // First and last poll that saw each step, in clk_tx cycles
+  longint step_first [0:15];
+  longint step_last [0:15];
+
   // Poll STATUS until BUSY clears, checking the order of the steps
   task automatic wait_idle_body(input int limit_cycles, input string what);
     logic [31:0] status;
@@ -1025,6 +1057,10 @@ module grackle_dpd_tb;
     int rank;
     begin_cycle = tx_cycle;
     last_rank = 0;
+    foreach (step_first[i]) begin
+      step_first[i] = -1;
+      step_last[i] = -1;
+    end
     forever begin
       read_register(REG_STATUS, status);
       if (!last_ok) begin
@@ -1034,6 +1070,10 @@ module grackle_dpd_tb;
         break;
       end
       rank = step_rank(int'(status[15:12]));
+      if (step_first[status[15:12]] < 0) begin
+        step_first[status[15:12]] = tx_cycle;
+      end
+      step_last[status[15:12]] = tx_cycle;
       if (rank < 0) begin
         fail($sformatf("%s: STATUS %08h, STEP %0d is no step", what, status, status[15:12]));
       end else if (rank < last_rank) begin
@@ -1161,12 +1201,12 @@ module grackle_dpd_tb;
     end
   endtask
 
-  task automatic load_expected_narrow(input string name);
+  task automatic load_expected_narrow(input string name, input int words = 253);
     foreach (expected_narrow[i]) begin
       expected_narrow[i] = {2{32'hDEAD_BEEF}};
     end
     $readmemh(case_file(name), expected_narrow);
-    if (expected_narrow[252] == {2{32'hDEAD_BEEF}}) begin
+    if (expected_narrow[words - 1] == {2{32'hDEAD_BEEF}}) begin
       fail($sformatf("case %s: %s missing or short", case_name, name));
     end
   endtask
@@ -1620,6 +1660,7 @@ module grackle_dpd_tb;
   // Run: workload
 
   task automatic run_workload();
+    logic [31:0] long_config [0:7];
     longint durations[$];
     longint duration;
     int iterations[$];
@@ -1653,12 +1694,16 @@ module grackle_dpd_tb;
       end
     end
 
-    // Time 15 iterations on the same data; the model gives no values for it, so only T is checked
+    // Time 15 iterations on the same data, against the values of the workload15 case
     write_register(REG_CG_ITERATIONS, 32'd15, ST_OK);
-    adaptation_checked = 1'b0;
+    coef_case = "workload15";
+    $readmemh("tests/cases/workload15/config.hex", long_config);
+    stopped_override = int'(long_config[7]);
     adaptation(int'(case_config[0]) - 1, duration);
-    adaptation_checked = 1'b1;
+    coef_case = "";
+    stopped_override = -1;
     progress($sformatf("T(15) = %0d cycles", duration));
+    check_step_lengths("15 iterations");
     difference = duration - durations[durations.size() - 1];
     if (difference != first_difference * (15 - iterations[iterations.size() - 1])) begin
       fail($sformatf("T(n) is not linear: T(15) - T(%0d) = %0d, expected %0d", iterations[iterations.size() - 1],
@@ -1668,6 +1713,26 @@ module grackle_dpd_tb;
     progress($sformatf("one CG iteration takes %0.2f cycles, bound 1600/8 + 100 = 300", figure));
     $display("FIGURE cg_iteration_cycles %0.2f", figure);
     $display("FIGURE lanes 8");
+  endtask
+
+  // Each step seen by the polls must end well inside its bound, with two poll gaps for the polls' own spacing
+  task automatic check_step_lengths(input string what);
+    longint span;
+    longint poll_cycles;
+    int bound;
+    poll_cycles = longint'(real'(poll_gap_cycles) * CTL_PERIOD_NS / tx_period_ns) + 40;
+    for (int step = 2; step <= 11; step++) begin
+      bound = step <= 3 ? 8192 : step <= 7 ? 131072 : 16384;
+      if (step_first[step] < 0) begin
+        fail($sformatf("%s: step %0d never seen by the polls", what, step));
+        continue;
+      end
+      span = step_last[step] - step_first[step] + 2 * poll_cycles;
+      progress($sformatf("%s: step %0d lasts at most %0d cycles, bound %0d", what, step, span, bound));
+      if (span >= bound) begin
+        fail($sformatf("%s: step %0d may last %0d cycles, too near its bound of %0d", what, step, span, bound));
+      end
+    end
   endtask
 
   // Runs: average and fullscale
@@ -1782,6 +1847,36 @@ module grackle_dpd_tb;
     check_reset_values(what);
   endtask
 
+  // The schedule does not depend on the data, so the write-back of the first build pass of subband 0 always takes
+  // cycles 4935 to 4955 after the reference starts, from its first sum to the second entry's write. The sweep
+  // covers 4934 to 4957. A basic adaptation's first strobe comes 34744 cycles after the reference starts, and if
+  // that figure changes, the window must be measured again.
+  localparam int BUILD_WRITE_FIRST = 4934;
+  localparam int BUILD_WRITE_CYCLES = 24;
+  localparam longint BASIC_FIRST_STROBE = 34744;
+
+  // Pulse rst_tx_n in one cycle of the first write-back of a build. The clear must leave both entries zero.
+  task automatic reset_in_build_write(input int offset);
+    string what;
+    what = $sformatf("rst_tx_n %0d cycles after the reference start", offset);
+    coef_seen = 0;
+    coef_limit = 0;
+    fb_mode = FB_STREAM;
+    start_and_feed(1'b1);
+    while (tx_cycle < planned_ref_start + offset) begin
+      @(posedge clk_tx);
+    end
+    #(0.1 + 0.001 * random_below(int'(800.0 * tx_period_ns)));
+    pulse_tx_reset(RESET_TX_MIN_NS);
+    wait_clear_end(STATUS_AFTER_RESET, what);
+    for (int w = 0; w < 2; w++) begin
+      read_memory_word(MEM_GRAM0, w);
+      if (memory_word !== 128'h0) begin
+        fail($sformatf("%s: Gram memory 0 word %0d is %016h after the clear", what, w, memory_word[63:0]));
+      end
+    end
+  endtask
+
   task automatic run_reset_tx();
     longint duration;
     startup();
@@ -1804,10 +1899,21 @@ module grackle_dpd_tb;
     configure_case(case_iterations(0));
     reset_in_step(8, 0, 2 + random_below(15), "reset in the write-out");
 
+    // Reset in each cycle of a Gram write-back
+    for (int offset = BUILD_WRITE_FIRST; offset < BUILD_WRITE_FIRST + BUILD_WRITE_CYCLES; offset++) begin
+      reset_in_build_write(offset);
+    end
+    progress($sformatf("rst_tx_n in each of cycles %0d to %0d after the reference start", BUILD_WRITE_FIRST,
+                       BUILD_WRITE_FIRST + BUILD_WRITE_CYCLES - 1));
+
     // Then a whole adaptation must match a fresh one
     load_case("basic");
     configure_case(case_iterations(0));
     adaptation(0, duration);
+    if (coef_first_cycle - planned_ref_start != BASIC_FIRST_STROBE) begin
+      fail($sformatf("first strobe %0d cycles after the reference start, expected %0d: the schedule moved",
+                     coef_first_cycle - planned_ref_start, BASIC_FIRST_STROBE));
+    end
     load_expected_narrow("gram_0_0.hex");
     compare_memory(MEM_GRAM0, 253, 1'b0, "Gram memory 0");
   endtask
@@ -1816,6 +1922,8 @@ module grackle_dpd_tb;
 
   task automatic run_reset_orx();
     int base_latency;
+    int lowest;
+    int highest;
     int latency;
     int again;
     longint duration;
@@ -1867,6 +1975,27 @@ module grackle_dpd_tb;
         fail($sformatf("%s: latency %0d samples, more than one word from %0d", what, latency, base_latency));
       end
     end
+
+    // Move clk_orx through one period in eighths with a reset at each step. The latency may move by one word.
+    lowest = base_latency;
+    highest = base_latency;
+    for (int step = 0; step < 8; step++) begin
+      string what;
+      what = $sformatf("clk_orx moved by %0d/8 of a period", step + 1);
+      @(posedge clk_orx);
+      orx_stretch_ns = tx_period_ns / 8.0;
+      @(posedge clk_orx);
+      pulse_orx_reset(orx_reset_min_ns);
+      wait_ctl(10);
+      write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+      coded_capture(4, what, latency);
+      if (latency - base_latency > 2 || base_latency - latency > 2) begin
+        fail($sformatf("%s: latency %0d samples, more than one word from %0d", what, latency, base_latency));
+      end
+      lowest = latency < lowest ? latency : lowest;
+      highest = latency > highest ? latency : highest;
+    end
+    progress($sformatf("latency over one period of clk_orx phase: %0d to %0d samples", lowest, highest));
 
     // rst_orx_n during a capture breaks the adaptation, and nothing is sent
     load_case("basic");
@@ -1949,6 +2078,8 @@ module grackle_dpd_tb;
   task automatic run_reset_ctl();
     longint duration;
     logic [31:0] count_before;
+    longint next_pulse;
+    int pulses;
     startup();
     load_case("basic");
     load_vectors(0);
@@ -1969,8 +2100,32 @@ module grackle_dpd_tb;
     end
     progress("commands and responses cut by rst_ctl_n at every word position");
 
+    // Pulse rst_ctl_n and rst_orx_n together every 151 cycles through the builds of subbands 0 and 1. A build pass
+    // takes about 250 cycles, and 151 is a prime, so the pulses land in every cycle of a pass, its write-back
+    // included.
+    wait_for_step(4, "pulses in the builds");
+    pulses = 0;
+    next_pulse = tx_cycle + 1;
+    while (coef_seen < 40) begin
+      while (tx_cycle < next_pulse) begin
+        @(posedge clk_tx);
+      end
+      #(0.25);
+      ctl_reset_assert();
+      orx_reset_assert();
+      #(RESET_CTL_MIN_NS);
+      orx_reset_release();
+      ctl_reset_release();
+      next_pulse = next_pulse + 151;
+      pulses++;
+    end
+    progress($sformatf("%0d pulses of rst_ctl_n and rst_orx_n in the builds", pulses));
+    wait_ctl(10);
+    check_status_bits(32'h0000_0043, 32'h0000_0041, "after the pulses: BUSY and ALIGN_STALE");
+    expect_register(REG_DROP_COUNT, 32'h0, "after the pulses");
+
     // Reset the link during the coefficient write-out, and offer a read from the first cycle after
-    wait (coef_seen >= 3);
+    wait (coef_seen >= 43);
     pulse_ctl_reset(RESET_CTL_MIN_NS);
     read_registers(REG_ID, 1, ST_OK);
     wait_idle(200000, "adaptation through rst_ctl_n pulses");
@@ -2096,13 +2251,13 @@ module grackle_dpd_tb;
     end
     progress("rst_ctl_n swept across a command burst");
 
-    // rst_orx_n swept over the clk_orx phase while feedback streams
+    // rst_orx_n in each of 16 clk_orx cycles of streaming feedback, a sixteenth of a period later each time
     fb_mode = FB_CODED;
     write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
     coded_capture(4, "capture before the rst_orx_n sweep", base_latency);
-    for (int phase = 0; phase < 12; phase++) begin
+    for (int phase = 0; phase < 16; phase++) begin
       @(posedge clk_orx);
-      #(0.02 + phase * tx_period_ns / 12.0);
+      #(0.02 + phase * tx_period_ns * 17.0 / 16.0);
       pulse_orx_reset(orx_reset_min_ns);
       wait_ctl(10);
       check_status_bits(32'h0000_0040, 32'h0000_0040, $sformatf("rst_orx_n sweep %0d: ALIGN_STALE", phase));
@@ -2118,6 +2273,129 @@ module grackle_dpd_tb;
     if (value != 0) begin
       fail($sformatf("DROP_COUNT %0d after the rst_orx_n sweep", value));
     end
+
+    // rst_tx_n in each of 8 cycles of streaming feedback, then the latency again
+    for (int phase = 0; phase < 8; phase++) begin
+      @(posedge clk_orx);
+      #(0.02 + phase * tx_period_ns * 9.0 / 8.0);
+      pulse_tx_reset(RESET_TX_MIN_NS);
+      wait_ctl(30);
+    end
+    wait_clear_end(STATUS_AFTER_RESET, "rst_tx_n sweep over the feedback");
+    write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+    coded_capture(64, "capture after the rst_tx_n sweep", latency);
+    if (latency - base_latency > 2 || base_latency - latency > 2) begin
+      fail($sformatf("latency %0d samples after the rst_tx_n sweep, more than one word from %0d", latency,
+                     base_latency));
+    end
+    expect_register(REG_DROP_COUNT, 32'h0, "after the rst_tx_n sweep");
+
+    reset_in_drop_count();
+    reset_in_link_transfers();
+    reset_in_test_mode();
+  endtask
+
+  // rst_orx_n in each of 12 cycles while the drop count changes every few cycles, from a fast clk_orx
+  task automatic reset_in_drop_count();
+    logic [31:0] value;
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      orx_high_ns = 0.4 * tx_period_ns;
+      orx_low_ns = 0.4 * tx_period_ns;
+      repeat (90 + cycle) @(posedge clk_orx);
+      #(0.02 + cycle * 0.8 * tx_period_ns / 12.0);
+      orx_reset_assert();
+      orx_high_ns = tx_period_ns / 2.0;
+      orx_low_ns = tx_period_ns / 2.0;
+      #(orx_reset_min_ns);
+      orx_reset_release();
+      wait_ctl(10);
+      read_register(REG_DROP_COUNT, value);
+      if (value != 0) begin
+        fail($sformatf("DROP_COUNT %0d after rst_orx_n in drop %0d", value, cycle));
+      end
+    end
+    progress("rst_orx_n in each cycle of a changing drop count");
+  endtask
+
+  // Three commands whose words and responses cross between the clocks
+  task automatic queue_transfer_group();
+    logic [31:0] values[$];
+    issue_read(REG_ID, 1);
+    issue_read(REG_PROTOTYPE0 + 8'd15, 1);
+    values.push_back(sign_extend16(default_tap(15)));
+    issue_write(REG_PROTOTYPE0 + 8'd15, values);
+  endtask
+
+  // Each reset in each clk_tx cycle from the first command word taken to the last response word taken
+  task automatic reset_in_link_transfers();
+    int first;
+    int base;
+    longint taken;
+    longint span;
+
+    // Time the group without a reset
+    drain(30);
+    first = int'(queued_words);
+    base = words_received;
+    queue_transfer_group();
+    wait (accepted_words > first);
+    taken = accept_cycle_log[first % 256];
+    wait (words_received >= base + 8);
+    span = tx_cycle - taken;
+    drain(30);
+    progress($sformatf("three commands and their responses cross in %0d clk_tx cycles", span));
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset <= span + 2; offset++) begin
+        first = int'(queued_words);
+        queue_transfer_group();
+        wait (accepted_words > first);
+        taken = accept_cycle_log[first % 256];
+        while (tx_cycle < taken + offset) begin
+          @(posedge clk_tx);
+        end
+        #(0.05 + 0.001 * random_below(int'(900.0 * tx_period_ns)));
+        if (kind == 0) begin
+          pulse_tx_reset(RESET_TX_MIN_NS);
+          drain(30);
+        end else begin
+          pulse_ctl_reset(RESET_CTL_MIN_NS);
+          base = words_received;
+          wait_ctl(30);
+          if (words_received != base) begin
+            fail($sformatf("%0d response words after rst_ctl_n %0d cycles into the transfers",
+                           words_received - base, offset));
+          end
+          drain(20);
+        end
+      end
+      if (kind == 0) begin
+        wait_clear_end(STATUS_AFTER_RESET, "after the rst_tx_n sweep over the link");
+      end
+      expect_register(REG_ID, ID_VALUE, "after the sweep over the link");
+      expect_register(REG_PROTOTYPE0 + 8'd15, sign_extend16(default_tap(15)), "after the sweep over the link");
+      progress($sformatf("%s in each clk_tx cycle of the transfers", kind == 0 ? "rst_tx_n" : "rst_ctl_n"));
+    end
+  endtask
+
+  // In test mode scan_clk clocks every domain and each synchronized reset follows its pin, so a reset and clear
+  // run entirely on scan_clk. The port rules do not hold in test mode and are not checked there.
+  task automatic reset_in_test_mode();
+    drain(20);
+    armed = 1'b0;
+    clear_of_edges();
+    test_mode = 1'b1;
+    tx_reset_assert();
+    pulse_scan_clk(30);
+    tx_reset_release();
+    pulse_scan_clk(300);
+    clear_of_edges();
+    test_mode = 1'b0;
+    wait_ctl(4);
+    armed = 1'b1;
+    check_status_bits(32'hFFFF_FFFF, STATUS_AFTER_RESET, "after a reset and clear in test mode");
+    check_reset_values("after a reset in test mode");
+    progress("reset and clear on scan_clk in test mode");
   endtask
 
   // Run: orx_stopped
@@ -2275,6 +2553,58 @@ module grackle_dpd_tb;
     orx_low_ns = tx_period_ns / 2.0;
     wait_idle(20000, "drops in a capture with an abort");
     check_end_status("drops in a capture with an abort", 1'b0, 1'b0, 1'b0, 1'b1);
+    overfill_by_stopped_tx();
+  endtask
+
+  // Stop clk_tx for some clk_orx cycles, so that the feedback FIFO fills and drops words
+  task automatic stop_tx_for_orx_cycles(input int cycles);
+    @(negedge clk_tx);
+    #(0.1);
+    tx_stopped = 1'b1;
+    repeat (cycles) @(posedge clk_orx);
+    tx_stopped = 1'b0;
+    wait_ctl(10);
+  endtask
+
+  // A full FIFO gives the same latency whether it filled while streaming or while its read side waited in reset
+  task automatic overfill_by_stopped_tx();
+    int full_latency;
+    int latency;
+    logic [31:0] value;
+    fb_mode = FB_CODED;
+    write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+    control(CONTROL_CLEAR, ST_OK);
+
+    // Overfill while streaming
+    stop_tx_for_orx_cycles(40);
+    read_register(REG_DROP_COUNT, value);
+    if (value == 0) begin
+      fail("DROP_COUNT 0 after clk_tx stopped for 40 clk_orx cycles");
+    end
+    check_status_bits(32'h0000_0040, 32'h0000_0040, "clk_tx stopped: ALIGN_STALE");
+    write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+    coded_capture(16, "full FIFO after clk_tx stopped", full_latency);
+
+    // Overfill after rst_orx_n, with clk_tx stopped before the release reaches the read side
+    orx_reset_assert();
+    #(orx_reset_min_ns);
+    @(negedge clk_tx);
+    #(0.1);
+    tx_stopped = 1'b1;
+    orx_reset_release();
+    repeat (40) @(posedge clk_orx);
+    tx_stopped = 1'b0;
+    wait_ctl(10);
+    read_register(REG_DROP_COUNT, value);
+    if (value == 0) begin
+      fail("DROP_COUNT 0 after rst_orx_n released with clk_tx stopped");
+    end
+    write_register(REG_CAPTURE_OFFSET, 32'h0, ST_OK);
+    coded_capture(16, "full FIFO after rst_orx_n with clk_tx stopped", latency);
+    if (latency != full_latency) begin
+      fail($sformatf("latency %0d samples after filling in reset, %0d after filling while streaming", latency,
+                     full_latency));
+    end
   endtask
 
   // Run: link
@@ -2499,6 +2829,83 @@ module grackle_dpd_tb;
     check_end_status("abort after abort and start", 1'b0, 1'b1, 1'b0, 1'b0);
     control(CONTROL_CLEAR, ST_OK);
     check_status_bits(32'h0000_0FBD, 32'h0, "CONTROL clear");
+    run_taps_case();
+  endtask
+
+  // Run one adaptation of the loaded case with an abort in the solve of subband 0, which then sends its 20
+  // coefficients and ends the adaptation
+  task automatic adaptation_to_solve_0(input int index);
+    logic [31:0] count_before;
+    string what;
+    what = $sformatf("%s adaptation %0d", case_name, index);
+    load_vectors(index, 20);
+    read_register(REG_ADAPT_COUNT, count_before);
+    coef_seen = 0;
+    coef_limit = 20;
+    coef_check_values = 1'b1;
+    fb_mode = FB_STREAM;
+    start_and_feed(1'b1);
+    wait_for_step(8, what);
+    control(CONTROL_ABORT, ST_OK);
+    wait_idle(60000, what);
+    check_end_status(what, 1'b0, 1'b1, 1'b0, 1'b0);
+    if (coef_seen != 20) begin
+      fail($sformatf("%s: %0d strobes, expected the 20 of subband 0", what, coef_seen));
+    end
+    coef_limit = coef_seen;
+    if (final_status[11:8] != {3'b000, expected_stopped(index)[0]}) begin
+      fail($sformatf("%s: SOLVE_STOPPED %04b, expected %04b", what, final_status[11:8], expected_stopped(index)));
+    end
+    expect_register(REG_ADAPT_COUNT, count_before, {what, ": ADAPT_COUNT"});
+    progress($sformatf("%s: 20 strobes checked", what));
+  endtask
+
+  // After a reset, two adaptations with other taps and AVERAGING_SHIFT 0, each as far as the solve of subband 0
+  task automatic run_taps_case();
+    logic [31:0] values[$];
+    logic [15:0] taps [0:15];
+    pulse_tx_reset(RESET_TX_MIN_NS);
+    first_access_after_tx_reset("taps case");
+    wait_clear_end(STATUS_AFTER_RESET, "taps case");
+
+    // The clear leaves the whole vector memory zero, records of earlier solves included
+    foreach (expected_narrow[i]) begin
+      expected_narrow[i] = 64'h0;
+    end
+    compare_memory(MEM_VECTOR, 128, 1'b0, "vector memory after the clear");
+
+    load_case("taps");
+    foreach (taps[k]) begin
+      taps[k] = 16'hDEAD;
+    end
+    $readmemh(case_file("taps.hex"), taps);
+    foreach (taps[k]) begin
+      values.push_back({16'h0, taps[k]});
+    end
+    issue_write(REG_PROTOTYPE0, values);
+    expect_response(ST_OK, "write the case's taps");
+    read_registers(REG_PROTOTYPE0, 16, ST_OK);
+    foreach (taps[k]) begin
+      if (last_data.size() > k && last_data[k] != sign_extend16(taps[k])) begin
+        fail($sformatf("PROTOTYPE%0d reads %08h, expected %04h sign-extended", k, last_data[k], taps[k]));
+      end
+    end
+    configure_case(case_iterations(0));
+
+    adaptation_to_solve_0(0);
+    load_expected_narrow("vec_0.hex", 128);
+    compare_memory(MEM_VECTOR, 128, 1'b0, "vector memory");
+
+    write_register(REG_CG_ITERATIONS, 32'(case_iterations(1)), ST_OK);
+    adaptation_to_solve_0(1);
+    load_expected_wide("sub_ref_1.hex");
+    compare_memory(MEM_SUB_REF, 256, 1'b1, "reference subband memory");
+    load_expected_wide("sub_fb_1.hex");
+    compare_memory(MEM_SUB_FB, 256, 1'b1, "feedback subband memory");
+    load_expected_narrow("gram_1_0.hex");
+    compare_memory(MEM_GRAM0, 253, 1'b0, "Gram memory 0");
+    load_expected_narrow("vec_1.hex", 128);
+    compare_memory(MEM_VECTOR, 128, 1'b0, "vector memory");
   endtask
 
   // Main sequence
@@ -2527,7 +2934,7 @@ module grackle_dpd_tb;
       "workload": return 800000.0;
       "average": return 600000.0;
       "basic", "reset_tx", "reset_ctl": return 400000.0;
-      "abort": return 250000.0;
+      "abort": return 400000.0;
       default: return 150000.0;
     endcase
   endfunction

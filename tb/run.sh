@@ -1,11 +1,12 @@
 #!/bin/bash
 # Build the top-level testbench once and run every bench entry of design.json.
 # Usage: tb/run.sh [test ...]   (from the project's root; no argument runs them all)
+# BENCH_BUILD names another build folder (default build/bench).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 export TMPDIR=/tmp
 

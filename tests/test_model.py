@@ -14,6 +14,9 @@ sys.path.insert(0, ROOT)
 
 from model import adapt, bank, basis, gram, make_cases, predistorter, solver, stimulus  # noqa: E402
 
+sys.path.insert(0, os.path.join(ROOT, "tests"))
+import bench_cases  # noqa: E402
+
 CASES = os.path.join(ROOT, "tests", "cases")
 BUILD = os.path.join(ROOT, "build", "model")
 
@@ -242,6 +245,20 @@ def test_committed_cases_match_their_generator():
     shutil.rmtree(folder, ignore_errors=True)
     make_cases.main(["--out", folder])
     for name in case_names():
+        expected = sorted(os.listdir(os.path.join(folder, name)))
+        committed = sorted(os.listdir(os.path.join(CASES, name)))
+        assert committed == expected, "%s: file lists differ" % name
+        match, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, name), os.path.join(CASES, name),
+                                                   expected, shallow=False)
+        assert not mismatch and not errors, "%s: %s differ from the generator" % (name, mismatch + errors)
+        print("%s: %d files match" % (name, len(match)))
+
+
+def test_committed_bench_cases_match_their_generator():
+    folder = os.path.join(BUILD, "bench_cases_check")
+    shutil.rmtree(folder, ignore_errors=True)
+    bench_cases.main(["--out", folder])
+    for name in sorted(os.listdir(folder)):
         expected = sorted(os.listdir(os.path.join(folder, name)))
         committed = sorted(os.listdir(os.path.join(CASES, name)))
         assert committed == expected, "%s: file lists differ" % name
