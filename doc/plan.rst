@@ -228,10 +228,14 @@ latches on the routed netlist.
 
 The flow repairs hold in shift mode in a session of its own after the tree, with the shift constraints alone,
 because the functional constraints time neither the scan inputs against ``scan_clk`` nor the outputs and resets
-in test mode. After detailed routing, the block is extracted and timed at both corners, and the stage checks
-that every signal net has wires. Timing repair on the routed block is not part of the flow: buffering and
-resizing made the detailed router take the whole block as unrouted, and threshold-voltage swaps dropped the
-wires of the swapped cells' nets. Setup has to be met by the stages before routing.
+in test mode. After detailed routing, the flow writes the routed database first and then extracts and times
+it at both corners, because extraction rebuilds every wire in order and drops the router's patch shapes. Where
+setup still fails, the stage swaps cells on the failing paths to SLVT, which keeps every pin and wire where it
+is, and skips cells whose output has less than the hold margin. It fails when any signal net has no wires.
+Buffering and resizing on the routed block are not part of the flow, because they made the detailed router take
+the whole block as unrouted, so setup is met by the stages before routing. Every repair from placement on
+aims 30 ps past the setup limit, the loss that routing caused in runs r07 and r08, and keeps 20% of slew and
+load in hand, since extraction puts more resistance on long two-pin nets than the estimates do.
 
 Margins
 -------

@@ -20,4 +20,6 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r07_first_full_pass`          GDS            -26.7     -0.46     +1.5       0         0    23,238
 :doc:`r08_clean_backend`            GDS            -40.6     -0.88     +7.7       0         0    23,091
 :doc:`r09_register_names`           placement      -10.9     -0.13     -14.7                     21,590
+:doc:`r10_placement_margins`        placement      +22.6     0.00      -14.5                     21,803
+:doc:`r11_routed_margins`           GDS            +21.4     0.00      +3.3       0         0    22,531
 ==================================  =============  ========  ========  =========  ========  ===  ==========
