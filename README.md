@@ -8,46 +8,54 @@ for 80 predistorter coefficients by conjugate gradient. It is one flat level, `g
 
 ![Routed layout](runs/route_layout.png)
 
-The picture is the routed and filled design of run r08 (solver red, lanes green, bank blue, basis orange,
+The picture is the routed and filled design of run r11 (solver red, lanes green, bank blue, basis orange,
 feedback capture purple, link magenta, sequencer yellow-green, reference capture cyan, SRAMs hatched, fill grey).
 
 ## Status
 
-The design is **not signed off**. The RTL, its reference model and testbench are complete at full size, and the
-flow takes the design from a clean build to a routed GDS with no router violations (run r08). The run gave the
-scan and test ports repeater chains, moved the clock gates and lockup latches, brought clk_tx insertion to
-345 ps, repairs hold in shift mode after the tree, and keeps the power grid's via stacks on their rails. The
-open items of its complete sign-off run and of the project's own checks stand in `signoff/pending` and in the
-table below: setup on clk_tx after routing (-40.6 ps), new routing, DRC and LVS failures whose cause is not
-found yet (r07's routing was clean), slew on 97 pins, the RTL comparison, whose cause and fix are in run r09
-but not yet routed, and the clock lead of three SRAMs. The complete sign-off run of r08 ended SIGNOFF FAIL
-with 22 checks passed. The block is about three times its planned cell count,
-inside the ceiling that the size check allows.
+The design is **not signed off**. The flow takes the design to a routed GDS with no router violations, and the
+routed block meets setup and hold at every corner in both modes (run r11). r11 synthesized register arrays
+before the flops were named, placed the block timing-driven, and carried a 30 ps setup margin and a 20% slew
+and load margin through every repair. The routing, DRC and LVS failures of r08 came from the post-route stage,
+which wrote the database after extraction had rebuilt every wire; it now writes first. The complete sign-off run of r11 (both modes, SS, TT and FF)
+passed every item of every check. Its verdict was still SIGNOFF FAIL, with 22 checks passed, because six
+pending rows (rtl, slack, routing, drc, lvs, electrical) named misses of r08 that r11 no longer has, and a
+stale pending row fails its check. Those rows are removed, and no sign-off run has been made since.
+
+r11 is a staged rebuild, not one `make signoff` from a clean checkout: its placement ran with the settings that
+commit 09ca466 then committed, and its clock tree was built before the SRAM lead rule of commit a70d469, so the
+own `clock_tree` check fails on it (clk_tx 370/95 ps against 350/80 ps, SRAM lead 50.8 ps). The lane-select
+copies in the MAC array that r08's worst path asked for are on branch `lane-select-copies` (bench, gate-level
+simulation and equivalence passed on its synthesized netlist) and are not in r11, whose routed setup met
+without them. Open items stand in `signoff/pending`.
 
 The RTL is frozen at commit 2832fd0, with the die outline fixed at 266.652 x 213.300 um (56,876.9 um2) in
-`flow/freeze_outline.txt`. A later RTL change needs a reason from a report, a review or a failing test.
+`flow/freeze_outline.txt` and in the locked limits. A later RTL change needs a reason from a report, a review or
+a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| CG iteration | at most 1,600/8 + 100 = 300 cycles | 280 cycles | bench `workload` |
-| lanes | 4 to 12 | 8 | bench `workload` |
+| CG iteration | at most 1,600/8 + 100 = 300 cycles | 280 cycles | r11 sign-off, bench `workload` |
+| lanes | 4 to 12 | 8 | r11 sign-off, bench `workload` |
 | model error against a double-precision solve | -45 dB or better | -51.5 dB | `tests/test_model.py` |
-| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | r08 sign-off |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed | r08 sign-off |
-| cells after synthesis | about 50,000 planned, 150,000 logic cells allowed by the size check | 153,302 (141,408 logic) | r06, r08 |
-| outline | 1.25:1 at 53% starting utilization | 266.652 x 213.300 um, 1.2501:1, 53.0% | r06, frozen |
-| placed setup WNS, clk_tx | -0.051 ns or better | -0.009 ns (47 endpoints) | r06, r08 |
-| placed setup WNS, clk_orx and clk_ctl | -0.051 ns or better; met | +0.002 ns, +0.708 ns | r06, r08 |
-| routed setup, clk_tx at SS | met | -0.041 ns (46 endpoints) | r08, flow's extraction |
-| hold after routing, fast corner | met | +5.0 ps | r08, flow's extraction |
-| insertion delay, skew (clk_tx, clk_orx) | 350 ps, 80 ps | 345 / 74 ps, 206 / 40 ps | r08, `make own-checks` |
-| SRAM clock lead at SS | at most 40 ps | up to 54 ps (u_sub_ref, u_vec) | r08, `make own-checks` |
-| SLVT share | at most 25% of cells | 3.0% | r08, `make own-checks` |
-| hold-fix area | under 10% of standard-cell area | 4.43% (1,023 um2) | r08, `make own-checks` |
-| routing, DRC, LVS | clean; no class beyond a stock block's | 12,995 corner-spacing markers, 40,857 of V1.M2.EN.2, 18 shapes missing from the GDS | r08 sign-off |
-| static IR drop | 3% per rail | passed | r08 sign-off |
-| M7 reservation, supply layers | one M7 track in three free; M8 and M9 supply | met | r08, `make own-checks` |
-| RTL comparison (sign-off `rtl`) | passes | 4,541 registers unpaired; passes on the r09 placement | r08, r09 |
+| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | r11 sign-off |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed, 29 of 30 and 14 of 20 | r11 sign-off |
+| cells after synthesis | about 50,000 planned, 150,000 logic cells allowed by the size check | 153,018 (141,129 logic at f142b15) | r11, CI measurement |
+| outline | 266.652 x 213.300 um, frozen | unchanged | r11, `make own-checks` |
+| placed setup WNS, clk_tx at SS | -0.051 ns or better | +22.4 ps | r11 placement |
+| routed setup, every clock at SS | met | +21.4 ps | r11, flow's extraction; sign-off `slack` passed |
+| hold after routing, fast corner | met | +3.3 ps | r11, flow's extraction; sign-off `slack` passed |
+| TT hold, func and shift | met | +7.8 ps, +2.8 ps | r11, `make own-checks` |
+| slew, capacitance, fanout | Liberty and SDC limits | met | r11 sign-off `electrical` |
+| insertion delay, skew (clk_tx, clk_orx) | 350 ps, 80 ps | 370 / 95 ps, 212 / 35 ps | r11, `make own-checks` |
+| SRAM clock lead at SS | at most 40 ps | 50.8 ps (u_raw_fb) | r11, `make own-checks` |
+| SLVT share | at most 25% of cells | 3.5% | r11, `make own-checks` |
+| hold-fix area | under 10% of standard-cell area | 4.53% (1,020 um2) | r11, `make own-checks` |
+| routing, DRC, LVS | clean; no class beyond a stock block's | passed (no marker beyond a stock block's classes) | r11 sign-off |
+| static IR drop | 3% per rail | passed | r11 sign-off |
+| M7 reservation, supply layers | one M7 track in three free; M8 and M9 supply | met | r11, `make own-checks` |
+| RTL comparison (sign-off `rtl`) | passes | passed; 6 of 63,512 points rest on random cycles | r11 sign-off |
+| detailed-route memory | fits the machine | 48.5 GB peak at 8 threads, the same as at 12 | r11 |
 
 ## Using it
 
@@ -55,11 +63,11 @@ You need the machine's `signoff` command, which is the project's sign-off: only 
 design off. You also need OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 `read_slang`, Verilator, Icarus Verilog, OpenROAD, KLayout's Python module, and Python 3 with NumPy, PyYAML and
 pytest (`.ci/run` installs the last two where they are missing). Detailed routing needs about 48 GB of
-memory at its peak (r07, r08), so give a machine of 48 GB some swap before `make route`.
+memory at its peak (r07, r08, r11, at eight or twelve threads alike), so give a machine of 48 GB some swap before `make route`.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, as `.ci/run` calls them (43 minutes, see below) |
+| `make test` | the continuous-integration checks, as `.ci/run` calls them (43 minutes before timing-driven placement, see below) |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage runs again when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
@@ -80,7 +88,9 @@ The scan stitch runs at the end of global placement, so the floorplan and scan c
 unconnected supply pin (floorplan stage and floorplan check). One run from an empty build folder at commit
 f142b15, with four threads on four cores (`NUM_CORES=4 FLOW_CPUS=8-11`) that other jobs kept busy throughout,
 took 43 minutes against the specification's aim of 20. The flow took 35 minutes of it (synthesis 18), the checks
-of the sources 37 (mutants 31), and the checks of the placement another 6.
+of the sources 37 (mutants 31), and the checks of the placement another 6. Global placement became timing driven after
+that measurement, which took 22 minutes on four threads in run r11 against 1.5 minutes before, so CI now takes
+longer than measured; it was not measured again.
 
 ## Documents
 
