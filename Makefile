@@ -190,11 +190,13 @@ clean:
 # Sign-off
 # Rebuilds everything from the sources, then runs the sign-off command and the project's own checks. Both
 # always run, and the target fails if either fails.
+# The run records its figures in runs/signoff.csv. It has the machine to itself by then, so it takes more cores.
+SIGNOFF_CORES ?= 12
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/grackle_dpd.toml || status=1; \
+	signoff run signoff/grackle_dpd.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
