@@ -67,7 +67,7 @@ memory at its peak (r07, r08, r11, at eight or twelve threads alike), so give a 
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, as `.ci/run` calls them (43 minutes before timing-driven placement, see below) |
+| `make test` | the continuous-integration checks, as `.ci/run` calls them (34 minutes at commit 08c125e, see below) |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage runs again when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
@@ -85,12 +85,12 @@ The scan stitch runs at the end of global placement, so the floorplan and scan c
 (`make check-floorplan PLACEMENT=global`), the same check on a damaged copy, the scan shift simulation and
 `signoff run --early` then judge that database. CI fails on a constraint that names nothing (synthesis stage and
 `--early`), an unconstrained endpoint (`--early`), an illegal macro (floorplan stage and floorplan check) and an
-unconnected supply pin (floorplan stage and floorplan check). One run from an empty build folder at commit
-f142b15, with four threads on four cores (`NUM_CORES=4 FLOW_CPUS=8-11`) that other jobs kept busy throughout,
-took 43 minutes against the specification's aim of 20. The flow took 35 minutes of it (synthesis 18), the checks
-of the sources 37 (mutants 31), and the checks of the placement another 6. Global placement became timing driven after
-that measurement, which took 22 minutes on four threads in run r11 against 1.5 minutes before, so CI now takes
-longer than measured; it was not measured again.
+unconnected supply pin (floorplan stage and floorplan check). `.ci/run` on a clean checkout of commit 08c125e,
+with timing-driven global placement, took 2,057 s (34 minutes) against the specification's aim of 20 minutes, as
+the continuous-integration service timed it. An earlier run with four threads on four busy cores, at commit
+f142b15 before placement became timing driven, took 43 minutes: the flow 35 (synthesis 18), the checks of the
+sources 37 (mutants 31) in parallel with it, and the checks of the placement another 6. Synthesis alone is most
+of the flow's share, so the aim is not met while CI synthesizes the whole block.
 
 ## Documents
 
