@@ -135,10 +135,16 @@ leave room for them.
 The flow places each clock mux at its port and fixes it there before the tree is built, because the placer and
 the tree builder both pull a mux towards the middle of its sinks, which left the port driving a long wire ahead
 of the tree. Each SRAM clock pin gets an SLVT buffer of its own, since its 25 fF pin would slow a shared leaf,
-and the buffer is hung on the net of the ungated register tree, within 80 um of the pin, that brings the lead
-closest to 20 ps. The tree's levels lie far apart in time at any one pin, so the goal sits in the middle of the
-allowed lead, and the flow measures each lead again and moves a pin up to three times. Where no net within reach
-is early enough, the SRAM is clocked after its latest register, which the lead allows and hold repair covers.
+and the buffer is first hung on the net of the ungated register tree, within 80 um of the pin, that brings the
+lead closest to 20 ps. The tree's levels lie 40 to 60 ps apart at one pin, so a choice of net alone cannot hold
+every lead in the window; the flow then measures every lead at SS in rounds and corrects each branch. A pin
+more than 10 ps early gets delay buffers (SLVT BUFx4, about 22 ps each) in a chain beside it, a pin more than
+10 ps late loses them, and a pin with none left that is later than its latest register by more than 10 ps moves
+to the net that drives its own. No branch is tried twice, and each pin keeps the branch measured closest to
+20 ps within -10 to 40 ps. A pin up to 10 ps after its latest register stays where it is: moving it up a level
+hangs its long wire on a net that drives a whole region of the tree, and every register below gets later, which
+costs insertion delay and skew (in a tree trial on the placement of run r12, one such move made another SRAM 34 ps later). Hold repair covers the
+hold that a late SRAM clock takes from the paths into it.
 Far more hold buffers are needed than the estimate above, most of them on scan inputs where a chain passes from
 one clock-gate branch to another, so the hold-fix area is reported by clock domain after every full run.
 

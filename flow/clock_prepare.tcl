@@ -211,28 +211,35 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
-# Move each clock gate to the middle of its registers and make it an SLVT ICGx4
-# From there the gated tree needs fewer levels, and the larger gate drives its first level faster.
+# Move each clock gate to the centre of its registers' bounding box and make it an SLVT ICGx4
+# The tree builder roots each gated tree at the centre of its sinks' bounding box, so the gate sits at the root.
+# At the mean position of its registers, the lanes' gate lay 47 um east of its root, and the clock ran out to
+# the gate and back before the tree began. In the tree trials on the placement of run r12, the bounding-box centre
+# took clk_tx from 354.6 to 343.8 ps of insertion (registers, SS), because the register tree, which the builder
+# delays to match the gated trees, needed less delay as well.
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
-  set sum_x 0
-  set sum_y 0
   set sinks 0
   foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
     if { [$sink getInst] != $inst } {
       lassign [[$sink getInst] getLocation] x y
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
+      if { !$sinks } {
+        lassign [list $x $y $x $y] x_min y_min x_max y_max
+      }
+      set x_min [expr { min($x_min, $x) }]
+      set y_min [expr { min($y_min, $y) }]
+      set x_max [expr { max($x_max, $x) }]
+      set y_max [expr { max($y_max, $y) }]
       incr sinks
     }
   }
   if { $sinks } {
-    $inst setLocation [expr { $sum_x / $sinks }] [expr { $sum_y / $sinks }]
+    $inst setLocation [expr { ($x_min + $x_max) / 2 }] [expr { ($y_min + $y_max) / 2 }]
   }
   replace_cell [$inst getName] ICGx4_ASAP7_75t_SL
-  puts "clock tree: [$inst getName] as ICGx4_ASAP7_75t_SL in the middle of its $sinks registers"
+  puts "clock tree: [$inst getName] as ICGx4_ASAP7_75t_SL at the centre of its $sinks registers"
 }
 
 detailed_placement

@@ -73,6 +73,7 @@ proc net_arrival { net clock } {
 set lead_goal 20e-12
 set lead_tolerance 10e-12
 set lead_limit 40e-12
+set lead_floor -10e-12
 set buffer_cell BUFx8_ASAP7_75t_SL
 set ::reach [expr { 80 * [$block getDbUnitsPerMicron] }]
 
@@ -168,34 +169,153 @@ dict for {name connection} $::sram_clock_roots {
     [sta::time_sta_ui $latest] $register]
 }
 
-# Move each pin whose lead is off its goal, with the delay that its own buffer and wire showed
-# That delay differs from the first guess by up to 40 ps with the length of the wire to the buffer, and the new
-# loads shift the leaves that they join, so up to three corrected picks follow.
-for { set round 1 } { $round <= 3 } { incr round } {
+# Bring each lead to its goal by measuring
+# Each SRAM's branch is a tree net, a chain of delay buffers beside the SRAM and its own buffer. A round measures
+# every lead at SS and changes each branch whose lead is off the goal: a pin that is early gets delay buffers, as
+# many as the lead over the goal takes at the step that the last change showed, and a pin that is late loses
+# delay buffers or, with none left, moves to the tree net that drives its net, which is always earlier. Every
+# branch measured is kept with its lead, and a branch is never tried twice, so the search cannot swing between
+# two nets as the pick by prediction did (u_raw_fb went between leads of -6.7 and 50.7 ps at every round). Every
+# lead is measured again in each round, since a branch moved onto a net slows the other pins below it. A pin up
+# to 10 ps later than its latest register stays on its net: moving it up the tree hangs a long wire on a higher
+# level, which slowed another SRAM under that level by 34 ps in a trial on this placement. The branch kept is the
+# one measured closest to the goal within -10 to 40 ps: a pin much later than its registers would lengthen the
+# tree's insertion delay and skew, and one more than 40 ps ahead breaks the lead limit.
+set ::delay_cell BUFx4_ASAP7_75t_SL
+
+proc measured_lead { name pin_name clock } {
+  set latest [lindex [latest_launch $name $name/$pin_name $clock slow] 0]
+  set arrival [dict get [rise_arrivals [get_pins $name/$pin_name] slow] $clock]
+  return [expr { $latest - $arrival }]
+}
+
+# The tree net that drives the driver of a net, or NULL at the SRAM's root
+proc parent_net { net root_name } {
+  if { [$net getName] == $root_name } {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![is_repeater [$driver getInst]] } {
+    return NULL
+  }
+  set input [[$driver getInst] findITerm A]
+  return [$input getNet]
+}
+
+# Hang an SRAM's own buffer on a tree net through a chain of delay buffers
+proc set_branch { name net count } {
+  set block [ord::get_db_block]
+  set buffer [$block findInst clkbuf_sram_$name]
+  set input [$buffer findITerm A]
+  $input disconnect
+  set k 0
+  while { [set old [$block findInst clkdly_sram_${name}_$k]] != "NULL" } {
+    set old_net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $old_net
+    incr k
+  }
+  lassign [$buffer getLocation] x y
+  set micron [$block getDbUnitsPerMicron]
+  set from $net
+  for { set k 0 } { $k < $count } { incr k } {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_cell] clkdly_sram_${name}_$k]
+    set out [odb::dbNet_create $block clknet_dly_sram_${name}_$k]
+    $out setSigType CLOCK
+    [$delay findITerm A] connect $from
+    [$delay findITerm Y] connect $out
+    $delay setLocation $x [expr { $y + ($k + 1) * $micron }]
+    $delay setPlacementStatus PLACED
+    set from $out
+  }
+  $input connect $from
+}
+
+proc branch_score { lead goal floor limit } {
+  set score [expr { abs($lead - $goal) }]
+  if { $lead < $floor || $lead > $limit } {
+    set score [expr { $score + 1.0 }]
+  }
+  return $score
+}
+
+set step_guess 15e-12
+set branches {}
+set tried {}
+dict for {name connection} $::sram_clock_roots {
+  dict set branches $name [list [[[$block findInst clkbuf_sram_$name] findITerm A] getNet] 0]
+  dict set tried $name {}
+}
+for { set round 1 } { $round <= 8 } { incr round } {
   estimate_parasitics -placement
-  set moved 0
+  set changed 0
   dict for {name connection} $::sram_clock_roots {
     lassign $connection pin_name root_name clock
-    set iterm [[$block findInst $name] findITerm $pin_name]
-    set input [[$block findInst clkbuf_sram_$name] findITerm A]
-    set latest [lindex [latest_launch $name $name/$pin_name $clock slow] 0]
-    set arrival [dict get [rise_arrivals [get_pins $name/$pin_name] slow] $clock]
-    if { abs($latest - $arrival - $lead_goal) <= $lead_tolerance } {
+    lassign [dict get $branches $name] net count
+    set lead [measured_lead $name $pin_name $clock]
+    set key "[$net getName] $count"
+    dict set tried $name $key [list $net $count $lead]
+
+    # The delay of one chain buffer, from the last two branches on the same net
+    set step $step_guess
+    foreach {other_key other} [dict get $tried $name] {
+      lassign $other other_net other_count other_lead
+      if { [$other_net getName] == [$net getName] && $other_count != $count } {
+        set step [expr { max(5e-12, abs($other_lead - $lead) / abs($other_count - $count)) }]
+      }
+    }
+    if { abs($lead - $lead_goal) <= $lead_tolerance } {
       continue
     }
-    set through [expr { $arrival - [net_arrival [$input getNet] $clock] }]
-    set best [pick_net $root_name [$iterm getBBox] $clock [expr { $latest - $lead_goal - $through }]]
-    if { $best != [$input getNet] } {
-      $input disconnect
-      $input connect $best
-      incr moved
-      puts [format "clock tree: %s/%s moved to %s, lead was %.1f ps, %.1f ps through its buffer" $name $pin_name \
-        [$best getName] [sta::time_sta_ui [expr { $latest - $arrival }]] [sta::time_sta_ui $through]]
+    if { $lead > $lead_goal } {
+      set next_net $net
+      set next_count [expr { $count + max(1, round(($lead - $lead_goal) / $step)) }]
+    } elseif { $count > 0 } {
+      set next_net $net
+      set next_count [expr { max(0, $count - max(1, round(($lead_goal - $lead) / $step))) }]
+    } elseif { $lead >= $lead_floor } {
+      # Late by less than the floor on the net it hangs from: the earlier net would load a higher level of the
+      # tree with the long wire to this pin and slow every register under it
+      continue
+    } else {
+      set next_net [parent_net $net $root_name]
+      set next_count 0
+      if { $next_net == "NULL" } {
+        continue
+      }
     }
+    if { [dict exists $tried $name "[$next_net getName] $next_count"] } {
+      continue
+    }
+    set_branch $name $next_net $next_count
+    dict set branches $name [list $next_net $next_count]
+    incr changed
+    puts [format "clock tree: %s/%s lead %.1f ps on %s with %d delay buffers, now %s with %d" $name $pin_name \
+      [sta::time_sta_ui $lead] [$net getName] $count [$next_net getName] $next_count]
   }
-  if { !$moved } {
+  if { !$changed } {
     break
   }
+}
+
+# Keep the best branch measured
+set changed 0
+dict for {name connection} $::sram_clock_roots {
+  set best ""
+  foreach {key branch} [dict get $tried $name] {
+    if { $best == "" || [branch_score [lindex $branch 2] $lead_goal $lead_floor $lead_limit] < \
+      [branch_score [lindex $best 2] $lead_goal $lead_floor $lead_limit] } {
+      set best $branch
+    }
+  }
+  lassign $best net count lead
+  lassign [dict get $branches $name] current_net current_count
+  if { [$net getName] != [$current_net getName] || $count != $current_count } {
+    set_branch $name $net $count
+    incr changed
+  }
+  puts [format "clock tree: %s kept on %s with %d delay buffers, lead %.1f ps when measured" $name \
+    [$net getName] $count [sta::time_sta_ui $lead]]
 }
 
 # Report the SRAM clock lead over the latest register launching into each SRAM
