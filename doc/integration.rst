@@ -26,26 +26,26 @@ Pin map
 
 Every signal pin is registered right at its pin inside the block. The flow places each group of pins within a
 fixed span of its edge, so positions can move within that span from one run to the next. Take the exact
-positions from ``grackle_dpd.lef``. The positions below are the pin centres of run r08, measured along the edge
+positions from ``grackle_dpd.lef``. The positions below are the pin centres of run r12, measured along the edge
 from the block's south-west corner.
 
 =====  =====  ====================================================  =================
 edge   layer  pins                                                  position (um)
 =====  =====  ====================================================  =================
-west   M4     ``ref_data[63:0]``, ``ref_valid``                     48.0 to 78.3
-west   M4     ``clk_tx``                                            106.7
-west   M4     ``rst_tx_n``                                          119.4
-west   M4     ``coef_addr[6:0]``, ``coef_data[63:0]``,              183.0 to 208.1
+west   M4     ``ref_data[63:0]``, ``ref_valid``                     51.0 to 78.4
+west   M4     ``clk_tx``                                            106.8
+west   M4     ``rst_tx_n``                                          106.7
+west   M4     ``coef_addr[6:0]``, ``coef_data[63:0]``,              170.0 to 201.8
               ``coef_strobe``
-east   M4     ``fb_data[63:0]``, ``fb_valid``                       71.5 to 106.6
+east   M4     ``fb_data[63:0]``, ``fb_valid``                       93.9 to 106.6
 east   M4     ``rst_orx_n``, ``clk_orx``                            106.7, 106.8
-north  M5     ``pkt_in_data[31:0]``, ``pkt_in_valid``,              146.7 to 149.9
+north  M5     ``pkt_in_data[31:0]``, ``pkt_in_valid``,              146.7 to 153.3
               ``pkt_in_ready``
-north  M5     ``rst_ctl_n``, ``clk_ctl``                            155.6, 156.4
-north  M5     ``pkt_out_data[31:0]``, ``pkt_out_valid``,            170.8 to 179.1
+north  M5     ``rst_ctl_n``, ``clk_ctl``                            153.2, 147.7
+north  M5     ``pkt_out_data[31:0]``, ``pkt_out_valid``,            150.0 to 153.1
               ``pkt_out_ready``
 south  M5     ``scan_out[15:0]``, ``scan_en``, ``scan_in[15:0]``    80.1 to 83.1
-south  M5     ``test_mode``, ``scan_clk``                           156.1, 156.6
+south  M5     ``test_mode``, ``scan_clk``                           118.5, 121.9
 =====  =====  ====================================================  =================
 
 Port timing
@@ -79,22 +79,22 @@ Scan shift mode (``test_mode`` and ``scan_en`` high, ``scan_clk`` at 100 MHz): e
 clocks has a budget of 2,500 ps against ``scan_clk``, and so has every output, with 0 ps as the minimum.
 
 The timing models turn these budgets into requirements at the block's own pins. The table gives the worst
-pin of each group in the functional mode, read back from the models of run r08 with the clocks arriving at the
+pin of each group in the functional mode, read back from the models of run r12 with the clocks arriving at the
 block's clock pins without delay and no load beyond the output pin. Setup and hold count from the clock edge at the block's clock
 pin, and already hold the block's clock insertion delay, which is why a setup time can be negative.
 
 ======  =========  ===============  ==============  ========================
 corner  clock      input setup      input hold      clock to output
 ======  =========  ===============  ==============  ========================
-SS      clk_tx     32.7 ps          117.2 ps        379.4 to 521.4 ps
-SS      clk_orx    49.3 ps          88.2 ps
-SS      clk_ctl    207.6 ps         40.4 ps         482.7 to 573.3 ps
-TT      clk_tx     -24.1 ps         118.6 ps        299.5 to 389.2 ps
-TT      clk_orx    4.6 ps           74.6 ps
-TT      clk_ctl    125.9 ps         40.8 ps         339.4 to 397.3 ps
-FF      clk_tx     -55.3 ps         126.2 ps        257.4 to 318.4 ps
-FF      clk_orx    -19.3 ps         73.0 ps
-FF      clk_ctl    81.9 ps          44.7 ps         259.2 to 300.3 ps
+SS      clk_tx     -6.8 ps          157.1 ps        376.3 to 456.8 ps
+SS      clk_orx    34.0 ps          81.6 ps
+SS      clk_ctl    266.9 ps         59.1 ps         429.8 to 506.3 ps
+TT      clk_tx     -55.0 ps         135.9 ps        299.6 to 350.2 ps
+TT      clk_orx    -8.9 ps          79.4 ps
+TT      clk_ctl    160.9 ps         58.2 ps         308.3 to 356.7 ps
+FF      clk_tx     -81.3 ps         129.3 ps        259.2 to 292.9 ps
+FF      clk_orx    -31.7 ps         82.3 ps
+FF      clk_ctl    102.8 ps         60.0 ps         240.4 to 274.4 ps
 ======  =========  ===============  ==============  ========================
 
 Clocks and resets
@@ -111,14 +111,14 @@ scan_clk    100 MHz      the tester, used only with ``test_mode`` high
 
 Inside the block each clock enters through a clock multiplexer next to its pin and drives its own tree. The
 models give the insertion delay of each tree from the clock pin to the registers as clock-tree-path arcs, the
-shortest and the longest with the block's derates. Run r08:
+shortest and the longest with the block's derates. Run r12:
 
 ======  ==============  ==============  ==============
 corner  clk_tx          clk_orx         clk_ctl
 ======  ==============  ==============  ==============
-SS      225 to 318 ps   133 to 172 ps   111 to 132 ps
-TT      178 to 264 ps   105 to 142 ps   87 to 105 ps
-FF      154 to 238 ps   91 to 127 ps    74 to 91 ps
+SS      226 to 295 ps   145 to 186 ps   114 to 148 ps
+TT      183 to 242 ps   118 to 156 ps   94 to 120 ps
+FF      161 to 219 ps   104 to 143 ps   84 to 106 ps
 ======  ==============  ==============  ==============
 
 Each reset is asynchronous and active low. Hold it low for at least its minimum length with every clock that it
@@ -177,9 +177,9 @@ Connect your grid to the M9 straps. M8 and M9 over the block belong to its grid,
 there.
 
 Static IR drop is limited by the specification to 3% per rail, and the drops of the block and of your grid add.
-Fed ideally at its M9 pins, the block drops 1.24% on VDD (8.71 mV) and 1.23% on VSS (8.61 mV) at 95.7 mW in
-run r08, with the SRAMs at 5 mW per 256x128, 3 mW per 256x64 and 2 mW for the 128x64. Your grid must therefore
-deliver both rails to the block's M9 pins within the remaining 1.75%.
+Fed ideally at its M9 pins, the block drops 1.16% on VDD (8.11 mV) and 1.22% on VSS (8.52 mV) at 95.2 mW in
+run r12's sign-off, with the SRAMs at 5 mW per 256x128, 3 mW per 256x64 and 2 mW for the 128x64. Your grid must therefore
+deliver both rails to the block's M9 pins within the remaining 1.78%.
 
 SRAM models
 -----------
@@ -259,39 +259,55 @@ Hold-fix area
 The specification limits hold-fix cells to 10% of the standard-cell area. The report counts every buffer that
 hold repair inserted under the clock domain of the endpoints that it serves. A cell on a scan input serves the
 shift paths and counts under ``scan_clk``, and a cell whose endpoints lie in several domains is shared. Run
-r08:
+r12 (``hold_fix_area.csv`` of its views):
 
 =======================  =======  ===========  ================  ======================
 domain                   cells    area (um2)   of hold-fix area  of standard-cell area
 =======================  =======  ===========  ================  ======================
-clk_tx                   1,939    141.35       13.8%             0.61%
-clk_orx                  229      16.69        1.6%              0.07%
-clk_ctl                  450      32.81        3.2%              0.14%
-scan_clk                 9,418    686.57       67.1%             2.97%
-shared                   1,992    145.22       14.2%             0.63%
-all                      14,028   1,022.64     100%              4.43%
+clk_tx                   2,074    151.19       14.3%             0.67%
+clk_orx                  263      19.17        1.8%              0.09%
+clk_ctl                  347      25.30        2.4%              0.11%
+scan_clk                 9,582    698.53       65.9%             3.10%
+shared                   2,267    165.26       15.6%             0.73%
+all                      14,533   1,059.46     100%              4.70%
 =======================  =======  ===========  ================  ======================
 
-Of the shared cells, 1,987 serve clk_tx and scan_clk together, mostly on SRAM write data whose register also
-feeds the next scan flop. The standard-cell area is 23,091.3 um2.
+Of the shared cells, 2,256 serve clk_tx and scan_clk together, mostly on SRAM write data whose register also
+feeds the next scan flop. The standard-cell area is 22,556.0 um2.
+
+Acceptance
+----------
+
+The requirements accept the block when sign-off passes, TT hold and the hold-fix area share meet their limits,
+and the outline is unchanged from RTL freeze. Run r12, one ``make signoff`` from an empty build folder:
+
+==============================  ==========================================================================
+item                            result in r12
+==============================  ==========================================================================
+sign-off                        SIGNOFF PASS, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt,
+                                levels, faults, record)
+TT hold, functional mode        +15.0 ps, no violating endpoint (``make own-checks``, ``tt_hold``)
+TT hold, shift mode             +6.4 ps, no violating endpoint
+hold-fix area                   1,059.5 um2, 4.70% of 22,556.0 um2 standard-cell area, limit 10%
+outline                         266.652 x 213.300 um, the RTL freeze's outline (``outline``)
+own checks                      8 of 8 passed
+==============================  ==========================================================================
 
 Open items
 ----------
 
-The table lists what was open when the views were last built. The final run replaces the figures and names
-itself in the last column.
+None of these stands in the way of sign-off; each is what the block leaves open at release 1.0 (run r12).
 
-==================================  ===========================================================  =====
-item                                figure                                                       run
-==================================  ===========================================================  =====
-sign-off                            SIGNOFF FAIL, 22 checks passed                               r08
-setup, clk_tx at SS                 -40.6 ps after routing (46 endpoints)                        r08
-routing, DRC, LVS                   corner-spacing markers, V1.M2.EN.2 and 18 shapes missing     r08
-                                    from the GDS, cause not found
-slew                                97 pins over 320 ps at SS, worst 366 ps                      r08
-SRAM clock lead                     up to 54.4 ps against 40 ps (u_sub_ref, u_vec)               r08
-RTL comparison                      4,283 registers not matched to the RTL                       r08
-view read-back                      passed, on views rebuilt from the r08 database               r08
-hold-fix area                       4.43% of standard-cell area, limit 10%                       r08
-IR drop                             1.24% of 3%                                                  r08
-==================================  ===========================================================  =====
+==================================  ==========================================================================
+item                                state
+==================================  ==========================================================================
+detailed-route memory               48.9 GB peak at eight threads; a 48 GB machine needs swap for
+                                    ``make route``; the aim of 40 GB is not met and the cause is not found
+CI time                             34 minutes (2,057 s at commit 08c125e) against an aim of 20
+four-state reset simulation         reads the RTL as Yosys elaborates it; Icarus cannot read ``rtl/``
+                                    directly because of a constant function in ``cg_solver`` that returns an
+                                    array, and that RTL change was not made
+mutants                             seven survivors, each listed with its reason in :doc:`verification`
+SRAM models                         typical view only: every figure that rests on an SRAM path is an estimate
+timing models                       ``scan_out[15]`` keeps one clock-to-output arc from ``clk_orx``
+==================================  ==========================================================================

@@ -22,4 +22,8 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r09_register_names`           placement      -10.9     -0.13     -14.7                     21,590
 :doc:`r10_placement_margins`        placement      +22.6     0.00      -14.5                     21,803
 :doc:`r11_routed_margins`           GDS            +21.4     0.00      +3.3       0         0    22,531
+:doc:`r12_clean_signoff`            signed off     +30.5     0.00      +8.7       0         0    22,556
 ==================================  =============  ========  ========  =========  ========  ===  ==========
+
+``signoff.csv`` holds the figures of r12's sign-off run (``signoff run --record`` from ``make signoff``, sources
+of commit 4fa7306).
