@@ -8,7 +8,14 @@ whose sources are those of commit 4fa7306. ``runs/r12_clean_signoff.rst`` record
 Verdict
 -------
 
-@VERDICT@
+The sign-off run of ``make signoff`` (``--record``) ended::
+
+   SIGNOFF PASS grackle_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and every own check passed. ``signoff run signoff/grackle_dpd.toml --release`` on the same build then applied
+the release bars, under which nothing may be open, and compared the figures with ``runs/signoff.csv``::
+
+   SIGNOFF PASS grackle_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 What the release holds
 ----------------------
@@ -21,4 +28,9 @@ reads them, and every read passed.
 What is open
 ------------
 
-@OPEN@
+Nothing is open against the sign-off: ``signoff/pending`` is empty. What the block leaves open is listed at the
+end of :doc:`integration`: detailed routing peaks at 48.9 GB, so a 48 GB machine needs swap for ``make route``;
+CI takes 34 minutes against an aim of 20; the four-state reset simulation reads the RTL as Yosys elaborates it,
+not ``rtl/`` in Icarus; seven mutant survivors stand with their reasons in :doc:`verification`; the SRAM models
+are typical only, so figures that rest on SRAM paths are estimates; and the own-check self-test sees the TT hold
+check fail on its damaged copy for a reason other than the one it expects (``runs/r12_clean_signoff.rst``).

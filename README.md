@@ -18,7 +18,8 @@ The design is **signed off**. Run r12, one `make signoff` from an empty build fo
     SIGNOFF PASS grackle_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 and every own check passed (`own checks: 0 of 8 did not pass`). `signoff/pending` is empty, and
-`runs/signoff.csv` holds the figures of that sign-off run. Release 1.0 is this block (`doc/release.rst`).
+`runs/signoff.csv` holds the figures of that sign-off run. Release 1.0 is this block: `signoff run --release` on the
+same build ended `SIGNOFF PASS grackle_dpd: 29 passed` (`doc/release.rst`).
 
 The flow takes the design to a routed GDS with no router violations, and the routed block meets setup and hold
 at every corner in both modes without post-route repair: the repairs before routing carry a 30 ps setup margin
