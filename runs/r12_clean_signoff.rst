@@ -111,7 +111,7 @@ The router's memory figure in its first pass was 15.3 GB after 1 min 16 s, 31.1 
 after 4 min 40 s, as in r08 and r11, and the stage peaked at 48.9 GB (``5_2_route.log``). With the run alone on
 the machine, the swap file held at most 1.7 GB. The peak is not under 40 GB, and the cause is not found. While
 the copy of the flow at commit b7f9669 was in detailed routing with the r12 run beside it, the machine swapped
-up to 12.7 GB and that copy's first pass slowed to a fifth of its pace, so it was stopped through its process group, by the id of the run that this session had started.
+up to 12.7 GB and that copy's first pass slowed to a fifth of its pace, so it was stopped through its own process group id.
 
 Sign-off
 --------
