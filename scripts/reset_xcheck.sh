@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 rtl_dir=rtl
-mode=elaborated
+mode=""
 design_file=""
 out=build/xcheck/reset
 time_limit=110
@@ -16,10 +16,11 @@ while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl_dir=$2; shift 2 ;;
     --direct) mode=direct; shift ;;
+    --elaborated) mode=elaborated; shift ;;
     --netlist) mode=netlist; design_file=$2; shift 2 ;;
     --odb) mode=odb; design_file=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    *) echo "usage: $0 [--rtl FOLDER] [--direct] [--netlist FILE | --odb FILE] [--out FOLDER]"; exit 2 ;;
+    *) echo "usage: $0 [--rtl FOLDER] [--direct | --elaborated | --netlist FILE | --odb FILE] [--out FOLDER]"; exit 2 ;;
   esac
 done
 
@@ -27,6 +28,20 @@ fail() {
   echo "FAIL reset_xcheck: $*"
   exit 1
 }
+
+# Without a mode, the RTL runs twice: compiled by Icarus as written, and elaborated by the synthesis front end.
+# Icarus takes the else branch of an if whose condition is unknown, so the elaborated form, where an unknown
+# select gives an unknown result, catches resets that the direct form misses. Both must pass.
+if [ -z "$mode" ]; then
+  "$0" --direct --rtl "$rtl_dir" --out "$out/direct"
+  direct_status=$?
+  "$0" --elaborated --rtl "$rtl_dir" --out "$out/elaborated"
+  elaborated_status=$?
+  [ $direct_status -eq 0 ] || fail "the RTL compiled by Icarus failed"
+  [ $elaborated_status -eq 0 ] || fail "the RTL elaborated by yosys failed"
+  echo "PASS reset_xcheck (RTL direct and elaborated)"
+  exit 0
+fi
 
 for tool in iverilog vvp; do
   command -v $tool > /dev/null || fail "$tool not found"
