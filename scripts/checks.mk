@@ -75,4 +75,4 @@ own-checks:
 
 # Each own check on a damaged copy of the final results, where it must fail
 own-checks-selftest:
-	scripts/own_checks_selftest.sh --results $(OWN_RESULTS) --out $(OWN_DIR)/selftest
+	scripts/own_checks_selftest.sh --results $(OWN_RESULTS) --out $(OWN_DIR)/selftest --tt-spef $(OWN_DIR)/grackle_dpd_tt.spef

@@ -8,12 +8,14 @@ cd "$root"
 
 results=build/flow/results/asap7/grackle_dpd/base
 out=build/flow/own/selftest
+tt_spef=build/flow/own/grackle_dpd_tt.spef
 
 while [ $# -gt 0 ]; do
   case $1 in
     --results) results=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    *) echo "usage: $0 [--results FOLDER] [--out FOLDER]"; exit 2 ;;
+    --tt-spef) tt_spef=$2; shift 2 ;;
+    *) echo "usage: $0 [--results FOLDER] [--out FOLDER] [--tt-spef FILE]"; exit 2 ;;
   esac
 done
 
@@ -26,6 +28,7 @@ command -v openroad > /dev/null || fail "openroad not found"
 for file in 4_cts.odb 6_final.odb; do
   [ -f "$results/$file" ] || fail "$results/$file not found"
 done
+[ -f "$tt_spef" ] || fail "$tt_spef not found: run the TT hold check on the final database first"
 mkdir -p "$out/hold"
 openroad_script="openroad -no_init -no_splash -exit"
 
@@ -40,6 +43,11 @@ damage() {
 damage clock_tree_damage.tcl "$results/4_cts.odb" "$out/4_cts.odb"
 damage final_damage.tcl "$results/6_final.odb" "$out/6_final.odb"
 damage hold_damage.tcl "$results/6_final.odb" "$out/hold/6_final.odb"
+echo "own_checks_selftest: hold_spef_damage.py on a copy of $tt_spef"
+mkdir -p "$out/hold_spef"
+python3 tests/cases/hold_spef_damage.py "$tt_spef" "$out/hold_spef/damaged_tt.spef" > "$out/hold_spef/damage.log" 2>&1 ||
+  fail "hold_spef_damage.py stopped (log $out/hold_spef/damage.log)"
+grep "^damage:" "$out/hold_spef/damage.log"
 
 # Freeze the undamaged outline
 outline=$(python3 scripts/check_floorplan.py --final-outline "$results/6_final.odb" --freeze /dev/null/none | grep "^die ")
@@ -83,6 +91,8 @@ expect_failure hold_fix_area '^FAIL hold_fix_area: hold-fix cells' -- \
   env CHECK_ODB="$out/6_final.odb" $openroad_script scripts/check_hold_fix_area.tcl
 expect_failure tt_hold '^FAIL tt_hold func: worst hold slack -' -- \
   scripts/check_tt_hold.sh --odb "$out/hold/6_final.odb" --out "$out/hold"
+expect_failure tt_hold_spef '^FAIL tt_hold func: worst hold slack -' -- \
+  scripts/check_tt_hold.sh --odb "$results/6_final.odb" --spef "$out/hold_spef/damaged_tt.spef" --out "$out/hold_spef"
 expect_failure outline '^FAIL  outline .* equals the RTL freeze' -- \
   python3 scripts/check_floorplan.py --final-outline "$out/6_final.odb" --freeze "$out/freeze_outline.txt"
 expect_failure routing_layers '^FAIL  no signal wire on the' '^FAIL  no signal routing above M7' \
