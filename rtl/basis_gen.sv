@@ -37,7 +37,7 @@ module basis_gen (
   logic            selector_loaded;
   logic            selector_compared;
   logic [3:0]      selector_target;
-  logic [15:0]     selector_same;      // bit 4o + p: selectors o and p are equal
+  logic [3:0][3:0] selector_same;
   logic [2:0][4:0] slot_term;
   logic [3:0][1:0] route;
   logic [1:0]      slots_used;
@@ -169,7 +169,7 @@ module basis_gen (
     for (int o = 0; o < 4; o++) begin
       selector_target[o] <= selector[o] == TARGET;
       for (int p = 0; p < 4; p++)
-        selector_same[4 * o + p] <= selector[o] == selector[p];
+        selector_same[o][p] <= selector[o] == selector[p];
     end
   end
 
@@ -183,7 +183,7 @@ module basis_gen (
       matched = 1'b0;
       if (!selector_target[o]) begin
         for (int p = 0; p < o; p++) begin
-          if (!matched && selector_same[4 * o + p]) begin
+          if (!matched && selector_same[o][p]) begin
             route[o] = route[p];
             matched = 1'b1;
           end

@@ -1,7 +1,8 @@
 #!/bin/bash
 # RTL against RTL: prove that a change to rtl/ leaves the logic of every module unchanged
 #
-# Both versions are elaborated by the synthesis front end (yosys read_slang, proc) with the hierarchy kept. A
+# The base is the RTL of a git revision (--base) or of a folder (--base-dir). Both versions are elaborated by
+# the synthesis front end (yosys read_slang, proc) with the hierarchy kept. A
 # module whose elaborated text is the same in both needs no proof. Every other module is proven sequentially
 # equivalent with registers paired by name (equiv_make, equiv_simple, equiv_induct). The check fails when a
 # module is missing from one side, when a proof leaves a net unproven, and when any step cannot run.
@@ -12,6 +13,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 base=""
+base_dir=""
 rtl_dir=rtl
 out=build/rtl_equiv
 seq=4
@@ -19,9 +21,10 @@ seq=4
 while [ $# -gt 0 ]; do
   case $1 in
     --base) base=$2; shift 2 ;;
+    --base-dir) base_dir=$2; shift 2 ;;
     --rtl) rtl_dir=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    *) echo "usage: $0 --base GIT_REVISION [--rtl FOLDER] [--out FOLDER]"; exit 2 ;;
+    *) echo "usage: $0 --base GIT_REVISION | --base-dir FOLDER [--rtl FOLDER] [--out FOLDER]"; exit 2 ;;
   esac
 done
 
@@ -30,7 +33,8 @@ fail() {
   exit 1
 }
 
-[ -n "$base" ] || fail "no base revision given (--base)"
+[ -n "$base$base_dir" ] || fail "no base given (--base or --base-dir)"
+[ -z "$base" ] || [ -z "$base_dir" ] || fail "give --base or --base-dir, not both"
 for tool in yosys git python3; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
@@ -46,12 +50,18 @@ libs="$platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
   $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
   $platform/lib/NLDM/fakeram7_128x64.lib"
 
-# Take the base RTL from git
-files=$(git ls-tree --name-only "$base" rtl/ 2> /dev/null | grep '\.sv$') || fail "revision $base not found"
-[ -n "$files" ] || fail "no RTL at revision $base"
-for file in $files; do
-  git show "$base:$file" > "$out/base_rtl/$(basename "$file")" || fail "cannot read $file at $base"
-done
+# Take the base RTL from git or from its folder
+if [ -n "$base" ]; then
+  files=$(git ls-tree --name-only "$base" rtl/ 2> /dev/null | grep '\.sv$') || fail "revision $base not found"
+  [ -n "$files" ] || fail "no RTL at revision $base"
+  for file in $files; do
+    git show "$base:$file" > "$out/base_rtl/$(basename "$file")" || fail "cannot read $file at $base"
+  done
+else
+  ls "$base_dir"/*.sv > /dev/null 2>&1 || fail "no RTL in $base_dir"
+  cp "$base_dir"/*.sv "$out/base_rtl/" || fail "cannot copy $base_dir"
+  base=$base_dir
+fi
 ls "$rtl_dir"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl_dir"
 
 # Elaborate both
