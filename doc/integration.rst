@@ -302,11 +302,17 @@ None of these stands in the way of sign-off; each is what the block leaves open 
 item                                state
 ==================================  ==========================================================================
 detailed-route memory               48.9 GB peak at eight threads; a 48 GB machine needs swap for
-                                    ``make route``; the aim of 40 GB is not met and the cause is not found
+                                    ``make route``. The first pass grows by about 9.5 GB a tenth at four or
+                                    eight threads alike, so the peak follows the die's area; no router option
+                                    or flow setting tried brings it under the aim of 40 GB
+                                    (``runs/r13_icarus_rewrite.rst``)
 CI time                             34 minutes (2,057 s at commit 08c125e) against an aim of 20
-four-state reset simulation         reads the RTL as Yosys elaborates it; Icarus cannot read ``rtl/``
-                                    directly because of a constant function in ``cg_solver`` that returns an
-                                    array, and that RTL change was not made
+four-state reset simulation         Icarus compiles a copy of ``rtl/`` with three constructs rewritten
+                                    (``tests/xcheck/icarus_rewrite.patch``), proven equivalent first; the
+                                    rewrite is not in ``rtl/``, since its rebuild (r13) missed the clock-tree
+                                    limits
+clock-tree step                     met on r12's placement (336/61 ps), missed on r13's (376/106 ps against
+                                    350/80): sensitive to placement
 mutants                             seven survivors, each listed with its reason in :doc:`verification`
 SRAM models                         typical view only: every figure that rests on an SRAM path is an estimate
 timing models                       ``scan_out[15]`` keeps one clock-to-output arc from ``clk_orx``

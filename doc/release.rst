@@ -34,3 +34,13 @@ CI takes 34 minutes against an aim of 20; the four-state reset simulation reads 
 not ``rtl/`` in Icarus; seven mutant survivors stand with their reasons in :doc:`verification`; the SRAM models
 are typical only, so figures that rest on SRAM paths are estimates; and the own-check self-test sees the TT hold
 check fail on its damaged copy for a reason other than the one it expects (``runs/r12_clean_signoff.rst``).
+
+Since release 1.0
+-----------------
+
+The block is unchanged: ``rtl/``, the flow, the constraints and the sign-off files are those of commit 4fa7306.
+A rewrite of three RTL files that lets Icarus compile them was proven equivalent to ``rtl/`` and rebuilt (run r13,
+``runs/r13_icarus_rewrite.rst``), but its clock tree missed the own check's limits, so the rewrite stays out of
+``rtl/`` and serves only the four-state reset simulation, as a patch applied to a copy. The TT hold check was
+seen to fail on damaged parasitics with hold violations (worst -36.6 ps), which its damaged database does not
+show. Detailed routing's memory was measured: its first pass grows with the die's area, not the thread count.

@@ -238,7 +238,8 @@ Limits
 ~~~~~~
 
 * Verilator is two-state, so the unknown-value checks do nothing in these runs. The four-state reset simulation
-  covers unknown outputs after reset.
+  (``tests/xcheck``) covers unknown outputs after reset, in Icarus, on the RTL as Yosys elaborates it and on a
+  copy of ``rtl/`` with three constructs rewritten for Icarus and proven equivalent.
 * The write-back window of the ``reset_tx`` sweep was measured on the RTL, as the specification gives no build
   timing. The first-strobe check fails if the schedule moves, and the window must then be measured again.
 * The feedback latency is the same after every reset, at every ``clk_orx`` phase of the sweep, because the

@@ -23,6 +23,7 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r10_placement_margins`        placement      +22.6     0.00      -14.5                     21,803
 :doc:`r11_routed_margins`           GDS            +21.4     0.00      +3.3       0         0    22,531
 :doc:`r12_clean_signoff`            signed off     +30.5     0.00      +8.7       0         0    22,556
+:doc:`r13_icarus_rewrite`           global route   +21.3     0.00      -14.7      0              21,102
 ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 ``signoff.csv`` holds the figures of r12's sign-off run (``signoff run --record`` from ``make signoff``, sources

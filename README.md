@@ -28,6 +28,12 @@ clock gate and corrects each SRAM's clock lead by measurement, which brought clk
 against 350 ps. What stays open is listed at the end of `doc/integration.rst`: above all, detailed routing
 peaks at 48.9 GB, so a 48 GB machine needs swap, and CI takes 34 minutes against an aim of 20.
 
+Run r13 rebuilt the block from a rewrite of three RTL files that lets Icarus compile them, proven equivalent to
+`rtl/` module by module. Its placement met as r12's did, but its clock tree missed the own check's limits
+(clk_tx 376 ps of insertion and 106 ps of skew against 350 and 80), so `rtl/` stays that of r12 and the rewrite
+serves the four-state reset simulation as a patch (`runs/r13_icarus_rewrite.rst`). The tree step met on r12's
+placement and not on r13's: it is sensitive to placement, which the next rebuild has to address.
+
 The figures below come from run r12, one `make signoff` from an empty build folder whose sources are those of
 commit 4fa7306 (its record, `runs/r12_clean_signoff.rst`, says how the run met that commit). The RTL is frozen at
 commit 2832fd0, with the die outline fixed at 266.652 x 213.300 um (56,876.9 um2) in `flow/freeze_outline.txt`
@@ -56,15 +62,16 @@ and in the locked limits. A later RTL change needs a reason from a report, a rev
 | M7 reservation, supply layers | one M7 track in three free; M8 and M9 supply | met | r12, `make own-checks` |
 | RTL comparison (sign-off `rtl`) | passes | passed | r12 sign-off |
 | continuous integration time | 20 minutes | 34 minutes (2,057 s) | `.ci/run` at commit 08c125e |
-| detailed-route memory | fits the machine | 48.9 GB peak at 8 threads | r12 |
+| detailed-route memory | fits the machine | 48.9 GB peak at 8 threads; the first pass grows by about 9.5 GB a tenth at 4 or 8 threads alike | r12; probes on r12's database (r13 record) |
 
 ## Using it
 
 You need the machine's `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the
 design off. You also need OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 `read_slang`, Verilator, Icarus Verilog, OpenROAD, KLayout's Python module, and Python 3 with NumPy, PyYAML and
-pytest (`.ci/run` installs the last two where they are missing). Detailed routing needs about 49 GB of
-memory at its peak (r07, r08, r11 and r12, at eight or twelve threads alike), so give a machine of 48 GB some swap before `make route`.
+pytest (`.ci/run` installs the last two where they are missing), and `patch`. Detailed routing needs about 49 GB
+of memory at its peak (r07, r08, r11 and r12, at eight or twelve threads alike; the peak follows the die's area,
+not the thread count), so give a machine of 48 GB some swap before `make route`.
 
 | command | what it does |
 |---|---|
@@ -72,14 +79,14 @@ memory at its peak (r07, r08, r11 and r12, at eight or twelve threads alike), so
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage runs again when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make xcheck` | four-state reset simulation in Icarus |
+| `make xcheck` | four-state reset simulation in Icarus, of the RTL as Icarus compiles it (with the rewrite in `tests/xcheck/icarus_rewrite.patch`, proven equivalent first) and as Yosys elaborates it |
 | `make scanshift` | shift simulation through every scan chain |
 | `make cts`, `make grt`, `make route`, `make finish`, `make gds` | the rest of the flow to GDS; the tree stage also repairs hold in shift mode, and the route stage extracts the routed block and checks its wiring |
 | `make views` | the hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make own-checks` | the project's own checks on the final database (clock trees, SLVT share, hold-fix area, TT hold, outline, M7 reservation, reset and scan simulations) |
 | `make signoff` | rebuilds everything from a clean checkout, then runs `signoff run --record` and the own checks (r12 took 3 h 57 min, 12 min of it paused, with eight flow threads) |
 
-`.ci/run` installs PyYAML, NumPy and pytest where they are missing and calls `make test`. While the flow runs
+`.ci/run` installs PyYAML, NumPy, pytest and `patch` where they are missing and calls `make test`. While the flow runs
 through global placement in the background, the reference model and unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` and the four-state reset simulation run on the sources.
 The scan stitch runs at the end of global placement, so the floorplan and scan check
