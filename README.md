@@ -35,9 +35,11 @@ serves the four-state reset simulation as a patch (`runs/r13_icarus_rewrite.rst`
 placement and not on r13's: it is sensitive to placement, which the next rebuild has to address.
 
 The figures below come from run r12, one `make signoff` from an empty build folder whose sources are those of
-commit 4fa7306 (its record, `runs/r12_clean_signoff.rst`, says how the run met that commit). The RTL is frozen at
-commit 2832fd0, with the die outline fixed at 266.652 x 213.300 um (56,876.9 um2) in `flow/freeze_outline.txt`
-and in the locked limits. A later RTL change needs a reason from a report, a review or a failing test.
+commit 4fa7306 (its record, `runs/r12_clean_signoff.rst`, says how the run met that commit). Later commits leave
+`rtl/`, `flow/`, `constraints/`, `signoff/`, the `Makefile` and `design.json` as they were at 4fa7306 and change
+tests, check scripts and documents only. The RTL is frozen at commit 2832fd0, with the die outline fixed at
+266.652 x 213.300 um (56,876.9 um2) in `flow/freeze_outline.txt` and in the locked limits. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
