@@ -74,9 +74,35 @@ The trial figures are latest arrivals without derates, not the check's figures: 
 400.5/130.8 ps here where the check read 375.8/105.8 on the built tree. On r12's placement the same trial of the
 committed arguments read 327.0/49.3 ps; clusters of 12 sinks were tried there only with the clock gates at their
 registers' mean position (359.3/50.7 ps). No argument set tried brings r13's clk_tx tree near r12's. The tree
-step is sensitive to placement, and a change that meets on both placements is work for the next rebuild: the
-long fourth-level wire above points to buffering long tree wires after the builder rather than to its
-arguments.
+step is sensitive to placement: the long fourth-level wire above points to buffering long tree wires after the
+builder rather than to its arguments.
+
+A candidate for the next rebuild: buffer long tree wires
+--------------------------------------------------------
+
+``runs/r13_tree_trial.tcl`` runs the builder as above, then measures, for each tree buffer, the wire delay from
+its output to each of its loads; where the longest exceeds a limit, the loads whose wire delay is over half of
+it get a BUFx16f of their own at their centroid, and the cells are legalized. The same trial on both placements
+(latest arrival and skew in ps, without derates, as in the table above):
+
+=========  ===========  ============  ===============  ===============
+placement  wire limit   wire buffers  clk_tx           clk_orx
+=========  ===========  ============  ===============  ===============
+r13        none         0             400.5 / 130.8    219.9 / 37.5
+r13        40 ps        2             334.6 / 64.6     199.3 / 42.0
+r13        25 ps        5             347.1 / 84.0     199.3 / 42.0
+r13        18 ps        9             366.4 / 103.2    199.3 / 43.1
+r12        none         0             327.0 / 49.3     216.6 / 39.1
+r12        40 ps        1             326.3 / 51.1     192.9 / 40.3
+r12        25 ps        4             328.7 / 53.5     192.9 / 40.3
+r12        18 ps        11            336.8 / 66.2     192.9 / 42.5
+=========  ===========  ============  ===============  ===============
+
+At 40 ps the trial buffers only the extreme wires: on r13 the fourth-level wire above (107.6 ps) and the wire
+from the clk_orx root buffer (53.9 ps), on r12 that clk_orx wire alone (55.0 ps). It brings r13's clk_tx tree
+near r12's and leaves r12's as it was, and clk_orx gains on both. A lower limit buffers wires that the builder
+had balanced and makes the skew worse. These are trials of the builder alone: the SRAM taps, the timing repair
+and the own check's derated figures were not run on them, so the change must still be proven in a rebuild.
 
 Decision
 --------
