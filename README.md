@@ -65,7 +65,7 @@ needs a reason from a report, a review or a failing test.
 | static IR drop | 3% per rail | 1.22% (8.5 mV) | r12 sign-off |
 | M7 reservation, supply layers | one M7 track in three free; M8 and M9 supply | met | r12, `make own-checks` |
 | RTL comparison (sign-off `rtl`) | passes | passed | r12 sign-off |
-| continuous integration time | 20 minutes | 34 minutes (2,057 s) | `.ci/run` at commit 08c125e |
+| continuous integration time | 20 minutes | 34 minutes (2,057 s); 33 minutes (1,960 s) | `.ci/run` at commit 08c125e, timed by the CI service; `.ci/run` on a clean clone of commit 06b2c2e with an empty HOME |
 | detailed-route memory | fits the machine | 48.9 GB peak at 8 threads; the first pass grows by about 9.5 GB a tenth at 4 or 8 threads alike | r12; probes on r12's database (r13 record) |
 
 ## Using it
@@ -101,8 +101,10 @@ unconnected supply pin (floorplan stage and floorplan check). `.ci/run` on a cle
 with timing-driven global placement, took 2,057 s (34 minutes) against the specification's aim of 20 minutes, as
 the continuous-integration service timed it. An earlier run with four threads on four busy cores, at commit
 f142b15 before placement became timing driven, took 43 minutes: the flow 35 (synthesis 18), the checks of the
-sources 37 (mutants 31) in parallel with it, and the checks of the placement another 6. Synthesis alone is most
-of the flow's share, so the aim is not met while CI synthesizes the whole block.
+sources 37 (mutants 31) in parallel with it, and the checks of the placement another 6. On a clean clone of
+commit 06b2c2e with an empty HOME, `.ci/run` took 1,960 s: the flow to global placement 1,825 s of it (synthesis
+7 minutes, timing-driven global placement 20), with the checks of the sources beside it, and the checks of the
+placement another 2 minutes. The aim is not met while CI synthesizes and places the whole block.
 
 ## Documents
 
