@@ -313,7 +313,7 @@ four-state reset simulation         Icarus compiles a copy of ``rtl/`` with thre
                                     limits
 clock-tree step                     met on r12's placement (336/61 ps), missed on r13's (376/106 ps against
                                     350/80): sensitive to placement. Buffering tree wires of more than 40 ps
-                                    after the builder mended r13's tree in trials; not yet in the flow
+                                    before the SRAM taps gave 369/99 ps there; no fix in the flow yet
 mutants                             seven survivors, each listed with its reason in :doc:`verification`
 SRAM models                         typical view only: every figure that rests on an SRAM path is an estimate
 timing models                       ``scan_out[15]`` keeps one clock-to-output arc from ``clk_orx``

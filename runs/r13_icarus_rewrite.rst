@@ -101,8 +101,21 @@ r12        18 ps        11            336.8 / 66.2     192.9 / 42.5
 At 40 ps the trial buffers only the extreme wires: on r13 the fourth-level wire above (107.6 ps) and the wire
 from the clk_orx root buffer (53.9 ps), on r12 that clk_orx wire alone (55.0 ps). It brings r13's clk_tx tree
 near r12's and leaves r12's as it was, and clk_orx gains on both. A lower limit buffers wires that the builder
-had balanced and makes the skew worse. These are trials of the builder alone: the SRAM taps, the timing repair
-and the own check's derated figures were not run on them, so the change must still be proven in a rebuild.
+had balanced and makes the skew worse.
+
+These are trials of the builder alone. The same buffering at 40 ps, put at the start of the tree step's post
+hook (``clock_repair.tcl``, before the SRAM taps) in an uncommitted copy of the flow, ran the whole tree stage
+on r13's placement in a copy of its build folder. It inserted the same two buffers, and the own check read::
+
+   clock_tree: clk_tx   18724 sinks  insertion  369.4 ps  skew   99.4 ps insertion over skew over
+   clock_tree: clk_orx   1176 sinks  insertion  199.3 ps  skew   42.0 ps
+
+against 375.8/105.8 without it. The latest register is now behind another long wire, 61 ps with a slew of 205 ps,
+from the second-level buffer ``clkbuf_2_1_0_clk_tx_root_regs`` (6 loads, 45.9 fF), on which the SRAM taps
+afterwards hung ``u_gram0`` and ``u_gram1`` with their branches. The SRAM taps lengthen upper tree nets after the
+builder, so a wire repair before them does not hold, and the builder-alone trials overstate the gain. The
+buffering is not a fix as it stands; a repair would have to follow the SRAM taps, which then have to be measured
+again.
 
 Decision
 --------

@@ -32,9 +32,10 @@ Run r13 rebuilt the block from a rewrite of three RTL files that lets Icarus com
 `rtl/` module by module. Its placement met as r12's did, but its clock tree missed the own check's limits
 (clk_tx 376 ps of insertion and 106 ps of skew against 350 and 80), so `rtl/` stays that of r12 and the rewrite
 serves the four-state reset simulation as a patch (`runs/r13_icarus_rewrite.rst`). The tree step met on r12's
-placement and not on r13's: it is sensitive to placement. In trials of the tree builder, a buffer on each tree
-wire of more than 40 ps brought r13's clk_tx tree from 400.5/130.8 to 334.6/64.6 ps and left r12's as it was;
-that change and the rewrite wait for the next clean rebuild.
+placement and not on r13's: it is sensitive to placement. Buffering tree wires of more than 40 ps after the
+builder looked like a cure in trials of the builder alone, but in the whole tree stage it took r13's clk_tx
+tree only from 376/106 to 369/99 ps, since the SRAM taps then lengthen upper tree nets; the tree step and the
+rewrite wait for the next clean rebuild.
 
 The figures below come from run r12, one `make signoff` from an empty build folder whose sources are those of
 commit 4fa7306 (its record, `runs/r12_clean_signoff.rst`, says how the run met that commit). Later commits leave
