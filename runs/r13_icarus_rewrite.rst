@@ -77,8 +77,8 @@ registers' mean position (359.3/50.7 ps). No argument set tried brings r13's clk
 step is sensitive to placement: the long fourth-level wire above points to buffering long tree wires after the
 builder rather than to its arguments.
 
-A candidate for the next rebuild: buffer long tree wires
---------------------------------------------------------
+Buffering long tree wires after the builder
+-------------------------------------------
 
 ``runs/r13_tree_trial.tcl`` runs the builder as above, then measures, for each tree buffer, the wire delay from
 its output to each of its loads; where the longest exceeds a limit, the loads whose wire delay is over half of
@@ -99,8 +99,8 @@ r12        18 ps        11            336.8 / 66.2     192.9 / 42.5
 =========  ===========  ============  ===============  ===============
 
 At 40 ps the trial buffers only the extreme wires: on r13 the fourth-level wire above (107.6 ps) and the wire
-from the clk_orx root buffer (53.9 ps), on r12 that clk_orx wire alone (55.0 ps). It brings r13's clk_tx tree
-near r12's and leaves r12's as it was, and clk_orx gains on both. A lower limit buffers wires that the builder
+from the clk_orx root buffer (53.9 ps), on r12 that clk_orx wire alone (55.0 ps). In this trial it brings r13's
+clk_tx tree near r12's and leaves r12's as it was, and clk_orx gains on both. A lower limit buffers wires that the builder
 had balanced and makes the skew worse.
 
 These are trials of the builder alone. The same buffering at 40 ps, put at the start of the tree step's post
