@@ -114,8 +114,14 @@ against 375.8/105.8 without it. The latest register is now behind another long w
 from the second-level buffer ``clkbuf_2_1_0_clk_tx_root_regs`` (6 loads, 45.9 fF), on which the SRAM taps
 afterwards hung ``u_gram0`` and ``u_gram1`` with their branches. The SRAM taps lengthen upper tree nets after the
 builder, so a wire repair before them does not hold, and the builder-alone trials overstate the gain. The
-buffering is not a fix as it stands; a repair would have to follow the SRAM taps, which then have to be measured
-again.
+buffering is not a fix as it stands.
+
+Put after the SRAM taps instead, in the same copy, it buffered three wires (82.0 ps from
+``clkbuf_2_1_0_clk_tx_root_regs``, 85.1 ps from ``clkbuf_4_1_0_clk_tx_root_regs``, 56.8 ps from the clk_orx root
+buffer), and the own check read clk_tx 372.8/102.8 ps: the latest sink is then ``u_raw_ref``'s clock pin, 35.9 ps
+after its latest register, because its tap was chosen before the buffering, and the earliest register
+(``u_gram3.req_q``) stays at 270 ps. A repair has to alternate with the SRAM taps, measuring both, and was not
+written.
 
 Decision
 --------
