@@ -48,7 +48,6 @@ for tool in iverilog vvp; do
 done
 mkdir -p "$out"
 export TMPDIR=/tmp
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 # Make the cell models
 echo "reset_xcheck: kit cell models into $out/cells"
@@ -59,18 +58,12 @@ case $mode in
   elaborated)
     command -v yosys > /dev/null || fail "yosys not found"
     sources=$(ls "$rtl_dir"/*.sv 2> /dev/null) || fail "no RTL in $rtl_dir"
-    libs="$platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
-      $platform/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz
-      $platform/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz
-      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
-      $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
-      $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
-      $platform/lib/NLDM/fakeram7_128x64.lib"
+    source scripts/elaboration_libs.sh
     design=$out/grackle_dpd_elaborated.v
     echo "reset_xcheck: elaborating $rtl_dir with yosys read_slang"
 
     # Keep every process as written and drop initial values, so that the simulation starts unknown
-    if ! yosys -q -l "$out/elaborate.log" -p "read_liberty -lib $(echo $libs);
+    if ! yosys -q -l "$out/elaborate.log" -p "read_liberty -lib $(echo $elaboration_libs);
         read_slang --keep-hierarchy --ignore-assertions --top grackle_dpd $(echo $sources);
         setattr -unset init; proc; opt_clean; write_verilog -noattr $design" > /dev/null 2>&1; then
       tail -20 "$out/elaborate.log"

@@ -41,14 +41,7 @@ done
 rm -rf "$out"
 mkdir -p "$out/base_rtl"
 export TMPDIR=/tmp
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-libs="$platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
-  $platform/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz
-  $platform/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz
-  $platform/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
-  $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
-  $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
-  $platform/lib/NLDM/fakeram7_128x64.lib"
+source scripts/elaboration_libs.sh
 
 # Take the base RTL from git or from its folder
 if [ -n "$base" ]; then
@@ -67,7 +60,7 @@ ls "$rtl_dir"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl_dir"
 # Elaborate both
 elaborate() {
   local folder=$1 name=$2
-  yosys -q -l "$out/$name.log" -p "read_liberty -lib $(echo $libs);
+  yosys -q -l "$out/$name.log" -p "read_liberty -lib $(echo $elaboration_libs);
       read_slang --keep-hierarchy --ignore-assertions --top grackle_dpd $(ls "$folder"/*.sv | tr '\n' ' ');
       proc; opt_clean; write_rtlil $out/$name.il; write_verilog -noattr $out/$name.v" > /dev/null 2>&1
 }
