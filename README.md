@@ -67,20 +67,20 @@ needs a reason from a report, a review or a failing test.
 | M7 reservation, supply layers | one M7 track in three free; M8 and M9 supply | met | r12, `make own-checks` |
 | RTL comparison (sign-off `rtl`) | passes | passed | r12 sign-off |
 | continuous integration time | 20 minutes | 34 minutes (2,057 s); 33 minutes (1,960 s) | `.ci/run` at commit 08c125e, timed by the CI service; `.ci/run` on a clean clone of commit 06b2c2e with an empty HOME |
-| detailed-route memory | fits the machine | 48.9 GB peak at 8 threads; the first pass grows by about 9.5 GB a tenth at 4 or 8 threads alike | r12; probes on r12's database (r13 record) |
+| detailed-route memory | fits the machine | 48.9 GB peak at 8 threads; the first pass grows by 9 to 11 GB a tenth at 4 or 8 threads alike | r12; probes on r12's database (r13 record) |
 
 ## Using it
 
 You need the machine's `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the
 design off. You also need OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog, OpenROAD, KLayout's Python module, and Python 3 with NumPy, PyYAML and
-pytest (`.ci/run` installs the last two where they are missing), and `patch`. Detailed routing needs about 49 GB
-of memory at its peak (r07, r08, r11 and r12, at eight or twelve threads alike; the peak follows the die's area,
-not the thread count), so give a machine of 48 GB some swap before `make route`.
+`read_slang`, Verilator, Icarus Verilog, OpenROAD, KLayout's Python module, Python 3 with NumPy, PyYAML and
+pytest, and `patch` (`.ci/run` installs the last four where they are missing). Detailed routing needs about 49 GB
+of memory at its peak (r07, r08, r11 and r12, at eight or twelve threads alike; probes show its first pass
+growing with the die's area, not the thread count), so give a machine of 48 GB some swap before `make route`.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, as `.ci/run` calls them (34 minutes at commit 08c125e, see below) |
+| `make test` | the continuous-integration checks, as `.ci/run` calls them (33 to 34 minutes, see below) |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage runs again when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
