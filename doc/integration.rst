@@ -302,8 +302,8 @@ None of these stands in the way of sign-off; each is what the block leaves open 
 item                                state
 ==================================  ==========================================================================
 detailed-route memory               48.9 GB peak at eight threads; a 48 GB machine needs swap for
-                                    ``make route``. The first pass grows by about 9.5 GB a tenth at four or
-                                    eight threads alike, so the peak follows the die's area; no router option
+                                    ``make route``. The first pass grows by 9 to 11 GB a tenth at four or
+                                    eight threads alike, which points to the die's area; no router option
                                     or flow setting tried brings it under the aim of 40 GB
                                     (``runs/r13_icarus_rewrite.rst``)
 CI time                             34 minutes (2,057 s at commit 08c125e) against an aim of 20

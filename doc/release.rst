@@ -43,4 +43,5 @@ A rewrite of three RTL files that lets Icarus compile them was proven equivalent
 ``runs/r13_icarus_rewrite.rst``), but its clock tree missed the own check's limits, so the rewrite stays out of
 ``rtl/`` and serves only the four-state reset simulation, as a patch applied to a copy. The TT hold check was
 seen to fail on damaged parasitics with hold violations (worst -36.6 ps), which its damaged database does not
-show. Detailed routing's memory was measured: its first pass grows with the die's area, not the thread count.
+show. Detailed routing's memory was probed: its first pass grows by 9 to 11 GB a tenth at four or eight threads
+alike.

@@ -76,7 +76,7 @@ design off. You also need OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 p
 `read_slang`, Verilator, Icarus Verilog, OpenROAD, KLayout's Python module, Python 3 with NumPy, PyYAML and
 pytest, and `patch` (`.ci/run` installs the last four where they are missing). Detailed routing needs about 49 GB
 of memory at its peak (r07, r08, r11 and r12, at eight or twelve threads alike; probes show its first pass
-growing with the die's area, not the thread count), so give a machine of 48 GB some swap before `make route`.
+growing alike at four and eight threads), so give a machine of 48 GB some swap before `make route`.
 
 | command | what it does |
 |---|---|
