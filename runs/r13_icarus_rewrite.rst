@@ -5,8 +5,8 @@ Run r13 is one ``make signoff`` from an empty build folder at commit c09c03a, wi
 to 7 (``FLOW_CPUS=0-7``, ``NUM_CORES=8``). Its sources differ from those of r12 (commit 4fa7306) only in three RTL
 files, rewritten so that Icarus 13 compiles ``rtl/``. The run was to sign off the rewritten RTL. Its clock tree
 failed the own check, and the rewrite was taken back into a patch for the four-state reset simulation (commit
-14cf7a4), so the signed-off block stays that of r12. Beside the run, the memory of detailed routing was measured on r12's
-database.
+14cf7a4), so the signed-off block stays that of r12. Beside the run, the memory of detailed routing was measured
+on r12's database.
 
 The rewrite
 -----------
@@ -156,8 +156,7 @@ Detailed routing memory
 ``scripts/drt_memory_probe.tcl`` runs the router's first pass on a copy of r12's ``5_1_grt.odb`` and leaves its
 memory figures in the log. Each probe was stopped once it had reported the tenth or fifth of the pass wanted.
 The probes at eight threads ran alone on cores 0 to 7; those at four threads ran side by side on cores 8 to 14
-while r13 placed on cores 0 to 7.
-Figures are the router's own (``memory =``), in GB:
+while r13 placed on cores 0 to 7. Figures are the router's own (``memory =``), in GB:
 
 ====================================================  =======  ============  =========  =========
 probe                                                 threads  after         10% of     20% of
@@ -177,5 +176,6 @@ here, so 3,618 tiles), runs them in four interleaved batches of about 905, and k
 batch until the whole batch is committed: about 26 MB a worker, or 24 GB a batch, on top of the design. This is
 inferred from the figures and the log; the router's source was not read. On that reading the peak follows the
 die's area, not the thread count, and none of the router's options (``help detailed_route``) sets the batch
-size. Four threads save about 1.6 GB and jemalloc about 3 GB, so neither brings r12's 48.9 GB under 40 GB.
-A 48 GB machine needs swap for ``make route`` (r12 used at most 1.7 GB of it), and the aim stays open.
+size. Four threads saved about 1.6 GB and jemalloc about 3 GB at the same point, so neither would bring r12's
+48.9 GB under 40 GB. A 48 GB machine needs swap for ``make route`` (r12 used at most 1.7 GB of it), and the aim
+stays open.
