@@ -66,7 +66,7 @@ needs a reason from a report, a review or a failing test.
 | static IR drop | 3% per rail | 1.22% (8.5 mV) | r12 sign-off |
 | M7 reservation, supply layers | one M7 track in three free; M8 and M9 supply | met | r12, `make own-checks` |
 | RTL comparison (sign-off `rtl`) | passes | passed | r12 sign-off |
-| continuous integration time | 20 minutes | 34 minutes (2,057 s); 33 minutes (1,960 s) | `.ci/run` at commit 08c125e, timed by the CI service; `.ci/run` on a clean clone of commit 06b2c2e with an empty HOME |
+| continuous integration time | 20 minutes | 34 minutes (2,057 s); 33 minutes (1,960 s); 29 minutes (1,724 s) | `.ci/run` at commit 08c125e, timed by the CI service; `.ci/run` on clean clones of commits 06b2c2e and ca123e6 with an empty HOME |
 | detailed-route memory | fits the machine | 48.9 GB peak at 8 threads; the first pass grows by 9 to 11 GB a tenth at 4 or 8 threads alike | r12; probes on r12's database (r13 record) |
 
 ## Using it
@@ -80,7 +80,7 @@ growing alike at four and eight threads), so give a machine of 48 GB some swap b
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, as `.ci/run` calls them (33 to 34 minutes, see below) |
+| `make test` | the continuous-integration checks, as `.ci/run` calls them (29 to 34 minutes, see below) |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage runs again when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
@@ -105,7 +105,8 @@ f142b15 before placement became timing driven, took 43 minutes: the flow 35 (syn
 sources 37 (mutants 31) in parallel with it, and the checks of the placement another 6. On a clean clone of
 commit 06b2c2e with an empty HOME, `.ci/run` took 1,960 s: the flow to global placement 1,825 s of it (synthesis
 7 minutes, timing-driven global placement 20), with the checks of the sources beside it, and the checks of the
-placement another 2 minutes. The aim is not met while CI synthesizes and places the whole block.
+placement another 2 minutes. The same on commit ca123e6 took 1,724 s, the flow 1,606 s of it. The aim is not met
+while CI synthesizes and places the whole block.
 
 ## Documents
 
