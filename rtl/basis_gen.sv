@@ -37,15 +37,7 @@ module basis_gen (
   logic            selector_loaded;
   logic            selector_compared;
   logic [3:0]      selector_target;
-`ifdef __ICARUS__
-  // Icarus takes no variable index into the outer dimension of a packed array, so it reads selector_same
-  // flat: bit 4o + p. Equivalence with the form below is proven by scripts/rtl_equiv.sh --icarus.
-  logic [15:0]     selector_same;
-  `define SELECTOR_SAME(o, p) selector_same[4 * (o) + (p)]
-`else
   logic [3:0][3:0] selector_same;
-  `define SELECTOR_SAME(o, p) selector_same[o][p]
-`endif
   logic [2:0][4:0] slot_term;
   logic [3:0][1:0] route;
   logic [1:0]      slots_used;
@@ -177,7 +169,7 @@ module basis_gen (
     for (int o = 0; o < 4; o++) begin
       selector_target[o] <= selector[o] == TARGET;
       for (int p = 0; p < 4; p++)
-        `SELECTOR_SAME(o, p) <= selector[o] == selector[p];
+        selector_same[o][p] <= selector[o] == selector[p];
     end
   end
 
@@ -191,7 +183,7 @@ module basis_gen (
       matched = 1'b0;
       if (!selector_target[o]) begin
         for (int p = 0; p < o; p++) begin
-          if (!matched && `SELECTOR_SAME(o, p)) begin
+          if (!matched && selector_same[o][p]) begin
             route[o] = route[p];
             matched = 1'b1;
           end
@@ -499,5 +491,3 @@ module basis_gen (
   end
 
 endmodule
-
-`undef SELECTOR_SAME

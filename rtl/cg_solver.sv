@@ -92,18 +92,6 @@ module cg_solver (
     localparam logic [6:0] VEC_RECORD = 7'd64;
 
     // seed table, round(2^21 / (65 + 2k))
-`ifdef __ICARUS__
-    // Icarus takes no unpacked array parameter, so it reads the same table packed: entry k in bits 16k + 15
-    // to 16k. Equivalence with the form below is proven by scripts/rtl_equiv.sh --icarus.
-    function automatic logic [511:0] make_seed_table();
-        logic [511:0] table_value;
-        for (int k = 0; k < 32; k++)
-            table_value[16 * k +: 16] = 16'(((1 << 22) + 65 + 2 * k) / (130 + 4 * k));
-        return table_value;
-    endfunction
-
-    localparam logic [511:0] SEED = make_seed_table();
-`else
     typedef logic [15:0] seed_table_t [32];
 
     function automatic seed_table_t make_seed_table();
@@ -114,7 +102,6 @@ module cg_solver (
     endfunction
 
     localparam seed_table_t SEED = make_seed_table();
-`endif
 
     // ------------------------------------------------------------------
     // helpers
@@ -1666,11 +1653,7 @@ module cg_solver (
         else if (at_alpha_reciprocal)
             reciprocal_d <= norm_mantissa;
         if (reciprocal_seed)
-`ifdef __ICARUS__
-            reciprocal_y <= SEED[16 * reciprocal_d[13:9] +: 16];
-`else
             reciprocal_y <= SEED[reciprocal_d[13:9]];
-`endif
         if (reciprocal_error)
             reciprocal_e <= 16'(((33'sd1 <<< 30) - 33'(multiplier_product[0]) + 33'sd16384) >>> 15);
         if (reciprocal_update)

@@ -60,11 +60,9 @@ module pipelined_multiplier #(
 
   // Reduce the rows to a sum and a carry vector with full adders, one level of 3:2 compressors at a time
   always_comb begin
-    for (int r = 0; r < ROWS; r++)
-      reduced[r] = partial[r];
+    reduced = partial;
     for (int l = 0; l < LEVELS; l++) begin
-      for (int r = 0; r < ROWS; r++)
-        next[r] = '0;
+      next = '{default: '0};
       for (int g = 0; g < ROWS / 3; g++) begin
         if (g < rows_at(l) / 3) begin
           next[2 * g] = reduced[3 * g] ^ reduced[3 * g + 1] ^ reduced[3 * g + 2];
@@ -77,8 +75,7 @@ module pipelined_multiplier #(
         if (m < rows_at(l) % 3)
           next[2 * (rows_at(l) / 3) + m] = reduced[3 * (rows_at(l) / 3) + m];
       end
-      for (int r = 0; r < ROWS; r++)
-        reduced[r] = next[r];
+      reduced = next;
     end
   end
 

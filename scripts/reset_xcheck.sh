@@ -71,15 +71,22 @@ case $mode in
     fi
     ;;
   direct)
-    # Icarus compiles rtl/ itself. Two constructs have an Icarus form under `ifdef __ICARUS__, which Icarus
-    # defines and synthesis does not, so those forms are first proven equivalent to the ones synthesis reads.
+    # Icarus 13 cannot compile three constructs of the RTL as it stands, so a copy takes the rewrite in
+    # tests/xcheck/icarus_rewrite.patch, and the copy is proven equivalent to the RTL before it is simulated.
     ls "$rtl_dir"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl_dir"
-    scripts/rtl_equiv.sh --base-dir "$rtl_dir" --rtl "$rtl_dir" --define __ICARUS__ --out "$out/equiv" \
-      > "$out/equiv.log" 2>&1
+    command -v patch > /dev/null || fail "patch not found"
+    copy=$out/rtl_icarus
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    cp "$rtl_dir"/*.sv "$copy/"
+    echo "reset_xcheck: applying tests/xcheck/icarus_rewrite.patch to a copy of $rtl_dir"
+    patch -s -d "$copy" -p2 < tests/xcheck/icarus_rewrite.patch > "$out/patch.log" 2>&1 ||
+      { cat "$out/patch.log"; fail "the Icarus rewrite does not apply to $rtl_dir (log $out/patch.log)"; }
+    scripts/rtl_equiv.sh --base-dir "$rtl_dir" --rtl "$copy" --out "$out/equiv" > "$out/equiv.log" 2>&1
     equiv_status=$?
     grep -E "^(rtl_equiv|PASS|FAIL)" "$out/equiv.log"
-    [ $equiv_status -eq 0 ] || fail "the Icarus forms in $rtl_dir are not proven equivalent to the synthesized forms (log $out/equiv.log)"
-    design=$(ls "$rtl_dir"/*.sv)
+    [ $equiv_status -eq 0 ] || fail "the rewritten copy is not proven equivalent to $rtl_dir (log $out/equiv.log)"
+    design=$(ls "$copy"/*.sv)
     ;;
   netlist)
     [ -f "$design_file" ] || fail "netlist $design_file not found"

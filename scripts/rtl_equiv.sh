@@ -2,9 +2,7 @@
 # RTL against RTL: prove that a change to rtl/ leaves the logic of every module unchanged
 #
 # The base is the RTL of a git revision (--base) or of a folder (--base-dir). Both versions are elaborated by
-# the synthesis front end (yosys read_slang, proc) with the hierarchy kept; --define MACRO elaborates the new
-# side with that macro defined (--define __ICARUS__ compares the branches that Icarus reads with those that
-# synthesis reads). A
+# the synthesis front end (yosys read_slang, proc) with the hierarchy kept. A
 # module whose elaborated text is the same in both needs no proof. Every other module is proven sequentially
 # equivalent with registers paired by name (equiv_make, equiv_simple, equiv_induct). The check fails when a
 # module is missing from one side, when a proof leaves a net unproven, and when any step cannot run.
@@ -19,7 +17,6 @@ base_dir=""
 rtl_dir=rtl
 out=build/rtl_equiv
 seq=4
-define=""
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -27,8 +24,7 @@ while [ $# -gt 0 ]; do
     --base-dir) base_dir=$2; shift 2 ;;
     --rtl) rtl_dir=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    --define) define=$2; shift 2 ;;
-    *) echo "usage: $0 --base GIT_REVISION | --base-dir FOLDER [--rtl FOLDER] [--define MACRO] [--out FOLDER]"; exit 2 ;;
+    *) echo "usage: $0 --base GIT_REVISION | --base-dir FOLDER [--rtl FOLDER] [--out FOLDER]"; exit 2 ;;
   esac
 done
 
@@ -63,19 +59,14 @@ ls "$rtl_dir"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl_dir"
 
 # Elaborate both
 elaborate() {
-  local folder=$1 name=$2 defines=${3:-}
+  local folder=$1 name=$2
   yosys -q -l "$out/$name.log" -p "read_liberty -lib $(echo $elaboration_libs);
-      read_slang --keep-hierarchy --ignore-assertions $defines --top grackle_dpd $(ls "$folder"/*.sv | tr '\n' ' ');
+      read_slang --keep-hierarchy --ignore-assertions --top grackle_dpd $(ls "$folder"/*.sv | tr '\n' ' ');
       proc; opt_clean; write_rtlil $out/$name.il; write_verilog -noattr $out/$name.v" > /dev/null 2>&1
 }
-new_defines=""
-if [ -n "$define" ]; then
-  [[ $define =~ ^[A-Za-z_][A-Za-z0-9_]*$ ]] || fail "macro name '$define' is not an identifier"
-  new_defines="-D $define"
-fi
-echo "rtl_equiv: elaborating $base and $rtl_dir${define:+ with $define defined}"
+echo "rtl_equiv: elaborating $base and $rtl_dir"
 elaborate "$out/base_rtl" base & base_job=$!
-elaborate "$rtl_dir" new "$new_defines" & new_job=$!
+elaborate "$rtl_dir" new & new_job=$!
 wait $base_job || fail "the base RTL does not elaborate (log $out/base.log)"
 wait $new_job || fail "$rtl_dir does not elaborate (log $out/new.log)"
 
