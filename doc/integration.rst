@@ -310,7 +310,8 @@ CI time                             34 minutes (2,057 s at commit 08c125e) again
 four-state reset simulation         Icarus compiles a copy of ``rtl/`` with three constructs rewritten
                                     (``tests/xcheck/icarus_rewrite.patch``), proven equivalent first; the
                                     rewrite is not in ``rtl/``, since its rebuild (r13) missed the clock-tree
-                                    limits
+                                    limits. Icarus forms under ```ifdef`` fail the sign-off's design check
+                                    (``rtl/tool_switches``)
 clock-tree step                     met on r12's placement (336/61 ps), missed on r13's (376/106 ps against
                                     350/80): sensitive to placement. Buffering tree wires of more than 40 ps
                                     before the SRAM taps gave 369/99 ps there; no fix in the flow yet

@@ -166,8 +166,10 @@ r12's flow (``5_2_route.log``)                        8        5.4           15.
 the default allocator                                 4        3.8           13.2
 M7 reservation obstructions removed (all 1,389)       4        3.9           13.1
 jemalloc (``LD_PRELOAD``)                             8        2.3           13.4       28.3
-glibc with ``MALLOC_ARENA_MAX=2``                     8        stopped in pin access, over 10 minutes
+glibc with ``MALLOC_ARENA_MAX=2``                     8        (stopped)
 ====================================================  =======  ============  =========  =========
+
+The probe with ``MALLOC_ARENA_MAX=2`` was stopped in pin access after more than 10 minutes.
 
 Each tenth of the first pass adds 9 to 11 GB whatever the thread count, the M7 obstructions and the allocator,
 so the memory is live data, not the allocator's waste. It rises to 31 GB by a fifth of the pass and slows after a
@@ -179,3 +181,36 @@ die's area, not the thread count, and none of the router's options (``help detai
 size. Four threads saved about 1.6 GB and jemalloc about 3 GB at the same point, so neither would bring r12's
 48.9 GB under 40 GB. A 48 GB machine needs swap for ``make route`` (r12 used at most 1.7 GB of it), and the aim
 stays open.
+
+Icarus forms inside ``rtl/``
+----------------------------
+
+A later attempt kept the synthesized logic of r12 and gave Icarus its own forms of the two constructs under
+```ifdef __ICARUS__`` (commit 4df0f4c). Synthesis read the same logic: every module elaborated to the same text
+as at 4fa7306, ``1_synth.odb`` was byte-identical to r12's (sha1 ``c805487f40f9``), and a clean ``make signoff``
+at that commit reproduced r12's stage hashes through resized placement (``743b2c74``) before it was stopped.
+Icarus then compiled ``rtl/`` itself, and the direct and elaborated reset simulations passed. The sign-off
+command refuses such code. ``signoff run --release`` on a build of that commit gave::
+
+   FAIL  design       13 of 14 items passed
+           fail rtl/tool_switches: 3 places where one tool reads other code than another, assertions aside:
+           rtl/basis_gen.sv:40 `ifdef __ICARUS__, rtl/cg_solver.sv:95 `ifdef __ICARUS__, rtl/cg_solver.sv:1669 `ifdef __ICARUS__
+
+so the commit was taken back and ``rtl/`` is r12's again. Forms that both tools read were then tried against
+the RTL of 4fa7306 with ``scripts/rtl_equiv.sh`` (elaborated text compared module by module):
+
+=============================================================  ==================================================
+form                                                           elaborated by the synthesis front end
+=============================================================  ==================================================
+``basis_gen``: each row written through a 4-bit variable        same text as 4fa7306 (Icarus compiles it)
+local to the loop, and read through another
+``basis_gen``: rows written from a ``generate`` loop            changed: processes reordered
+``basis_gen``: read through a module-level variable             changed: one extra wire
+``cg_solver``: table filled in a 32-entry array local to the     changed: 32 connections in another order, no
+``always_ff`` that reads it, by the formula or a function       cell changed (Icarus compiles it)
+``cg_solver``: table as a variable with ``generate`` drivers    changed: cells reordered
+=============================================================  ==================================================
+
+Whether the local-array form of ``cg_solver`` synthesizes to r12's database was not settled: its synthesis
+runs were started, but no rebuild or sign-off of it fits before this record was written. A form that changes
+the synthesized netlist needs the clock-tree step to meet on a new placement, which r13 showed it may not.

@@ -35,7 +35,10 @@ serves the four-state reset simulation as a patch (`runs/r13_icarus_rewrite.rst`
 placement and not on r13's: it is sensitive to placement. Buffering tree wires of more than 40 ps after the
 builder looked like a cure in trials of the builder alone, but in the whole tree stage it took r13's clk_tx
 tree only from 376/106 to 369/99 ps, since the SRAM taps then lengthen upper tree nets; the tree step and the
-rewrite wait for the next clean rebuild.
+rewrite wait for the next clean rebuild. Icarus forms kept inside `rtl/` under `` `ifdef __ICARUS__ ``, which left the
+synthesized database byte-identical to r12's, are refused by the sign-off command's design check
+(`rtl/tool_switches`), so they were taken back; the forms that both tools read and that were tried are listed in
+the r13 record.
 
 The figures below come from run r12, one `make signoff` from an empty build folder whose sources are those of
 commit 4fa7306 (its record, `runs/r12_clean_signoff.rst`, says how the run met that commit). Later commits leave
