@@ -211,6 +211,8 @@ local to the loop, and read through another
 ``cg_solver``: table as a variable with ``generate`` drivers    changed: cells reordered
 =============================================================  ==================================================
 
-Whether the local-array form of ``cg_solver`` synthesizes to r12's database was not settled: its synthesis
-runs were started, but no rebuild or sign-off of it fits before this record was written. A form that changes
-the synthesized netlist needs the clock-tree step to meet on a new placement, which r13 showed it may not.
+The local-array form of ``cg_solver``, with the same-text form of ``basis_gen`` and the row-by-row copies of
+``pipelined_multiplier``, does not synthesize to r12's database: ``make synth`` gave 153,369 cells with the
+formula and 153,224 with the function, against r12's 153,018, so a small change of order in the elaborated
+design already moves synthesis. Such a form needs a new placement on which the clock-tree step meets, which r13
+showed it may not, and its rebuild was not run.
