@@ -61,7 +61,7 @@ $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS),$(DONT_USE))
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS) FORCE
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(PLACE_INPUTS),$(DONT_USE))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(PLACE_INPUTS),$(DONT_USE) $(GLOBAL_PLACEMENT))
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb $(CTS_INPUTS) FORCE
 	$(call stamp,$(RESULTS)/3_place.odb $(CTS_INPUTS),$(DONT_USE))
@@ -84,6 +84,12 @@ $(STAMPS)/gds: $(RESULTS)/6_final.odb FORCE
 $(STAMPS)/views: $(RESULTS)/6_final.gds $(VIEWS_INPUTS) FORCE
 	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(VIEWS_INPUTS))
 
+# Global placement is timing driven. GLOBAL_PLACEMENT=untimed leaves its timing passes out (4 minutes against 20
+# at r12's size), for CI, whose checks of the placement don't depend on timing. The setting is part of the
+# placement stamp, so a change of it places the block again.
+GLOBAL_PLACEMENT ?= timed
+UNTIMED_PLACEMENT = $(if $(filter untimed,$(GLOBAL_PLACEMENT)),GLOBAL_PLACEMENT_ARGS=)
+
 # Stages
 # The synthesized netlist is the first to meet the SDC. OpenSTA only warns about a name that matches nothing,
 # so the stage fails on any such warning.
@@ -96,7 +102,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(UNTIMED_PLACEMENT) do-place
 
 # The clock tree step also repairs setup and hold at both corners, once the SRAM clock pins are on the tree,
 # and then hold in shift mode
@@ -165,7 +171,7 @@ PLACED = $(RESULTS)/$(if $(filter global,$(PLACEMENT)),3_3_place_gp,3_place).odb
 # Global placement alone, for CI. The scan stitch runs at its end, so the chains exist there. It shares the
 # placement stamp, so a change to the placement inputs runs it again, and make place still runs every step.
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(UNTIMED_PLACEMENT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 global-place: $(RESULTS)/3_3_place_gp.odb
 
@@ -176,7 +182,8 @@ check-floorplan:
 early:
 	signoff run signoff/grackle_dpd.toml --early $(PLACED) --out $(BUILD)/signoff/early
 
-ci: global-place
+ci:
+	$(MAKE) --no-print-directory GLOBAL_PLACEMENT=untimed global-place
 	$(MAKE) --no-print-directory PLACEMENT=global check-floorplan early scanshift
 
 .PHONY: global-place

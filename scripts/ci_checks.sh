@@ -79,7 +79,9 @@ check_rejects_bad_floorplan() {
 }
 
 # Run the flow through global placement while the checks of the sources run
-start_step "flow to global placement" "$build/ci/flow.log" make global-place
+# It leaves out the timing-driven passes, which take three quarters of the flow's time here and which none of
+# the checks below needs.
+start_step "flow to global placement" "$build/ci/flow.log" make global-place GLOBAL_PLACEMENT=untimed
 
 step "reference model" python3 -m pytest -q tests/test_model.py
 step "unit: wrappers and captures" bash tests/unit/capture/run.sh
