@@ -306,7 +306,9 @@ detailed-route memory               48.9 GB peak at eight threads; a 48 GB machi
                                     eight threads alike, which points to the die's area; no router option
                                     or flow setting tried brings it under the aim of 40 GB
                                     (``runs/r13_icarus_rewrite.rst``)
-CI time                             34 minutes (2,057 s at commit 08c125e) against an aim of 20
+CI time                             16 minutes (950 s) on a clean clone of commit a53b31d, with global
+                                    placement untimed in CI; the CI service's own time for it is not
+                                    known yet (it timed 34 minutes with the timing-driven passes)
 four-state reset simulation         Icarus compiles a copy of ``rtl/`` with three constructs rewritten
                                     (``tests/xcheck/icarus_rewrite.patch``), proven equivalent first; the
                                     rewrite is not in ``rtl/``, since its rebuild (r13) missed the clock-tree

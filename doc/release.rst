@@ -30,7 +30,7 @@ What is open
 
 Nothing is open against the sign-off: ``signoff/pending`` is empty. What the block leaves open is listed at the
 end of :doc:`integration`: detailed routing peaks at 48.9 GB, so a 48 GB machine needs swap for ``make route``;
-CI takes 34 minutes against an aim of 20; the four-state reset simulation reads the RTL as Yosys elaborates it,
+CI took 34 minutes against an aim of 20; the four-state reset simulation reads the RTL as Yosys elaborates it,
 not ``rtl/`` in Icarus; seven mutant survivors stand with their reasons in :doc:`verification`; the SRAM models
 are typical only, so figures that rest on SRAM paths are estimates; and the own-check self-test sees the TT hold
 check fail on its damaged copy for a reason other than the one it expects (``runs/r12_clean_signoff.rst``).
@@ -45,3 +45,7 @@ A rewrite of three RTL files that lets Icarus compile them was proven equivalent
 seen to fail on damaged parasitics with hold violations (worst -36.6 ps), which its damaged database does not
 show. Detailed routing's memory was probed: its first pass grows by 9 to 11 GB a tenth at four or eight threads
 alike.
+
+CI's global placement now leaves out the timing-driven passes (``GLOBAL_PLACEMENT=untimed``), and ``.ci/run``
+took 950 s on a clean clone of commit a53b31d. ``make place`` and ``make signoff`` still place with timing, so
+the block and its figures are unchanged.

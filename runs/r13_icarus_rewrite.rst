@@ -209,10 +209,19 @@ local to the loop, and read through another
 ``cg_solver``: table filled in a 32-entry array local to the     changed: 32 connections in another order, no
 ``always_ff`` that reads it, by the formula or a function       cell changed (Icarus compiles it)
 ``cg_solver``: table as a variable with ``generate`` drivers    changed: cells reordered
+``cg_solver``: table type ``logic [0:31][15:0]`` (packed)      same text as 4fa7306 (all 85 modules, with the
+                                                                same-text form of ``basis_gen``); Icarus 13
+                                                                aborts on it (``netmisc.cc:1860: failed
+                                                                assertion packed_dims.size() == 1``), as on any
+                                                                read of a packed parameter with two dimensions
+``cg_solver``: the packed table as a ``const`` variable         changed: one wire more that holds the table
+                                                                (Icarus compiles it)
 =============================================================  ==================================================
 
 The local-array form of ``cg_solver``, with the same-text form of ``basis_gen`` and the row-by-row copies of
 ``pipelined_multiplier``, does not synthesize to r12's database: ``make synth`` gave 153,369 cells with the
 formula and 153,224 with the function, against r12's 153,018, so a small change of order in the elaborated
-design already moves synthesis. Such a form needs a new placement on which the clock-tree step meets, which r13
-showed it may not, and its rebuild was not run.
+design already moves synthesis. The ``const`` form, with the same-text forms of ``basis_gen`` and
+``pipelined_multiplier``, gave 152,797 cell instances in ``1_2_yosys.v`` against 153,009 in r12's, counted
+alike; its canonicalized design already differs from r12's. Such a form needs a new placement on which the
+clock-tree step meets, which r13 showed it may not, and its rebuild was not run.

@@ -26,7 +26,7 @@ at every corner in both modes without post-route repair: the repairs before rout
 and a 20% slew and load margin, and placement is timing driven. The clock-tree step roots each gated tree at its
 clock gate and corrects each SRAM's clock lead by measurement, which brought clk_tx to 336 ps of insertion
 against 350 ps. What stays open is listed at the end of `doc/integration.rst`: above all, detailed routing
-peaks at 48.9 GB, so a 48 GB machine needs swap, and CI takes 34 minutes against an aim of 20.
+peaks at 48.9 GB, so a 48 GB machine needs swap.
 
 Run r13 rebuilt the block from a rewrite of three RTL files that lets Icarus compile them, proven equivalent to
 `rtl/` module by module. Its placement met as r12's did, but its clock tree missed the own check's limits
@@ -42,8 +42,9 @@ the r13 record.
 
 The figures below come from run r12, one `make signoff` from an empty build folder whose sources are those of
 commit 4fa7306 (its record, `runs/r12_clean_signoff.rst`, says how the run met that commit). Later commits leave
-`rtl/`, `flow/`, `constraints/`, `signoff/`, the `Makefile` and `design.json` as they were at 4fa7306 and change
-tests, check scripts and documents only. The RTL is frozen at commit 2832fd0, with the die outline fixed at
+`rtl/`, `flow/`, `constraints/`, `signoff/` and `design.json` as they were at 4fa7306 and change tests, check
+scripts and documents, and in the `Makefile` only the switch `GLOBAL_PLACEMENT`, whose default (timed) is the
+placement that r12 ran. The RTL is frozen at commit 2832fd0, with the die outline fixed at
 266.652 x 213.300 um (56,876.9 um2) in `flow/freeze_outline.txt` and in the locked limits. A later RTL change
 needs a reason from a report, a review or a failing test.
 
@@ -69,7 +70,7 @@ needs a reason from a report, a review or a failing test.
 | static IR drop | 3% per rail | 1.22% (8.5 mV) | r12 sign-off |
 | M7 reservation, supply layers | one M7 track in three free; M8 and M9 supply | met | r12, `make own-checks` |
 | RTL comparison (sign-off `rtl`) | passes | passed | r12 sign-off |
-| continuous integration time | 20 minutes | 34 minutes (2,057 s); 33 minutes (1,960 s); 29 minutes (1,724 s) | `.ci/run` at commit 08c125e, timed by the CI service; `.ci/run` on clean clones of commits 06b2c2e and ca123e6 with an empty HOME |
+| continuous integration time | 20 minutes | 16 minutes (950 s), global placement without its timing passes; before that 34 minutes (2,057 s) with them | `.ci/run` on a clean clone of commit a53b31d with an empty HOME; `.ci/run` at commit 08c125e, timed by the CI service |
 | detailed-route memory | fits the machine | 48.9 GB peak at 8 threads; the first pass grows by 9 to 11 GB a tenth at 4 or 8 threads alike | r12; probes on r12's database (r13 record) |
 
 ## Using it
@@ -83,7 +84,7 @@ growing alike at four and eight threads), so give a machine of 48 GB some swap b
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, as `.ci/run` calls them (29 to 34 minutes, see below) |
+| `make test` | the continuous-integration checks, as `.ci/run` calls them (about 16 minutes, see below) |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage runs again when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
@@ -101,15 +102,16 @@ The scan stitch runs at the end of global placement, so the floorplan and scan c
 (`make check-floorplan PLACEMENT=global`), the same check on a damaged copy, the scan shift simulation and
 `signoff run --early` then judge that database. CI fails on a constraint that names nothing (synthesis stage and
 `--early`), an unconstrained endpoint (`--early`), an illegal macro (floorplan stage and floorplan check) and an
-unconnected supply pin (floorplan stage and floorplan check). `.ci/run` on a clean checkout of commit 08c125e,
-with timing-driven global placement, took 2,057 s (34 minutes) against the specification's aim of 20 minutes, as
-the continuous-integration service timed it. An earlier run with four threads on four busy cores, at commit
-f142b15 before placement became timing driven, took 43 minutes: the flow 35 (synthesis 18), the checks of the
-sources 37 (mutants 31) in parallel with it, and the checks of the placement another 6. On a clean clone of
-commit 06b2c2e with an empty HOME, `.ci/run` took 1,960 s: the flow to global placement 1,825 s of it (synthesis
-7 minutes, timing-driven global placement 20), with the checks of the sources beside it, and the checks of the
-placement another 2 minutes. The same on commit ca123e6 took 1,724 s, the flow 1,606 s of it. The aim is not met
-while CI synthesizes and places the whole block.
+unconnected supply pin (floorplan stage and floorplan check).
+
+CI places with `GLOBAL_PLACEMENT=untimed`, which leaves out the timing-driven passes of global placement, so its
+database is not the one that `make place` builds. None of CI's checks of the placement judges timing, and the
+passes took 20 of the flow's 27 minutes. On a clean clone of commit a53b31d with an empty HOME, `.ci/run` took
+950 s (16 minutes): the flow to global placement 786 s (global placement 237 s, 137 s of it in buffering the
+high-fanout nets), the checks of the sources beside it (mutants 335 s), and the checks of the placement another
+163 s. With the timing-driven passes, `.ci/run` at commit 08c125e took 2,057 s (34 minutes) as the
+continuous-integration service timed it, and 1,724 s on a clean clone of commit ca123e6. The service's time for
+the untimed placement is not known yet.
 
 ## Documents
 
