@@ -224,4 +224,14 @@ formula and 153,224 with the function, against r12's 153,018, so a small change 
 design already moves synthesis. The ``const`` form, with the same-text forms of ``basis_gen`` and
 ``pipelined_multiplier``, gave 152,797 cell instances in ``1_2_yosys.v`` against 153,009 in r12's, counted
 alike; its canonicalized design already differs from r12's. Such a form needs a new placement on which the
-clock-tree step meets, which r13 showed it may not, and its rebuild was not run.
+clock-tree step meets, which r13 showed it may not.
+
+The ``const`` form was built through the clock-tree step (``make cts`` at commit 9128427 with the three files
+replaced, seven threads on cores 8 to 14). Placement ended at +18.3 ps of setup slack at SS (r12: +22.4 ps), and
+the own clock-tree check on its ``4_cts.odb`` failed on insertion alone::
+
+   clock_tree: clk_tx   18710 sinks  insertion  352.2 ps  skew   71.7 ps insertion over
+   clock_tree:         latest u_ref_capture.raw_wdata[13]$_SDFF_PN0_/CLK, earliest u_sub_ref.u_macro/clk
+   FAIL clock_tree: clk_tx insertion; clk_tx 352/72, clk_orx 213/40, clk_ctl 170/33, SRAM lead 30 ps (insertion/skew limits 350.0/80.0, lead 40.0)
+
+That is 2.2 ps over the limit, against r13's 26 ps. The build was not routed, and ``rtl/`` stays that of r12.
