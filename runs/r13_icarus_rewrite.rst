@@ -234,4 +234,7 @@ the own clock-tree check on its ``4_cts.odb`` failed on insertion alone::
    clock_tree:         latest u_ref_capture.raw_wdata[13]$_SDFF_PN0_/CLK, earliest u_sub_ref.u_macro/clk
    FAIL clock_tree: clk_tx insertion; clk_tx 352/72, clk_orx 213/40, clk_ctl 170/33, SRAM lead 30 ps (insertion/skew limits 350.0/80.0, lead 40.0)
 
-That is 2.2 ps over the limit, against r13's 26 ps. The build was not routed, and ``rtl/`` stays that of r12.
+That is 2.2 ps over the limit, against r13's 26 ps. The latest sink hangs on leaf buffer
+``clkbuf_leaf_168_clk_tx_root_regs``, whose input wire from the level above takes 62.4 ps at SS with a slew of
+191 ps (``report_checks -format full_clock_expanded``), the same kind of long tree wire that r13's trials of
+wire buffering addressed. The build was not routed, and ``rtl/`` stays that of r12.
