@@ -49,3 +49,7 @@ alike.
 CI's global placement now leaves out the timing-driven passes (``GLOBAL_PLACEMENT=untimed``), and ``.ci/run``
 took 950 s on a clean clone of commit a53b31d. ``make place`` and ``make signoff`` still place with timing, so
 the block and its figures are unchanged.
+
+Run r14, one ``make signoff`` in a fresh checkout of commit 9128427 with an empty build folder, rebuilt the
+block of release 1.0: the same final DEF, netlist and parasitics, the same sign-off figures and verdict
+(``SIGNOFF PASS grackle_dpd: 28 passed``) and every own check passing (``runs/r14_reproduction.rst``).

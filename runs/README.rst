@@ -24,7 +24,8 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r11_routed_margins`           GDS            +21.4     0.00      +3.3       0         0    22,531
 :doc:`r12_clean_signoff`            signed off     +30.5     0.00      +8.7       0         0    22,556
 :doc:`r13_icarus_rewrite`           global route   +21.3     0.00      -14.7      0              21,102
+:doc:`r14_reproduction`             signed off     +30.5     0.00      +8.7       0         0    22,556
 ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 ``signoff.csv`` holds the figures of r12's sign-off run (``signoff run --record`` from ``make signoff``, sources
-of commit 4fa7306).
+of commit 4fa7306). Run r14, the same at commit 9128427, rewrote it unchanged.

@@ -44,7 +44,10 @@ The figures below come from run r12, one `make signoff` from an empty build fold
 commit 4fa7306 (its record, `runs/r12_clean_signoff.rst`, says how the run met that commit). Later commits leave
 `rtl/`, `flow/`, `constraints/`, `signoff/` and `design.json` as they were at 4fa7306 and change tests, check
 scripts and documents, and in the `Makefile` only the switch `GLOBAL_PLACEMENT`, whose default (timed) is the
-placement that r12 ran. The RTL is frozen at commit 2832fd0, with the die outline fixed at
+placement that r12 ran. Run r14, one `make signoff` in a fresh checkout of commit 9128427 with an empty build
+folder, rebuilt the same block: the same final DEF, netlist and parasitics, a GDS that differs only in its
+dates, `SIGNOFF PASS grackle_dpd: 28 passed`, the same sign-off figures and every own check passing with the
+same figures (`runs/r14_reproduction.rst`). The RTL is frozen at commit 2832fd0, with the die outline fixed at
 266.652 x 213.300 um (56,876.9 um2) in `flow/freeze_outline.txt` and in the locked limits. A later RTL change
 needs a reason from a report, a review or a failing test.
 
