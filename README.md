@@ -38,7 +38,8 @@ tree only from 376/106 to 369/99 ps, since the SRAM taps then lengthen upper tre
 rewrite wait for the next clean rebuild. Icarus forms kept inside `rtl/` under `` `ifdef __ICARUS__ ``, which left the
 synthesized database byte-identical to r12's, are refused by the sign-off command's design check
 (`rtl/tool_switches`), so they were taken back; the forms that both tools read and that were tried are listed in
-the r13 record.
+the r13 record. The nearest, the seed table as a packed `const` variable, synthesizes to a slightly different
+netlist whose clock tree came out 2.2 ps over the insertion limit in a build to the tree step; it was not routed.
 
 The figures below come from run r12, one `make signoff` from an empty build folder whose sources are those of
 commit 4fa7306 (its record, `runs/r12_clean_signoff.rst`, says how the run met that commit). Later commits leave
