@@ -49,7 +49,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk $(CONSTRAINTS) flow/outline
 PLACE_INPUTS := flow/config.mk flow/place.mk $(CONSTRAINTS) flow/pins.tcl flow/place_prepare.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place.tcl flow/report_place.tcl
 CTS_INPUTS := flow/config.mk flow/cts.mk $(CONSTRAINTS) flow/clock_prepare.tcl flow/clock_repair.tcl flow/shift_hold.tcl
 GRT_INPUTS := flow/config.mk flow/route.mk flow/route_prepare.tcl flow/route_antennas.tcl
-ROUTE_INPUTS := flow/config.mk flow/route.mk
+ROUTE_INPUTS := flow/config.mk flow/route.mk flow/route_gcells.tcl flow/route_gcells_restore.tcl
 ROUTE_REPAIR_INPUTS := flow/config.mk flow/route.mk flow/route_repair.tcl $(CONSTRAINTS)
 FINISH_INPUTS := flow/config.mk flow/finish.mk flow/final_prepare.tcl flow/final_timing.tcl
 VIEWS_INPUTS := flow/config.mk flow/finish.mk flow/views.tcl $(CONSTRAINTS) $(RESULTS)/6_final.spef
@@ -70,7 +70,7 @@ $(STAMPS)/grt: $(RESULTS)/4_cts.odb $(GRT_INPUTS) FORCE
 	$(call stamp,$(RESULTS)/4_cts.odb $(GRT_INPUTS),$(DONT_USE))
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS),$(DONT_USE))
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS),$(DONT_USE) gcells=$(DETAIL_ROUTE_GCELLS))
 
 $(STAMPS)/route_repair: $(RESULTS)/5_2_route_drt.odb $(ROUTE_REPAIR_INPUTS) FORCE
 	$(call stamp,$(RESULTS)/5_2_route_drt.odb $(ROUTE_REPAIR_INPUTS),$(DONT_USE))
@@ -83,6 +83,11 @@ $(STAMPS)/gds: $(RESULTS)/6_final.odb FORCE
 
 $(STAMPS)/views: $(RESULTS)/6_final.gds $(VIEWS_INPUTS) FORCE
 	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(VIEWS_INPUTS))
+
+# Detailed routing uses the global router's gcell grid. DETAIL_ROUTE_GCELLS=2 routes on gcells twice as wide and
+# tall, which cuts the router's peak memory (run r15); the setting is part of the route stamp.
+DETAIL_ROUTE_GCELLS ?= 1
+export DETAIL_ROUTE_GCELLS
 
 # Global placement is timing driven. GLOBAL_PLACEMENT=untimed leaves its timing passes out (4 minutes against 20
 # at r12's size), for CI, whose checks of the placement don't depend on timing. The setting is part of the
@@ -113,9 +118,11 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 
-# Detailed routing keeps its database apart, so that the post-route repair can start again without it
+# Detailed routing keeps its database apart, so that the post-route repair can start again without it.
+# Its hooks set the gcell grid of DETAIL_ROUTE_GCELLS and put the global router's back afterwards.
 $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_gcells.tcl \
+		POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_gcells_restore.tcl do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route_repair
