@@ -301,14 +301,11 @@ None of these stands in the way of sign-off; each is what the block leaves open 
 ==================================  ==========================================================================
 item                                state
 ==================================  ==========================================================================
-detailed-route memory               48.9 GB peak at eight threads; a 48 GB machine needs swap for
-                                    ``make route``. The first pass grows by 9 to 11 GB a tenth at four or
-                                    eight threads alike, which points to the die's area; no router option
-                                    or flow setting tried brings it under the aim of 40 GB
-                                    (``runs/r13_icarus_rewrite.rst``)
-CI time                             16 minutes (950 s) on a clean clone of commit a53b31d, with global
-                                    placement untimed in CI; the CI service's own time for it is not
-                                    known yet (it timed 34 minutes with the timing-driven passes)
+detailed-route memory               48.9 GB peak at eight threads on the global router's gcells (r12's
+                                    routing); a 48 GB machine needs swap for ``make route``.
+                                    ``DETAIL_ROUTE_GCELLS=2`` peaked at 28.5 GB without swap (run r15,
+                                    ``runs/r15_router_memory.rst``), with another routing of the same
+                                    global route, which signed off too
 four-state reset simulation         Icarus compiles a copy of ``rtl/`` with three constructs rewritten
                                     (``tests/xcheck/icarus_rewrite.patch``), proven equivalent first; the
                                     rewrite is not in ``rtl/``, since its rebuild (r13) missed the clock-tree

@@ -46,9 +46,14 @@ seen to fail on damaged parasitics with hold violations (worst -36.6 ps), which 
 show. Detailed routing's memory was probed: its first pass grows by 9 to 11 GB a tenth at four or eight threads
 alike.
 
-CI's global placement now leaves out the timing-driven passes (``GLOBAL_PLACEMENT=untimed``), and ``.ci/run``
-took 950 s on a clean clone of commit a53b31d. ``make place`` and ``make signoff`` still place with timing, so
-the block and its figures are unchanged.
+CI's global placement now leaves out the timing-driven passes (``GLOBAL_PLACEMENT=untimed``), and ``.ci/run`` took
+950 s on a clean clone of commit a53b31d and 996 s at commit d2dc1d2 as the CI service timed it. ``make place``
+and ``make signoff`` still place with timing, so the block and its figures are unchanged.
+
+``DETAIL_ROUTE_GCELLS=2`` routes on gcells twice as wide and tall, which cut detailed routing's peak from 48.9 GB
+to 28.5 GB without swap. Run r15 routed release 1.0's global-routed block that way: SIGNOFF PASS grackle_dpd: 29
+passed, own checks: 0 of 8 did not pass (``runs/r15_router_memory.rst``). Release 1.0 keeps r12's routing; the
+default of the switch leaves the flow's gcell grid as it is.
 
 Run r14, one ``make signoff`` in a fresh checkout of commit 9128427 with an empty build folder, rebuilt the
 block of release 1.0: the same final DEF, netlist and parasitics, the same sign-off figures and verdict

@@ -25,7 +25,9 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r12_clean_signoff`            signed off     +30.5     0.00      +8.7       0         0    22,556
 :doc:`r13_icarus_rewrite`           global route   +21.3     0.00      -14.7      0              21,102
 :doc:`r14_reproduction`             signed off     +30.5     0.00      +8.7       0         0    22,556
+:doc:`r15_router_memory`            signed off     +25.7     0.00      +8.6       0         0    22,556
 ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 ``signoff.csv`` holds the figures of r12's sign-off run (``signoff run --record`` from ``make signoff``, sources
-of commit 4fa7306). Run r14, the same at commit 9128427, rewrote it unchanged.
+of commit 4fa7306). Run r14, the same at commit 9128427, rewrote it unchanged. Run r15 routed r12's global-routed
+block on coarser gcells and did not write it.

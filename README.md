@@ -25,8 +25,14 @@ The flow takes the design to a routed GDS with no router violations, and the rou
 at every corner in both modes without post-route repair: the repairs before routing carry a 30 ps setup margin
 and a 20% slew and load margin, and placement is timing driven. The clock-tree step roots each gated tree at its
 clock gate and corrects each SRAM's clock lead by measurement, which brought clk_tx to 336 ps of insertion
-against 350 ps. What stays open is listed at the end of `doc/integration.rst`: above all, detailed routing
-peaks at 48.9 GB, so a 48 GB machine needs swap.
+against 350 ps. What stays open is listed at the end of `doc/integration.rst`.
+
+Detailed routing peaks at 48.9 GB on the global router's gcells, as r12 ran it, so a 48 GB machine needs swap
+for it. The router's memory grows with its number of workers, and `DETAIL_ROUTE_GCELLS=2` on each `make` call
+routes on gcells twice as wide and tall, with four times fewer workers. Run r15 routed r12's global-routed block
+that way with a peak of 28.5 GB and no swap, and its sign-off passed (`SIGNOFF PASS grackle_dpd: 29 passed`, own
+checks: 0 of 8 did not pass; `runs/r15_router_memory.rst`). The default stays the routing of r12, whose figures
+the table gives.
 
 Run r13 rebuilt the block from a rewrite of three RTL files that lets Icarus compile them, proven equivalent to
 `rtl/` module by module. Its placement met as r12's did, but its clock tree missed the own check's limits
@@ -45,12 +51,14 @@ The figures below come from run r12, one `make signoff` from an empty build fold
 commit 4fa7306 (its record, `runs/r12_clean_signoff.rst`, says how the run met that commit). Later commits leave
 `rtl/`, `flow/`, `constraints/`, `signoff/` and `design.json` as they were at 4fa7306 and change tests, check
 scripts and documents, and in the `Makefile` only the switch `GLOBAL_PLACEMENT`, whose default (timed) is the
-placement that r12 ran. Run r14, one `make signoff` in a fresh checkout of commit 9128427 with an empty build
-folder, rebuilt the same block: the same final DEF, netlist and parasitics, a GDS that differs only in its
-dates, `SIGNOFF PASS grackle_dpd: 28 passed`, the same sign-off figures and every own check passing with the
-same figures (`runs/r14_reproduction.rst`). The RTL is frozen at commit 2832fd0, with the die outline fixed at
-266.652 x 213.300 um (56,876.9 um2) in `flow/freeze_outline.txt` and in the locked limits. A later RTL change
-needs a reason from a report, a review or a failing test.
+placement that r12 ran, and the switch `DETAIL_ROUTE_GCELLS` with two hook files in `flow/`, whose default (1)
+leaves the gcell grid as it is (the block was not rebuilt at that default after the hooks were added). Run r14,
+one `make signoff` in a fresh checkout of commit 9128427 with an empty build folder, rebuilt the same block: the
+same final DEF, netlist and parasitics, a GDS that differs only in its dates, `SIGNOFF PASS grackle_dpd: 28
+passed`, the same sign-off figures and every own check passing with the same figures
+(`runs/r14_reproduction.rst`). The RTL is frozen at commit 2832fd0, with the die outline fixed at 266.652 x
+213.300 um (56,876.9 um2) in `flow/freeze_outline.txt` and in the locked limits. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -74,8 +82,8 @@ needs a reason from a report, a review or a failing test.
 | static IR drop | 3% per rail | 1.22% (8.5 mV) | r12 sign-off |
 | M7 reservation, supply layers | one M7 track in three free; M8 and M9 supply | met | r12, `make own-checks` |
 | RTL comparison (sign-off `rtl`) | passes | passed | r12 sign-off |
-| continuous integration time | 20 minutes | 16 minutes (950 s), global placement without its timing passes; before that 34 minutes (2,057 s) with them | `.ci/run` on a clean clone of commit a53b31d with an empty HOME; `.ci/run` at commit 08c125e, timed by the CI service |
-| detailed-route memory | fits the machine | 48.9 GB peak at 8 threads; the first pass grows by 9 to 11 GB a tenth at 4 or 8 threads alike | r12; probes on r12's database (r13 record) |
+| continuous integration time | 20 minutes | 17 minutes (996 s), global placement without its timing passes; before that 34 minutes (2,057 s) with them | `.ci/run` at commit d2dc1d2 and at commit 08c125e, timed by the CI service |
+| detailed-route memory | under 40 GB at the pinned thread count, without swap | 48.9 GB peak at 8 threads on the global router's gcells; 28.5 GB and no swap with `DETAIL_ROUTE_GCELLS=2` | r12; r15 |
 
 ## Using it
 
@@ -83,12 +91,13 @@ You need the machine's `signoff` command, which is the project's sign-off: only 
 design off. You also need OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 `read_slang`, Verilator, Icarus Verilog, OpenROAD, KLayout's Python module, Python 3 with NumPy, PyYAML and
 pytest, and `patch` (`.ci/run` installs the last four where they are missing). Detailed routing needs about 49 GB
-of memory at its peak (r07, r08, r11 and r12, at eight or twelve threads alike; probes show its first pass
-growing alike at four and eight threads), so give a machine of 48 GB some swap before `make route`.
+of memory at its peak (r07, r08, r11 and r12, at eight or twelve threads alike), so give a machine of 48 GB some
+swap before `make route`, or route with `DETAIL_ROUTE_GCELLS=2` on every `make` call (28.5 GB in r15), which
+gives another routing than r12's.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, as `.ci/run` calls them (about 16 minutes, see below) |
+| `make test` | the continuous-integration checks, as `.ci/run` calls them (about 17 minutes, see below) |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage runs again when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
@@ -110,12 +119,12 @@ unconnected supply pin (floorplan stage and floorplan check).
 
 CI places with `GLOBAL_PLACEMENT=untimed`, which leaves out the timing-driven passes of global placement, so its
 database is not the one that `make place` builds. None of CI's checks of the placement judges timing, and the
-passes took 20 of the flow's 27 minutes. On a clean clone of commit a53b31d with an empty HOME, `.ci/run` took
-950 s (16 minutes): the flow to global placement 786 s (global placement 237 s, 137 s of it in buffering the
+passes took 20 of the flow's 27 minutes. On a clean clone of commit a53b31d with an empty HOME, `.ci/run` took 950
+s (16 minutes): the flow to global placement 786 s (global placement 237 s, 137 s of it in buffering the
 high-fanout nets), the checks of the sources beside it (mutants 335 s), and the checks of the placement another
-163 s. With the timing-driven passes, `.ci/run` at commit 08c125e took 2,057 s (34 minutes) as the
-continuous-integration service timed it, and 1,724 s on a clean clone of commit ca123e6. The service's time for
-the untimed placement is not known yet.
+163 s. The continuous-integration service timed `.ci/run` at commit d2dc1d2, with the untimed placement, at 996 s
+(17 minutes). With the timing-driven passes, `.ci/run` at commit 08c125e took 2,057 s (34 minutes) as the service
+timed it, and 1,724 s on a clean clone of commit ca123e6.
 
 ## Documents
 
