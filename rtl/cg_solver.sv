@@ -1785,16 +1785,19 @@ module cg_solver (
     assign record_address = VEC_RECORD + 7'(16 * subband) + 7'(iteration - 4'd1);
     assign record_data    = {31'd0, stopped, {4{rr_exponent[11]}}, rr_exponent, rr_mantissa};
 
+    // Only the strobe takes the reset. The index and value load from registers at every edge, so at the edge
+    // at which a reset falls they hold a whole coefficient or zero, never a partly cleared one.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             coef_valid <= 1'b0;
-            coef_index <= '0;
-            coef_value <= '0;
         end else begin
             coef_valid <= final_write;
-            coef_index <= final_write ? 7'(20 * subband) + 7'(update_term) : 7'd0;
-            coef_value <= final_write ? update_data : 64'd0;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        coef_index <= final_write ? 7'(20 * subband) + 7'(update_term) : 7'd0;
+        coef_value <= final_write ? update_data : 64'd0;
     end
 
     assign solve_stopped = stopped;

@@ -3,6 +3,7 @@
 module ctl_framer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        tx_rst_n,
   input  logic [31:0] pkt_in_data,
   input  logic        pkt_in_valid,
@@ -103,11 +104,12 @@ module ctl_framer (
   assign fifo_write_enable = pop;
   assign fifo_write_data   = skid_q[head_q];
 
-  // Offer ready only when the words that may still arrive fit
+  // Offer ready only when the words that may still arrive fit. The port register takes rst_ctl_n from the copy
+  // that asserts on a clock edge, so that the reset never reaches its D pin between edges.
   assign ready_next = pkt_in_ready ? (count_next <= 2'd1) : (count_next <= 2'd2);
 
   always_ff @(posedge clk) begin
-    if (!side_rst_n) begin
+    if (!port_rst_n || !tx_rst_n) begin
       pkt_in_ready <= 1'b0;
     end else begin
       pkt_in_ready <= ready_next;

@@ -3,6 +3,7 @@
 module ctl_link (
   input  logic         clk_ctl,
   input  logic         ctl_rst_n,
+  input  logic         ctl_port_rst_n,
   input  logic         ctl_tx_rst_n,
   input  logic [31:0]  pkt_in_data,
   input  logic         pkt_in_valid,
@@ -83,6 +84,7 @@ module ctl_link (
   ctl_framer u_framer (
     .clk               (clk_ctl),
     .rst_n             (ctl_rst_n),
+    .port_rst_n        (ctl_port_rst_n),
     .tx_rst_n          (ctl_tx_rst_n),
     .pkt_in_data       (pkt_in_data),
     .pkt_in_valid      (pkt_in_valid),
@@ -95,6 +97,7 @@ module ctl_link (
   ctl_responder u_responder (
     .clk              (clk_ctl),
     .rst_n            (ctl_rst_n),
+    .port_rst_n       (ctl_port_rst_n),
     .tx_rst_n         (ctl_tx_rst_n),
     .fifo_read_enable (response_read_enable),
     .fifo_read_data   (response_read_data),

@@ -90,6 +90,11 @@ module ctl_regfile (
   logic        prototype_write;
   logic        start_accepted;
   logic        clear_results;
+  logic        adapt_end;
+  logic        adapt_busy;
+  logic        end_abort;
+  logic [3:0]  step_shown;
+  logic [3:0]  last_step_q;
   logic        done_q;
   logic        aborted_q;
   logic        timeout_seen_q;
@@ -125,10 +130,19 @@ module ctl_regfile (
     sel_debug_data_q   <= (address >= 8'h0D) & (address <= 8'h10);
     sel_prototype_q    <= address[7:4] == 4'h2;
     read_value_q       <= read_value;
+    last_step_q        <= seq_step;
   end
 
-  assign status_word = {16'd0, seq_step, solve_stopped_q, tx_reset_seen_q, align_stale,
-                        feedback_broken_q, timeout_seen_q, aborted_q, done_q, seq_clearing, seq_busy};
+  // An adaptation ends with one of the event pulses, in the cycle after the sequencer went idle. The outcome
+  // flags take it at the next edge, so report the adaptation as busy in its last step for that one cycle too:
+  // BUSY, STEP and the outcome then change in the same cycle, and a start, a configuration write and a debug
+  // read are refused until the outcome shows.
+  assign adapt_end  = ev_done | ev_aborted | ev_capture_timeout | ev_feedback_broken;
+  assign adapt_busy = seq_busy | adapt_end;
+  assign step_shown = adapt_end ? last_step_q : seq_step;
+
+  assign status_word = {16'd0, step_shown, solve_stopped_q, tx_reset_seen_q, align_stale,
+                        feedback_broken_q, timeout_seen_q, aborted_q, done_q, seq_clearing, adapt_busy};
 
   // Select the read value
   always_comb begin
@@ -153,7 +167,7 @@ module ctl_regfile (
   end
 
   // Check the access
-  assign busy     = seq_busy | seq_clearing;
+  assign busy     = adapt_busy | seq_clearing;
   assign guarded  = sel_offset_q | sel_timeout_q | sel_iterations_q | sel_shift_q | sel_diag_q
                   | sel_debug_select_q | sel_prototype_q;
   assign writable = guarded | sel_control_q;
@@ -260,8 +274,11 @@ module ctl_regfile (
     end
   end
 
-  // Keep sticky status, a new event winning over a clear
+  // Keep sticky status, a new event winning over a clear. An abort that the sequencer cannot act on any more,
+  // because it was executed in the last cycle of the last solve (it arrives as cmd_abort with the end) or in
+  // the cycle of the end itself, turns that end into an abort: ABORTED instead of DONE, uncounted.
   assign clear_results = (control_write & write_data[2]) | start_accepted;
+  assign end_abort     = ev_done & (cmd_abort | (control_write & write_data[1]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,13 +290,13 @@ module ctl_regfile (
       tx_reset_seen_q   <= 1'b1;
       adapt_count_q     <= 16'd0;
     end else begin
-      done_q            <= ev_done | (done_q & !clear_results);
-      aborted_q         <= ev_aborted | (aborted_q & !clear_results);
+      done_q            <= (ev_done & !end_abort) | (done_q & !clear_results);
+      aborted_q         <= ev_aborted | end_abort | (aborted_q & !clear_results);
       timeout_seen_q    <= ev_capture_timeout | (timeout_seen_q & !clear_results);
       feedback_broken_q <= ev_feedback_broken | (feedback_broken_q & !clear_results);
       solve_stopped_q   <= ev_solve_stopped | (solve_stopped_q & {4{!clear_results}});
       tx_reset_seen_q   <= tx_reset_seen_q & !(control_write & write_data[2]);
-      adapt_count_q     <= adapt_count_q + {15'd0, ev_done};
+      adapt_count_q     <= adapt_count_q + {15'd0, ev_done & !end_abort};
     end
   end
 

@@ -3,6 +3,7 @@
 module ctl_responder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        tx_rst_n,
   output logic        fifo_read_enable,
   input  logic [32:0] fifo_read_data,
@@ -71,16 +72,23 @@ module ctl_responder (
     end
   end
 
-  // Drive the port from a register, with one word of skid behind it
+  // Drive the port from a register, with one word of skid behind it. The port register takes rst_ctl_n from
+  // the copy that asserts on a clock edge, so that the reset never reaches its D pin between edges.
   assign load_out = !pkt_out_valid | pkt_out_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       pkt_out_valid <= 1'b0;
-      hold_valid_q  <= 1'b0;
     end else if (load_out) begin
       pkt_out_valid <= hold_valid_q | accept;
-      hold_valid_q  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid_q <= 1'b0;
+    end else if (load_out) begin
+      hold_valid_q <= 1'b0;
     end else if (accept) begin
       hold_valid_q <= 1'b1;
     end

@@ -68,55 +68,63 @@ module grackle_dpd (
   logic orx_rst_n;
   logic orx_tx_rst_n;
   logic ctl_rst_n;
+  logic ctl_port_rst_n;
   logic ctl_tx_rst_n;
 
   reset_sync #(.ASYNC_ASSERT(1'b1)) u_rst_tx (
     .clk       (clk_tx_root),
     .rst_in_n  (rst_tx_n),
     .test_mode (test_mode),
-    .rst_out_n (tx_rst_n)
+    .rst_out_n (tx_rst_n),
+    .rst_edge_n ()
   );
 
   reset_sync #(.ASYNC_ASSERT(1'b0)) u_rst_tx_orx (
     .clk       (clk_tx_root),
     .rst_in_n  (rst_orx_n),
     .test_mode (test_mode),
-    .rst_out_n (tx_orx_rst_n)
+    .rst_out_n (tx_orx_rst_n),
+    .rst_edge_n ()
   );
 
   reset_sync #(.ASYNC_ASSERT(1'b0)) u_rst_tx_ctl (
     .clk       (clk_tx_root),
     .rst_in_n  (rst_ctl_n),
     .test_mode (test_mode),
-    .rst_out_n (tx_ctl_rst_n)
+    .rst_out_n (tx_ctl_rst_n),
+    .rst_edge_n ()
   );
 
   reset_sync #(.ASYNC_ASSERT(1'b1)) u_rst_orx (
     .clk       (clk_orx_root),
     .rst_in_n  (rst_orx_n),
     .test_mode (test_mode),
-    .rst_out_n (orx_rst_n)
+    .rst_out_n (orx_rst_n),
+    .rst_edge_n ()
   );
 
   reset_sync #(.ASYNC_ASSERT(1'b0)) u_rst_orx_tx (
     .clk       (clk_orx_root),
     .rst_in_n  (rst_tx_n),
     .test_mode (test_mode),
-    .rst_out_n (orx_tx_rst_n)
+    .rst_out_n (orx_tx_rst_n),
+    .rst_edge_n ()
   );
 
   reset_sync #(.ASYNC_ASSERT(1'b1)) u_rst_ctl (
     .clk       (clk_ctl_root),
     .rst_in_n  (rst_ctl_n),
     .test_mode (test_mode),
-    .rst_out_n (ctl_rst_n)
+    .rst_out_n (ctl_rst_n),
+    .rst_edge_n (ctl_port_rst_n)
   );
 
   reset_sync #(.ASYNC_ASSERT(1'b0)) u_rst_ctl_tx (
     .clk       (clk_ctl_root),
     .rst_in_n  (rst_tx_n),
     .test_mode (test_mode),
-    .rst_out_n (ctl_tx_rst_n)
+    .rst_out_n (ctl_tx_rst_n),
+    .rst_edge_n ()
   );
 
   // Reset copies of the units
@@ -131,9 +139,8 @@ module grackle_dpd (
   localparam int TX_LANES = 5;
   localparam int TX_SOLVER = 6;
   localparam int TX_SEQ = 7;
-  localparam int TX_COEF = 8;
-  localparam int TX_MEMORY = 9;
-  localparam int TX_COPIES = 10;
+  localparam int TX_MEMORY = 8;
+  localparam int TX_COPIES = 9;
 
   logic [TX_COPIES-1:0] tx_unit_rst_n;
   logic                 orx_unit_rst_n;
@@ -162,6 +169,18 @@ module grackle_dpd (
   end
 
   assign orx_unit_rst_n = test_mode ? rst_orx_n : orx_stage;
+
+  // The coefficient port drives output pins from its registers, so its copy asserts on a clock edge instead of
+  // with the pin: a reset that falls between edges would reach the D pins of those registers at different
+  // times. It falls at the first clk_tx edge after the pin falls and releases with the other copies.
+  logic tx_port_stage;
+  logic tx_port_rst_n;
+
+  always_ff @(posedge clk_tx_root) begin
+    tx_port_stage <= tx_rst_n;
+  end
+
+  assign tx_port_rst_n = test_mode ? rst_tx_n : tx_port_stage;
 
   // Gated clocks of the engine units
   logic bank_clk_en;
@@ -241,6 +260,7 @@ module grackle_dpd (
   ctl_link u_ctl_link (
     .clk_ctl             (clk_ctl_root),
     .ctl_rst_n           (ctl_rst_n),
+    .ctl_port_rst_n      (ctl_port_rst_n),
     .ctl_tx_rst_n        (ctl_tx_rst_n),
     .pkt_in_data         (pkt_in_data),
     .pkt_in_valid        (pkt_in_valid),
@@ -634,7 +654,7 @@ module grackle_dpd (
   // Coefficient port
   coef_port u_coef_port (
     .clk         (clk_tx_root),
-    .rst_n       (tx_unit_rst_n[TX_COEF]),
+    .rst_n       (tx_port_rst_n),
     .coef_valid  (coef_valid),
     .coef_index  (coef_index),
     .coef_value  (coef_value),

@@ -6,11 +6,13 @@ module reset_sync #(
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_edge_n
 );
 
   logic first_stage;
   logic second_stage;
+  logic edge_stage;
 
   if (ASYNC_ASSERT) begin : g_own
     // Assert at once and release through two flops
@@ -23,15 +25,24 @@ module reset_sync #(
         second_stage <= first_stage;
       end
     end
+
+    // A copy that asserts on a clock edge, for registers whose outputs leave the block: it falls at the first
+    // edge after the pin falls and rises with the synchronized reset
+    always_ff @(posedge clk) begin
+      edge_stage <= first_stage;
+    end
   end else begin : g_foreign
     // Assert and release through two flops, so every register of this domain sees the same edge
     always_ff @(posedge clk) begin
       first_stage <= rst_in_n;
       second_stage <= first_stage;
     end
+
+    assign edge_stage = second_stage;
   end
 
   // Bypass in test mode
   assign rst_out_n = test_mode ? rst_in_n : second_stage;
+  assign rst_edge_n = test_mode ? rst_in_n : edge_stage;
 
 endmodule

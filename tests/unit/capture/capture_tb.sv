@@ -65,10 +65,10 @@ module capture_tb;
   endfunction
 
   // Reset distribution as in the top level
-  reset_sync #(.ASYNC_ASSERT(1'b1)) u_tx_reset     (.clk(clk_tx),  .rst_in_n(rst_tx_n),  .test_mode(1'b0), .rst_out_n(tx_rst_n));
-  reset_sync #(.ASYNC_ASSERT(1'b0)) u_tx_orx_reset (.clk(clk_tx),  .rst_in_n(rst_orx_n), .test_mode(1'b0), .rst_out_n(tx_orx_rst_n));
-  reset_sync #(.ASYNC_ASSERT(1'b1)) u_orx_reset    (.clk(clk_orx), .rst_in_n(rst_orx_n), .test_mode(1'b0), .rst_out_n(orx_rst_n));
-  reset_sync #(.ASYNC_ASSERT(1'b0)) u_orx_tx_reset (.clk(clk_orx), .rst_in_n(rst_tx_n),  .test_mode(1'b0), .rst_out_n(orx_tx_rst_n));
+  reset_sync #(.ASYNC_ASSERT(1'b1)) u_tx_reset     (.clk(clk_tx),  .rst_in_n(rst_tx_n),  .test_mode(1'b0), .rst_out_n(tx_rst_n), .rst_edge_n());
+  reset_sync #(.ASYNC_ASSERT(1'b0)) u_tx_orx_reset (.clk(clk_tx),  .rst_in_n(rst_orx_n), .test_mode(1'b0), .rst_out_n(tx_orx_rst_n), .rst_edge_n());
+  reset_sync #(.ASYNC_ASSERT(1'b1)) u_orx_reset    (.clk(clk_orx), .rst_in_n(rst_orx_n), .test_mode(1'b0), .rst_out_n(orx_rst_n), .rst_edge_n());
+  reset_sync #(.ASYNC_ASSERT(1'b0)) u_orx_tx_reset (.clk(clk_orx), .rst_in_n(rst_tx_n),  .test_mode(1'b0), .rst_out_n(orx_tx_rst_n), .rst_edge_n());
 
   ref_capture u_ref (
     .clk        (clk_tx),

@@ -132,8 +132,8 @@ module wrappers_tb;
   logic       foreign_out;
 
   sync_2ff #(.WIDTH(3)) u_sync (.clk(clk), .d(sync_d), .q(sync_q));
-  reset_sync #(.ASYNC_ASSERT(1'b1)) u_own     (.clk(clk), .rst_in_n(sync_in), .test_mode(test_mode), .rst_out_n(own_out));
-  reset_sync #(.ASYNC_ASSERT(1'b0)) u_foreign (.clk(clk), .rst_in_n(sync_in), .test_mode(test_mode), .rst_out_n(foreign_out));
+  reset_sync #(.ASYNC_ASSERT(1'b1)) u_own     (.clk(clk), .rst_in_n(sync_in), .test_mode(test_mode), .rst_out_n(own_out), .rst_edge_n());
+  reset_sync #(.ASYNC_ASSERT(1'b0)) u_foreign (.clk(clk), .rst_in_n(sync_in), .test_mode(test_mode), .rst_out_n(foreign_out), .rst_edge_n());
 
   // Clock cells
 

@@ -30,6 +30,7 @@ module ctl_link_tb;
   logic         rst_tx_n = 1'b0;
   logic         rst_ctl_n = 1'b0;
   logic         ctl_rst_n;
+  logic         ctl_port_rst_n;
   logic         ctl_tx_rst_n;
   logic         tx_rst_n;
   logic         tx_ctl_rst_n;
@@ -67,14 +68,15 @@ module ctl_link_tb;
   logic [127:0] rdata [9];
 
   // Reset synchronizers as the top level builds them
-  reset_sync #(.ASYNC_ASSERT(1'b1)) u_tx_rst     (.clk(clk),     .rst_in_n(rst_tx_n),  .test_mode(1'b0), .rst_out_n(tx_rst_n));
-  reset_sync #(.ASYNC_ASSERT(1'b0)) u_tx_ctl_rst (.clk(clk),     .rst_in_n(rst_ctl_n), .test_mode(1'b0), .rst_out_n(tx_ctl_rst_n));
-  reset_sync #(.ASYNC_ASSERT(1'b1)) u_ctl_rst    (.clk(clk_ctl), .rst_in_n(rst_ctl_n), .test_mode(1'b0), .rst_out_n(ctl_rst_n));
-  reset_sync #(.ASYNC_ASSERT(1'b0)) u_ctl_tx_rst (.clk(clk_ctl), .rst_in_n(rst_tx_n),  .test_mode(1'b0), .rst_out_n(ctl_tx_rst_n));
+  reset_sync #(.ASYNC_ASSERT(1'b1)) u_tx_rst     (.clk(clk),     .rst_in_n(rst_tx_n),  .test_mode(1'b0), .rst_out_n(tx_rst_n), .rst_edge_n());
+  reset_sync #(.ASYNC_ASSERT(1'b0)) u_tx_ctl_rst (.clk(clk),     .rst_in_n(rst_ctl_n), .test_mode(1'b0), .rst_out_n(tx_ctl_rst_n), .rst_edge_n());
+  reset_sync #(.ASYNC_ASSERT(1'b1)) u_ctl_rst    (.clk(clk_ctl), .rst_in_n(rst_ctl_n), .test_mode(1'b0), .rst_out_n(ctl_rst_n), .rst_edge_n(ctl_port_rst_n));
+  reset_sync #(.ASYNC_ASSERT(1'b0)) u_ctl_tx_rst (.clk(clk_ctl), .rst_in_n(rst_tx_n),  .test_mode(1'b0), .rst_out_n(ctl_tx_rst_n), .rst_edge_n());
 
   ctl_link dut (
     .clk_ctl             (clk_ctl),
     .ctl_rst_n           (ctl_rst_n),
+    .ctl_port_rst_n      (ctl_port_rst_n),
     .ctl_tx_rst_n        (ctl_tx_rst_n),
     .pkt_in_data         (pkt_in_data),
     .pkt_in_valid        (pkt_in_valid),
@@ -239,14 +241,17 @@ module ctl_link_tb;
     end
   end
 
-  // Words may be taken only while the logic behind the port is out of reset
+  // Words may be taken only while the logic behind the port is out of reset. The port register takes rst_ctl_n
+  // at a clock edge, so ready may stay high for the one cycle after the edge at which that reset is first seen.
   logic side_rst_seen = 1'b0;
+  logic ctl_rst_last = 1'b1;
 
   always @(posedge clk_ctl) begin
     if (!side_rst_seen && pkt_in_ready) begin
       fail("pkt_in_ready high in a cycle after the link side was seen in reset");
     end
-    side_rst_seen <= ctl_rst_n & ctl_tx_rst_n;
+    side_rst_seen <= (ctl_rst_n | ctl_rst_last) & ctl_tx_rst_n;
+    ctl_rst_last  <= ctl_rst_n;
   end
 
   // Fabric receiver with its own stalls
