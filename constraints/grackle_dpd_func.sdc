@@ -63,10 +63,14 @@ set_output_delay {*}$tx_outside -min 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Resets
-# Each reset pin is asynchronous and enters its domains only through reset synchronizers, so it is bounded by one
-# 983.04 MHz period instead of being timed against a clock
+# Each reset pin is asynchronous. It is released in every domain through a reset synchronizer, and enters other
+# domains only through one. In its own domain it asserts at once, through the asynchronous clear of its
+# synchronizer and of the unit copies, and the units take those as synchronous resets, so any of their registers
+# may resolve late at the first edge after it falls. Every one of them is cleared again at the next edge, and the
+# registers that drive output ports take copies that assert on a clock edge. The pin is therefore bounded by one
+# 983.04 MHz period instead of being timed against a clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_tx_n rst_orx_n rst_ctl_n}]
-# No hold check from the reset pins, the synchronizers resolve them
+# No hold check from the reset pins, which are asynchronous and whose release the synchronizers resolve
 set_false_path -hold -from [get_ports {rst_tx_n rst_orx_n rst_ctl_n}]
 
 # Crossings

@@ -55,7 +55,7 @@ reason = "Lockup latches where a scan chain passes from one clock domain to anot
 scheme = "reset"
 from = ["rst_tx_n", "rst_orx_n", "rst_ctl_n"]
 modes = ["func"]
-reason = "Each reset pin enters every domain that it clears through a reset synchronizer"
+reason = "Each reset pin is released in every domain that it clears through a reset synchronizer. Its assertion clears its own domain at once, and every register that drives an output port takes a copy that asserts on a clock edge."
 
 [[crossing]]
 scheme = "other"
