@@ -55,8 +55,9 @@ module grackle_dpd_tb_checker (
     end
 
     if (armed) begin
-      // Check that the link takes nothing after a reset has taken effect in clk_ctl
-      if (pkt_in_ready && !rst_ctl_n && ctl_low_edges >= 2) begin
+      // Check that the link takes nothing after a reset has taken effect in clk_ctl. The port registers take
+      // rst_ctl_n at the first edge after it falls, so they are low from the second.
+      if (pkt_in_ready && !rst_ctl_n && ctl_low_edges >= 3) begin
         report($sformatf("pkt_in_ready high %0d clk_ctl edges after rst_ctl_n asserted", ctl_low_edges));
       end
       if (pkt_in_ready && rst_ctl_n && ctl_high_edges == 1) begin
@@ -68,7 +69,7 @@ module grackle_dpd_tb_checker (
       if (pkt_in_ready && rst_tx_n && tx_high_edges == 1 && tx_last_low_edges >= 3) begin
         report("pkt_in_ready high in the first clk_ctl cycle after rst_tx_n released, before its synchronizer");
       end
-      if (pkt_out_valid && !rst_ctl_n && ctl_low_edges >= 2) begin
+      if (pkt_out_valid && !rst_ctl_n && ctl_low_edges >= 3) begin
         report("pkt_out_valid high while rst_ctl_n is asserted");
       end
 
