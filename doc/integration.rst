@@ -139,6 +139,8 @@ the other clock. The rules that remain are these:
 
 * After restarting a stopped ``clk_orx``, apply ``rst_orx_n``, because a FIFO side whose clock was stopped
   during a reset has not cleared its pointers.
+* After restarting a stopped ``clk_tx``, apply ``rst_orx_n`` too, because the feedback FIFO keeps the entries
+  written while ``clk_tx`` stopped, which can delay the feedback without setting ``ALIGN_STALE``.
 * After ``rst_ctl_n`` the first word sent on ``pkt_in`` must be a header.
 * Commands in flight when ``rst_tx_n`` asserts get no response, so use a response time-out on the host and read
   ``STATUS.TX_RESET_SEEN``.

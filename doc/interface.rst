@@ -65,14 +65,15 @@ bits    header word
         ``0xE`` trailer, ``0xF`` response to an unknown opcode
 19:16   tag, copied from the command into its response header and trailer
 15:8    register address of the first word
-7:0     length: data words that follow (write command, read response), or words requested (read command)
+7:0     length: data words that follow (write command, response header), or words requested (read command)
 ======  ===========================================================================================
 
 A write command is a header followed by ``length`` data words, written to ``address``, ``address + 1`` and so on.
-A read command, and a command with an unknown opcode, is a header alone. Response headers copy the command's
-tag and address. The response is a header, ``N`` data words and a trailer. ``N`` is 0 for a
-write and ``length`` for a read. The trailer has opcode ``0xE``, the tag, a status code in bits 15:8 and zero in
-bits 7:0.
+A read command, and a command with an unknown opcode, is a header alone. Addresses wrap from 0xFF to 0x00.
+Response headers copy the command's tag and address. The response is a header, ``N`` data words and a trailer,
+and the header's length field is ``N``. ``N`` is ``length`` for a read, and 0 for a write, a read refused with
+``BAD_LENGTH`` and an unknown opcode. The trailer has opcode ``0xE``, the tag, a status code in bits 15:8 and
+zero in bits 7:0.
 
 The length may be 0 to 16. A read with a longer length gets a response with no data and status ``BAD_LENGTH``. A
 write with a longer length still has all its data words removed from the link, and none is written.
@@ -125,8 +126,8 @@ address  name                 access  reset         contents
 0x05     ``CG_ITERATIONS``    RW      4             bits 3:0, iterations per solve, 1 to 15; 0 is ``BAD_VALUE``
 0x06     ``AVERAGING_SHIFT``  RW      2             bits 2:0, k in G + (new - G) / 2^k
 0x07     ``DIAG_LOAD``        RW      0             bits 30:0, added to each Gram diagonal entry when the solver reads it; bit 31 set is ``BAD_VALUE``
-0x08     ``DROP_COUNT``       RO      0             bits 15:0, feedback words lost because the feedback FIFO was full, since ``rst_orx_n``
-0x09     ``ADAPT_COUNT``      RO      0             bits 15:0, adaptations completed since ``rst_tx_n``
+0x08     ``DROP_COUNT``       RO      0             bits 15:0, valid feedback words lost because the feedback FIFO was full, since ``rst_orx_n``, wraps at 2^16
+0x09     ``ADAPT_COUNT``      RO      0             bits 15:0, adaptations completed since ``rst_tx_n``, wraps at 2^16
 0x0C     ``DEBUG_SELECT``     RW      0             bits 3:0 memory, bits 15:8 word address
 0x0D     ``DEBUG_DATA0``      RO      \-            bits 31:0 of the selected memory word
 0x0E     ``DEBUG_DATA1``      RO      \-            bits 63:32
@@ -144,14 +145,14 @@ STATUS.CLEARING is set. ``CONTROL`` is always accepted.
 bit    name                 set by, cleared by
 =====  ===================  ========================================================================================
 0      ``BUSY``             an adaptation runs
-1      ``CLEARING``         the post-reset clear runs (set during ``rst_tx_n`` and for 256 + 3 cycles after its release)
+1      ``CLEARING``         the post-reset clear runs (set during ``rst_tx_n`` and for 256 + 5 cycles after its release)
 2      ``DONE``             sticky: an adaptation sent its coefficients; cleared by CONTROL bit 2 or a start
 3      ``ABORTED``          sticky: an abort command ended an adaptation; cleared by CONTROL bit 2 or a start
 4      ``CAPTURE_TIMEOUT``  sticky: a capture did not finish within ``CAPTURE_TIMEOUT`` cycles; cleared by CONTROL bit 2 or a start
-5      ``FEEDBACK_BROKEN``  sticky: the feedback FIFO was reset, dropped a word or ran empty during a capture that
-                            finished; cleared by CONTROL bit 2 or a start
-6      ``ALIGN_STALE``      sticky: set at every feedback FIFO reset, dropped word and underflow; cleared by a write
-                            of ``CAPTURE_OFFSET``
+5      ``FEEDBACK_BROKEN``  sticky: the feedback FIFO was reset, dropped a valid word or ran empty between the start
+                            and the last feedback sample of a capture; cleared by CONTROL bit 2 or a start
+6      ``ALIGN_STALE``      sticky: set at every feedback FIFO reset, dropped valid word and underflow; cleared by a
+                            write of ``CAPTURE_OFFSET``
 7      ``TX_RESET_SEEN``    sticky: set by ``rst_tx_n``; cleared by CONTROL bit 2
 11:8   ``SOLVE_STOPPED``    sticky, one bit a subband: a solve met p^H A p <= 0 or r^H r <= 0; cleared by CONTROL bit 2 or a start
 15:12  ``STEP``             the step that runs, as in the adaptation table; 0 when idle
@@ -161,8 +162,9 @@ After ``rst_tx_n`` STATUS reads ``0x000000C2`` until the clear ends (``ALIGN_STA
 FIFO was reset too), and ``0x000000C0`` after it.
 
 ``DEBUG_SELECT`` memories: 0 raw reference capture, 1 raw feedback capture, 2 reference subband samples, 3 feedback
-subband samples, 4 to 7 the Gram memory of subband 0 to 3, 8 the solver vector memory. Other values read 0 with
-``BAD_VALUE`` on the write. A read of ``DEBUG_DATA0`` to ``DEBUG_DATA3`` reads the selected word at that moment, and
+subband samples, 4 to 7 the Gram memory of subband 0 to 3, 8 the solver vector memory. Other values are refused
+with ``BAD_VALUE``, and ``DEBUG_SELECT`` keeps its value. The vector memory ignores bit 7 of the word address. A
+read of ``DEBUG_DATA0`` to ``DEBUG_DATA3`` reads the selected word at that moment, and
 is refused with ``BUSY`` while BUSY or CLEARING is set. Word maps are given in the plan.
 
 Default prototype, the 16 unique taps h(0) to h(15) of the 32-tap symmetric low-pass (Q1.15), given in the plan's
@@ -193,9 +195,11 @@ The reference capture starts with the first ``ref_valid`` cycle after the start 
 starts ``CAPTURE_OFFSET`` feedback samples after the first feedback sample that arrives after the reference
 capture started. The capture step must end within ``CAPTURE_TIMEOUT`` cycles of its start. Otherwise the
 adaptation ends with ``CAPTURE_TIMEOUT`` set (and ``FEEDBACK_BROKEN`` left as it was), and nothing is built or
-sent. A ``rst_orx_n`` held low or a stopped ``clk_orx`` through the capture therefore ends in a time-out. If the feedback FIFO is reset, drops a
-word or runs empty during the capture, the adaptation ends at the end of the capture step with ``FEEDBACK_BROKEN``
-set, and nothing is built or sent.
+sent. A ``rst_orx_n`` held low or a stopped ``clk_orx`` through the capture therefore ends in a time-out. If the
+feedback FIFO is reset, drops a valid word or runs empty between the start and the last feedback sample, the
+adaptation ends with ``FEEDBACK_BROKEN`` set as soon as the feedback part of the capture is complete, whatever the
+reference part does, and nothing is built or sent. A FIFO reset, drop or underflow after the last feedback sample
+leaves the stored capture whole.
 
 An abort (CONTROL bit 1) ends the adaptation at the end of the step that runs. ``ABORTED`` is set, ``BUSY``
 clears, and nothing further is built or sent. Subbands already sent keep their new coefficients. An abort while
@@ -225,7 +229,7 @@ abort during the last solve                       the solve ends and sends its c
                                                   ends with ``ABORTED`` instead of ``DONE``, uncounted
 abort during a capture that times out or breaks   only ``CAPTURE_TIMEOUT`` or ``FEEDBACK_BROKEN`` is set
 debug read while BUSY or CLEARING                 refused with ``BUSY``, data 0; the engine is unchanged
-configuration write while BUSY or CLEARING        refused with ``BUSY``
+configuration write while BUSY or CLEARING        refused with ``BUSY``, whatever its value
 coefficient write-out and any packet access       independent; the coefficient port never waits for the link
 two commands in the command FIFO                  executed in order, one response each, in order
 response and a new command                        the next command is parsed while the response leaves; its own
@@ -250,10 +254,11 @@ reset           clears                                           minimum length
 ==============  ===============================================  =========================================
 
 A reset takes effect in its own domain at the first clock edge after it asserts, and in every other domain that it
-clears at the third edge of that domain's clock, after two synchronizer flops. ``pkt_in_ready`` is low from the
-edge at which the reset that stops the link takes effect in ``clk_ctl``: the first ``clk_ctl`` edge after
-``rst_ctl_n`` asserts, and the third after ``rst_tx_n`` asserts. A word taken at an earlier edge is dropped with
-the command that it belongs to. A FIFO side stops in the cycle that its reset arrives and clears its pointers 16
+clears at the third edge of that domain's clock, after two synchronizer flops. ``pkt_in_ready`` and
+``pkt_out_valid`` are low from the second ``clk_ctl`` edge after ``rst_ctl_n`` asserts, and ``pkt_in_ready`` is
+low from the third ``clk_ctl`` edge after ``rst_tx_n`` asserts. A word transferred on ``pkt_in`` after the reset
+asserts, up to and including the edge at which ``pkt_in_ready`` goes low, is dropped with the command that it
+belongs to. A FIFO side stops in the cycle that its reset arrives and clears its pointers 16
 of its own cycles later, when the other side has stopped too.
 
 Each ``clk_tx`` unit, and the write side of the feedback FIFO, takes its reset through one more flop after the
@@ -268,7 +273,7 @@ which the reset reaches ``clk_ctl`` until it is released there. Commands and res
 framing. The feedback FIFO is reset, so ``ALIGN_STALE`` is set, and software must estimate the loop delay again.
 
 ``rst_orx_n`` alone: the feedback port and FIFO are reset and ``DROP_COUNT`` clears. ``ALIGN_STALE`` is set. A
-capture in progress ends the adaptation with ``FEEDBACK_BROKEN``.
+pulse between the start and the last feedback sample of a capture ends the adaptation with ``FEEDBACK_BROKEN``.
 
 ``rst_ctl_n`` alone: the link and both packet FIFOs are reset and framing restarts on both sides. The adaptation
 and the coefficient port are not affected.
@@ -279,9 +284,11 @@ first ``clk_ctl`` cycle after ``rst_ctl_n`` and ``rst_tx_n`` have both been rele
 
 The feedback FIFO is written in every ``clk_orx`` cycle with the feedback word and its valid bit, and after a
 reset its read side waits until it holds 4 entries and then reads one in every ``clk_tx`` cycle. Its latency is
-then fixed while both clocks run, and may differ by one entry from one reset to the next. A dropped word (the FIFO
-was full, for example while ``clk_tx`` was stopped) or an underflow changes the latency, so both set
-``ALIGN_STALE``, and the latency stays changed until the next reset of the FIFO.
+then fixed while both clocks run, and may differ by one entry from one reset to the next. A valid word lost
+because the FIFO was full, or an underflow, moves the latency, so both set ``ALIGN_STALE``. Words lost with
+``fb_valid`` low are neither counted nor flagged. The FIFO keeps the entries written while ``clk_tx`` is stopped,
+so a stopped ``clk_tx`` delays the feedback, and no flag shows it unless a valid word was lost. After restarting
+a stopped ``clk_tx``, apply ``rst_orx_n``.
 
 Test mode
 ---------

@@ -105,7 +105,7 @@ word     contents
          (word 230 = 2^24) and every other word zero
 250      s(0) to s(9), s(q) in bits 6q + 5 to 6q as a 6-bit signed number
 251      s(10) to s(19), likewise
-252      block exponent (see :doc:`solver`)
+252      reserved, zero
 =======  =====================================================================================
 
 Build passes

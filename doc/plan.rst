@@ -60,8 +60,8 @@ figure                                 plan             r04                r05 (
 cells after synthesis                  about 50,500     171,651            158,359
 logic cells, buffers and ties aside    \                158,614            146,502
 scan flip-flops                        \                20,392             20,340
-standard-cell area after repair (um2)  about 7,000      23,130             21,989
-die (um)                               about 197 x 158  272.700 x 218.160  268.002 x 214.380
+standard-cell area after repair (um2)  \                23,130             21,989
+die (um)                               \                272.700 x 218.160  268.002 x 214.380
 =====================================  ===============  =================  =================
 
 Most of the count is in the 16 x 16 multipliers and squarers (about 1,400 cells a multiplier after the carry-save
@@ -179,9 +179,11 @@ Floorplan
 ---------
 
 The outline is 1.25:1 (width to height) at 53% starting utilization, counting cells and macros over the core.
-With about 7,000 um2 of cells and 8,788 um2 of macros (four 16.72 x 84 um, four 16.72 x 42 um and one
-16.72 x 21.6 um), the core is (7,000 + 8,788) / 0.53 = 29,800 um2, about 193 x 154 um. The outline is set from
-the first synthesized area and frozen with the RTL.
+The flow sizes it from the synthesized cell area and the 8,788 um2 of macros (four 16.72 x 84 um, four
+16.72 x 42 um and one 16.72 x 21.6 um), and the outline frozen with the RTL in run r06 is 266.652 x 213.300 um
+(1.2501:1). Inside the 2.16 um ring between die and core, the core is 262.332 x 208.980 um, or 54,822 um2. At
+53% it holds 29,056 um2, which leaves 20,268 um2 for cells beside the macros. Run r12 measured 22,556 um2 of
+standard cells in the routed block, so the finished block fills (22,556 + 8,788) / 54,822 = 57.2% of the core.
 
 ::
 
@@ -189,7 +191,7 @@ the first synthesized area and frozen with the RTL.
    +--------------------------------------------------------------------------+
    | coef | G0 >|ch| G1 >|  lanes, solver  |< G2 |ch|< G3 |     ctl_link       |
    | port |     |  |     |                 |< vec|  |     |                    |
-   |  ...............................................................28 um    |
+   |  ...............................................................83 um    |
    |             lanes, solver, sequencer, register file                       |
    | ref  |< RR | RS >|   basis generator, analysis bank     |< FS | FR >|  fb  |
    | capt |     |     |                                      |     |     | FIFO |
@@ -204,9 +206,10 @@ short wire. Each subband memory faces the south centre, where the bank writes it
 both in every cycle. The bank's raw reads, one word every 8 cycles, are registered at the raw memory and cross
 the pair on M6, the only horizontal layer free over a macro. The four Gram memories stand on the north edge
 (42 um tall) with channels of about 12 um for the outer pair's pins, all facing the lanes. The vector memory
-stands under G2, and that column (63.6 um) is placed over the south centre, clear of FS, so the band between the
-rows stays at least 28 um wide wherever a south macro lies below (154.4 - 84 - 42 = 28.4 um). The free area
-splits about evenly, about 22,000 cells in the south half and 28,000 in the north.
+stands 2 um under G2, and that column (42 + 2 + 21.6 = 65.6 um) is placed over the south centre, clear of FS, so
+the band between the rows is 208.98 - 84 - 42 = 83.0 um wide wherever a south macro lies below. The free area
+splits about evenly between the two halves of the core: 21,790 um2 in the south half and 24,240 um2 in the
+north, where the vector memory stands. The 22,556 um2 of standard cells of run r12 fill 49% of the free area.
 
 Routing uses M2 to M7. One M7 track in three is left free over the whole block for buses that cross it, kept by
 obstructions that the flow adds before routing and leaves out of the LEF abstract. Power uses M1 and M2
@@ -255,7 +258,7 @@ port input budget (ref\_, fb\_)   460 ps and 510 ps of outside delay leave 557 p
                                   a few microns from its pin
 coefficient output                410 ps outside leaves 607 ps from the clock to the pin
 packet link                       1,350 ps each way of 2,500 ps, across the die
-hold-fix area                     about 1,400 buffers at 0.29 um2 is 400 um2, against 10% of about
-                                  7,000 um2 (700 um2)
+hold-fix area                     10% of run r12's 22,556 um2 of standard cells is 2,256 um2. Hold repair
+                                  in r12 added 14,533 cells of 1,059.5 um2 (4.70%), which leaves 1,196 um2
 SLVT share                        tree and repair only, at most 25% of cells
 ================================  ========================================================================

@@ -197,8 +197,9 @@ order. ``solve_done`` follows the last coefficient.
 Vector memory
 -------------
 
-``u_vec`` holds the solver's working vectors. Each solve overwrites the x copy and both direction buffers. The
-record of each subband stays until that subband is solved again.
+``u_vec`` holds the solver's working vectors. Each solve overwrites the x copy and the direction buffer of each
+iteration that it runs. A solve of n iterations rewrites record words k = 0 to n - 1 of its subband and leaves
+the rest of that subband's record as it was.
 
 =======  ============================================================================================
 word     contents
@@ -207,7 +208,8 @@ word     contents
 20-39    direction buffer 0: P(i) of odd iterations k, I in bits 15:0, Q in bits 31:16, upper bits 0
 40-59    direction buffer 1: P(i) of even iterations k
 64-127   residual record, word 64 + 16 x subband + k for k = 0 to n - 1: rrm of rr before iteration k + 1
-         in bits 15:0, rre in bits 31:16, the stopped flag at that point in bit 32, upper bits 0
+         in bits 15:0, rre sign-extended in bits 31:16, the stopped flag at that point in bit 32 (set also
+         when this record's own rr stopped the solve), upper bits 0
 =======  ============================================================================================
 
 The Gram memory is read every cycle of a product, so x is updated in the vector memory during the next product
