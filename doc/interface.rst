@@ -189,7 +189,15 @@ STEP  name                  what happens
 
 Steps run in the order 1, 2, 3, then 4, 8, 5, 9, 6, 10, 7, 11. Coefficients of subband s leave on the
 coefficient port at the end of step 8+s, one per strobe, at ``coef_addr`` = 20 x s + term, terms in order 0 to
-19. The adaptation then ends, ``BUSY`` clears, ``DONE`` is set and ``ADAPT_COUNT`` increments.
+19. The adaptation then ends with ``DONE``.
+
+However an adaptation ends, its end shows in STATUS in one cycle, in which ``BUSY`` clears, ``STEP`` returns to
+0, and the outcome flag (``DONE``, ``ABORTED``, ``CAPTURE_TIMEOUT`` or ``FEEDBACK_BROKEN``), the
+``SOLVE_STOPPED`` bit of the last solve and ``ADAPT_COUNT`` change. Up to that cycle STATUS shows ``BUSY`` and
+the last step that ran (11, or 1 after a capture that timed out or broke, or the step that was aborted), and a
+start, a configuration write or a debug read is refused with ``BUSY``. A read of STATUS therefore never shows
+``BUSY`` clear without the outcome of the adaptation that ended. A start clears the outcome flags, and they stay
+clear until that adaptation ends.
 
 The reference capture starts with the first ``ref_valid`` cycle after the start is accepted. The feedback capture
 starts ``CAPTURE_OFFSET`` feedback samples after the first feedback sample that arrives after the reference
@@ -201,9 +209,11 @@ adaptation ends with ``FEEDBACK_BROKEN`` set as soon as the feedback part of the
 reference part does, and nothing is built or sent. A FIFO reset, drop or underflow after the last feedback sample
 leaves the stored capture whole.
 
-An abort (CONTROL bit 1) ends the adaptation at the end of the step that runs. ``ABORTED`` is set, ``BUSY``
-clears, and nothing further is built or sent. Subbands already sent keep their new coefficients. An abort while
-idle has no effect and gets ``OK``.
+An abort (CONTROL bit 1) ends the adaptation at the end of the step that runs, with ``ABORTED`` instead of
+``DONE`` and ``ADAPT_COUNT`` unchanged, and nothing further is built or sent. Subbands already sent keep their
+new coefficients. This holds for every abort executed while STATUS shows ``BUSY``, even after the last
+coefficient has left, except in a capture that times out or breaks. An abort while ``BUSY`` is clear has no
+effect and gets ``OK``.
 
 Every other step has a bound too (analysis 8,192 cycles, build 131,072, solve 16,384, each well above its
 nominal length). A step that overruns its bound ends the adaptation as an abort does, with ``ABORTED`` set.
@@ -224,9 +234,13 @@ case                                              outcome
 ================================================  ==================================================================
 start while BUSY                                  refused with ``BUSY``; the running adaptation is unchanged
 start during the post-reset clear                 refused with ``BUSY``
-abort and start in one CONTROL write              abort is done first, then start; while BUSY the start is refused
+abort and start in one CONTROL write              abort is done first, then start; while BUSY is shown the start is
+                                                  refused, and after BUSY clears the abort has no effect and the
+                                                  start is accepted
 abort during the last solve                       the solve ends and sends its coefficients, then the adaptation
-                                                  ends with ``ABORTED`` instead of ``DONE``, uncounted
+                                                  ends with ``ABORTED`` instead of ``DONE``, uncounted, also for an
+                                                  abort in the last cycle of the solve or in the cycle after it,
+                                                  while BUSY is still shown
 abort during a capture that times out or breaks   only ``CAPTURE_TIMEOUT`` or ``FEEDBACK_BROKEN`` is set
 debug read while BUSY or CLEARING                 refused with ``BUSY``, data 0; the engine is unchanged
 configuration write while BUSY or CLEARING        refused with ``BUSY``, whatever its value
@@ -253,8 +267,9 @@ reset           clears                                           minimum length
                 the command parser and the response sender
 ==============  ===============================================  =========================================
 
-A reset takes effect in its own domain at the first clock edge after it asserts, and in every other domain that it
-clears at the third edge of that domain's clock, after two synchronizer flops. ``pkt_in_ready`` and
+A reset takes effect in its own domain at the first clock edge after it asserts (at the second in the registers
+that drive output ports), and in every other domain that it clears at the third edge of that domain's clock,
+after two synchronizer flops. ``pkt_in_ready`` and
 ``pkt_out_valid`` are low from the second ``clk_ctl`` edge after ``rst_ctl_n`` asserts, and ``pkt_in_ready`` is
 low from the third ``clk_ctl`` edge after ``rst_tx_n`` asserts. A word transferred on ``pkt_in`` after the reset
 asserts, up to and including the edge at which ``pkt_in_ready`` goes low, is dropped with the command that it
@@ -262,15 +277,17 @@ belongs to. A FIFO side stops in the cycle that its reset arrives and clears its
 of its own cycles later, when the other side has stopped too.
 
 Each ``clk_tx`` unit, and the write side of the feedback FIFO, takes its reset through one more flop after the
-synchronizer, which asserts with the pin and releases one edge later. A release therefore reaches the logic three
-edges after the pin rises. The minimum lengths cover this for the slowest clock involved.
+synchronizer, which asserts with the pin and releases one edge later. The coefficient port's flop asserts at the
+first ``clk_tx`` edge after the pin falls instead, so that at every edge the port sends a whole coefficient or
+nothing. Every one of these flops releases at the same edge, so a release reaches the logic three edges after the
+pin rises. The minimum lengths cover this for the slowest clock involved.
 
-``rst_tx_n`` alone: an adaptation in progress is lost, the coefficient port stops (``coef_strobe`` low), and the
-post-reset clear runs after the release (Gram, scales and the solver memory become zero, every subband's
-stored coefficients become the identity, x(0) = 1.0 and the rest zero, and the next build replaces instead of
-averaging). The link stops taking words (``pkt_in_ready`` low) from the cycle in
-which the reset reaches ``clk_ctl`` until it is released there. Commands and responses are cut as described under
-framing. The feedback FIFO is reset, so ``ALIGN_STALE`` is set, and software must estimate the loop delay again.
+``rst_tx_n`` alone: an adaptation in progress is lost, the coefficient port stops (``coef_strobe`` low from the
+second ``clk_tx`` edge after ``rst_tx_n`` asserts), and the post-reset clear runs after the release (Gram, scales
+and the solver memory become zero, every subband's stored coefficients become the identity, x(0) = 1.0 and the
+rest zero, and the next build replaces instead of averaging). The link stops taking words until the reset is
+released in ``clk_ctl``. Commands and responses are cut as described under framing. The feedback FIFO is reset,
+so ``ALIGN_STALE`` is set, and software must estimate the loop delay again.
 
 ``rst_orx_n`` alone: the feedback port and FIFO are reset and ``DROP_COUNT`` clears. ``ALIGN_STALE`` is set. A
 pulse between the start and the last feedback sample of a capture ends the adaptation with ``FEEDBACK_BROKEN``.
