@@ -8,10 +8,15 @@ SCAN_ODB ?= $(PLACED)
 SCAN_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
 SCAN_OUT ?= $(BUILD)/scan
 
-.PHONY: xcheck scanshift own-checks own-checks-selftest
+.PHONY: xcheck scanshift reset-ports own-checks own-checks-selftest
 
 xcheck:
 	scripts/reset_xcheck.sh $(XCHECK_ARGS)
+
+# Reset pins into the D inputs of output-port registers, on the synthesized netlist of make synth
+RESET_PORTS_NETLIST ?= $(RESULTS)/1_2_yosys.v
+reset-ports:
+	python3 scripts/check_reset_ports.py $(RESET_PORTS_NETLIST)
 
 scanshift:
 	scripts/scan_shift.sh --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) --out $(SCAN_OUT)

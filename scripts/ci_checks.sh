@@ -78,6 +78,24 @@ check_rejects_bad_floorplan() {
     grep -q '^FAIL  .* pins on their edges' "$build/ci/damaged_check.log"
 }
 
+# Expect the reset port check to fail on a reset copy cleared by the pin and pass on one taken at a clock edge
+check_reset_port_cases() {
+  local log=$build/ci/reset_ports_async.log status
+  python3 scripts/check_reset_ports.py tests/cases/reset_ports_async.v > "$log" 2>&1
+  status=$?
+  grep -E '^(FAIL|PASS)' "$log"
+  if [ $status -ne 1 ]; then
+    echo "the reset port check ended with status $status on tests/cases/reset_ports_async.v, not 1"
+    return 1
+  fi
+  grep -q '^FAIL rst_tx_n reaches u_strobe/D, register of coef_strobe: rst_tx_n > u_copy/RESETN>QN > ' "$log" ||
+    return 1
+  python3 scripts/check_reset_ports.py tests/cases/reset_ports_edge.v > "$build/ci/reset_ports_edge.log" 2>&1
+  status=$?
+  tail -n 1 "$build/ci/reset_ports_edge.log"
+  [ $status -eq 0 ]
+}
+
 # Run the flow through global placement while the checks of the sources run
 # It leaves out the timing-driven passes, which take three quarters of the flow's time here and which none of
 # the checks below needs.
@@ -95,6 +113,7 @@ step "unit: top smoke" bash tests/unit/top/run_smoke.sh
 step "signoff lock, design, bench, coverage, mutants" signoff run signoff/grackle_dpd.toml \
   --only lock,design,bench,coverage,mutants --out "$build/signoff/sources"
 step "four-state reset simulation" make xcheck
+step "reset port check on its two cases" check_reset_port_cases
 
 # Check the global placement
 if finish_step "flow to global placement" 5; then
@@ -102,6 +121,7 @@ if finish_step "flow to global placement" 5; then
   step "floorplan check" make check-floorplan PLACEMENT=global
   step "floorplan check rejects a damaged layout" check_rejects_bad_floorplan
   step "scan shift through every chain" make scanshift PLACEMENT=global
+  step "reset pins into output-port registers" make reset-ports
   finish_step "signoff early" 20
 else
   echo "=== checks of the global placement: FAILED, not run because the flow stopped"
