@@ -3,9 +3,11 @@ Verification
 
 Grackle-DPD is verified at its ports by one self-checking testbench, ``tb/grackle_dpd_tb.sv``. It was written
 from :doc:`interface` and :doc:`numerics` and from the reference model's vectors in ``tests/cases``, without
-reference to the RTL beyond its port list, with one exception: the cycles of a Gram write-back, which the
-specification does not give, were measured once on the RTL to place one reset sweep (see `Runs`_). Every check is
-made at the top-level ports. The bench neither reaches inside the design nor overrides its parameters.
+reference to the RTL beyond its port list, with these exceptions, which the specification does not give and which
+were measured once on the RTL to place sweeps: the cycles of a Gram write-back, the three-cycle spacing of
+coefficient strobes, and the times at which the adaptation ends that ``status_end`` and ``abort_end`` meet (see
+`Runs`_). Each sweep fails if what placed it moves. Every check is made at the top-level ports. The bench neither
+reaches inside the design nor overrides its parameters.
 
 Top-level testbench
 -------------------
@@ -14,14 +16,17 @@ Running it
 ~~~~~~~~~~
 
 The bench runs under Verilator once for each entry of ``bench.plusargs`` in ``design.json``. Each run is selected
-by ``+test=NAME``, takes ``+seed=N`` for its random choices (1 by default), and takes the ``clk_tx`` period from
-``+period_ns``. A run passes when its last line is ``BENCH PASS``. To build once and run every entry, use::
+by ``+test=NAME``, or by several names separated by commas, which then run one after another with every reset
+applied between them. A run takes ``+seed=N`` for its random choices (1 by default), and takes the ``clk_tx`` period
+from ``+period_ns``. It passes when its last line is ``BENCH PASS``. To build once and run every entry, use::
 
     tb/run.sh              # all runs
     tb/run.sh basic link   # some runs
 
 The script builds into ``build/bench/``, or into the folder that ``BENCH_BUILD`` names, writes one log per run
-there, and prints each verdict with its processor time. The sign-off check ``signoff run
+there, and prints each verdict with its processor time. A run that holds several tests runs whole when one of them
+is named. The sign-off bench check takes at most twelve runs, so ``status_end`` and ``abort_end`` run after
+``abort`` in the entry ``+test=abort,status_end,abort_end``. The sign-off check ``signoff run
 signoff/grackle_dpd.toml --only bench`` builds and runs the same entries.
 
 Structure
@@ -52,6 +57,18 @@ model's ``SOLVE_STOPPED`` bits, and ``ADAPT_COUNT`` must have risen by one. Whil
 is polled and ``STEP`` must follow the order 1, 2, 3, 4, 8, 5, 9, 6, 10, 7, 11. Memories are compared through
 ``DEBUG_SELECT`` and ``DEBUG_DATA0`` to ``DEBUG_DATA3``, with four reads in flight.
 
+``status_end`` and ``abort_end`` meet the end of an adaptation with a burst of commands taken back to back, one word
+in each ``clk_ctl`` cycle. The first command of a burst finds the link idle, so the cycle in which it is executed is
+its time in ``clk_tx`` cycles plus a fixed amount, rounded down. Later commands of a burst can wait for room for
+their responses. At a normal end the bench therefore times the first command in ``clk_tx`` cycles after the first
+strobe of subband 3, from which the end lies a fixed number of cycles, and sends it on the ``clk_ctl`` edge nearest
+the time it aims at. Two first commands less than a cycle apart, one on each side of the end, were executed in the
+last cycle before it and the first cycle after it. Note that the start comes through ``clk_ctl`` as well, so the
+number of ``clk_tx`` edges between the start and a command taken m ``clk_ctl`` cycles later takes only two values,
+and some cycles of an end that is timed from the start could never be met. In these runs the reference therefore
+starts late by a random number of ``clk_tx`` cycles (up to 15 before a normal end and up to 2 before a broken
+capture), and the capture time-out, which counts from the start, is run at 300 and at 301 cycles.
+
 Rules checked in every run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -64,11 +81,13 @@ asserts (the reset takes effect at the first and third edge)
 ``pkt_out_valid`` low while ``rst_ctl_n`` is low                  from the second ``clk_ctl`` edge after assertion
 ``pkt_out_valid`` and ``pkt_out_data`` held until the word is     every ``clk_ctl`` edge outside ``rst_ctl_n``
 taken
-``coef_strobe`` low during ``rst_tx_n``                           every ``clk_tx`` edge after the first low one
+``coef_strobe`` low from the second ``clk_tx`` edge after         every ``clk_tx`` edge while the reset is low,
+``rst_tx_n`` asserts (the port takes the reset at the first       and the first edge after its release
+edge), and every strobe up to it the next coefficient, whole
 no unknown value on ``pkt_in_ready``, ``pkt_out_valid``,          every edge after the first reset (Verilator is
 ``coef_strobe``, nor on data that is valid                        two-state, so this only acts in a four-state
                                                                   simulator)
-the run ends before its watchdog (150 to 900 us)                  simulated time
+the run ends before its watchdog (150 us to 3.4 ms)               simulated time
 ================================================================  ===============================================
 
 Runs
@@ -98,11 +117,14 @@ reset_tx       ``rst_tx_n`` at its minimum length cutting a command after 1, 4 a
                words that would pass as headers must be dropped) and a stalled response after 1 and
                5 words (zeros and ``CUT``); in analysis, in the Gram build and in the coefficient
                write-out of other data; each followed by refused accesses in the first cycle and
-               register reset values; then in each of the 24 cycles 4934 to 4957 after the
-               reference starts, which hold the whole write-back of the first build pass, each
-               followed by the clear and both written Gram words read as zero; then a whole
-               adaptation against the model, whose first strobe must come 34,744 cycles after the
-               reference starts, and Gram memory 0
+               register reset values; early and late in each of the three cycles after the strobe
+               of coefficient 2 of a write-out, so that the strobe of coefficient 3 (both halves
+               nonzero) is registered or high as the reset falls, every strobe seen up to the
+               second edge of the reset against the model; then in each of the 24 cycles 4934 to
+               4957 after the reference starts, which hold the whole write-back of the first build
+               pass, each followed by the clear and both written Gram words read as zero; then a
+               whole adaptation against the model, whose first strobe must come 34,744 cycles after
+               the reference starts, and Gram memory 0
 reset_orx      feedback latency equal in two captures; ``rst_orx_n`` alone and both release orders   R10, S3
                with ``rst_tx_n``: ``ALIGN_STALE``, ``DROP_COUNT`` 0, latency constant and within a
                word; ``rst_orx_n`` after each eighth of a period of ``clk_orx`` phase, latency
@@ -145,38 +167,67 @@ abort          abort in the capture (raw memories whole), in the analysis (subba
                and the ``taps`` case: its prototype taps, ``AVERAGING_SHIFT`` 0, two adaptations
                each aborted in solve 0 (20 strobes, ``SOLVE_STOPPED`` of subband 0), the vector
                memory after each, and the subband memories and Gram memory 0 after the second
+status_end     ends met by bursts of commands at ``CG_ITERATIONS`` 1: a capture time-out at          interface
+               ``CAPTURE_TIMEOUT`` 300 and 301 with ``fb_valid`` low, from each ``clk_ctl`` cycle
+               of eight around it three ``STATUS`` reads (4 times) and a ``CONTROL`` write of 1, 3
+               and 5 then two reads (twice each); a capture broken by ``rst_orx_n``, three reads (3
+               times) and ``CONTROL`` = 1 then two reads (twice); a normal end, met by a read,
+               ``ADAPT_COUNT``, a read, a start and a read, the first read placed 47.5 and 51
+               ``clk_tx`` cycles after the first strobe of subband 3 and then in the middle of the
+               gap across the end, until two less than a cycle apart fall on each side of it (at
+               most 10 adaptations). Every read shows ``BUSY`` with a ``STEP`` and no outcome flag,
+               or ``STEP`` 0 with exactly the outcome of the adaptation that ended; ``ADAPT_COUNT``
+               agrees with the reads around it; a start is refused only before the end is read, and
+               once taken is followed by ``BUSY`` with no outcome flag, its adaptation ending with
+               its own outcome alone
+abort_end      ``CONTROL`` = 3 at ``CG_ITERATIONS`` 1 from each ``clk_ctl`` cycle between about 34   interface
+               and 49 ``clk_tx`` cycles after the first strobe of subband 3, so that it is executed
+               across the last strobe 57 cycles after it and the end, then in the middle of the gap
+               between the latest write answered ``BUSY`` and the earliest answered ``OK`` until
+               they are less than a cycle apart (at most 14 adaptations), each write followed by a
+               read, ``ADAPT_COUNT`` and a read. Every write answered ``BUSY`` ends its adaptation
+               with ``ABORTED`` alone, 80 strobes and ``ADAPT_COUNT`` unchanged; every write
+               answered ``OK`` finds the adaptation counted and starts one that shows ``BUSY`` with
+               no outcome flag and ends aborted
 =============  ====================================================================================  ==============
 
 Results
 ~~~~~~~
 
-Every run passes on the RTL. These processor times were measured one run after another on one core of a loaded
-host, with the bench's own binary:
+Every run passes on the RTL. These processor times were measured one run after another with ``tb/run.sh`` on one
+core of a loaded host, with the bench's own binary:
 
-=============  ======  =============  ======
-run            s       run            s
-=============  ======  =============  ======
-workload       5.71    reset_ctl      1.36
-basic          1.88    resets_all     0.36
-average        6.02    orx_stopped    0.05
-fullscale      6.42    fb_gaps        0.39
-reset_tx       2.87    link           0.07
-reset_orx      0.15    abort          3.34
-=============  ======  =============  ======
+==========================  ======
+run                         s
+==========================  ======
+workload                    4.16
+basic                       1.45
+average                     3.32
+fullscale                   5.42
+reset_tx                    4.09
+reset_orx                   0.15
+reset_ctl                   1.04
+resets_all                  0.36
+orx_stopped                 0.05
+fb_gaps                     0.35
+link                        0.04
+abort,status_end,abort_end  18.29
+==========================  ======
 
-The total is 28.6 s. The reset sweeps, the ``taps`` case and the test-mode step account for about 3.3 s of it,
-which is the difference in the changed runs against the same runs without them, timed in turn on that core. The
-sign-off bench check ``signoff run signoff/grackle_dpd.toml --only bench,mutants,coverage`` reports 28.9 s of
-simulation for all twelve runs.
+The total is 38.7 s. Run alone, ``abort`` takes 2.5 s, ``status_end`` 4.8 s in 4 adaptations to the normal end and
+``abort_end`` 8.2 s in 8 adaptations, and the strobe sweep adds about 2 s to ``reset_tx``. ``signoff run
+signoff/grackle_dpd.toml --only design,bench`` passes both groups, with the note that the runs took 54 s in all,
+over the 40 s that keeps gate simulation and mutants short. The same check on the bench before ``status_end``,
+``abort_end`` and the strobe sweep took 28 s.
 
 The workload measures T(3) = 124,183, T(4) = 125,303, T(5) = 126,423 and T(15) = 137,623 cycles, so one CG
 iteration takes 280 cycles against the specification's bound of 300 at 8 lanes. The polls see the analysis steps
 last at most 2,615 cycles, the builds 29,207 and the solves at 15 iterations 4,885, against bounds of 8,192,
 131,072 and 16,384.
 
-In the same sign-off run the coverage check finds 99.9% of lines and 99.7% of branches reached. The mutant check
-catches 29 of 30 mutants over all modules and 14 of 20 in control logic. The seven survivors change nothing that
-reaches a port, as far as the checks below could show:
+A sign-off run with coverage and mutants, made on the bench before those additions, found 99.9% of lines and
+99.7% of branches reached. Its mutant check caught 29 of 30 mutants over all modules and 14 of 20 in control logic.
+The seven survivors change nothing that reaches a port, as far as the checks below could show:
 
 ========================================================  =====================================================
 survivor                                                  why no port shows it
@@ -232,7 +283,30 @@ full-FIFO latency expected one word longer after reset     fb_gaps     latency a
 ``DROP_COUNT`` 1 expected after ``rst_orx_n``              resets_all  ``DROP_COUNT`` 0, 12 errors
 one response word expected after ``rst_ctl_n``             resets_all  0 response words, 37 errors
 latency allowance taken as minus one sample                reset_orx   latency more than a word off, 8 errors
+``coef_strobe`` rule one ``clk_tx`` edge stricter          reset_tx    ``coef_strobe`` high after edge 1, 2 errors
+coefficient 3 expected one bit off in the strobe sweep     reset_tx    coefficient 3 mismatch at a strobe in reset
+bursts planned one ``clk_ctl`` edge later than taken       status_end  first word planned 47.69 but taken at 45.24
+time-out reads placed 20 ``clk_ctl`` cycles early          status_end  the sweep did not cross the end
 =========================================================  ==========  ============================================
+
+On the RTL before the end of an adaptation was made atomic (commit d44177f), with this bench, the run
+``abort,status_end,abort_end`` fails with 24 errors in ``status_end`` and 9 in ``abort_end``, and the other eleven
+runs pass. The errors show both faults:
+
+===========  ================================================================================================
+test         failure on the earlier RTL
+===========  ================================================================================================
+status_end   reads return 0x00000000 after 0x00001001 at a time-out end, where 0x00000010 is expected,
+             0x00000040 (``ALIGN_STALE`` alone) after 0x00001041 at a broken capture, and 0x00000000
+             before 0x00000004 at a normal end
+status_end   a start taken at a time-out end is followed by 0x00001011 (``CAPTURE_TIMEOUT`` while
+             ``BUSY``), and one at a broken capture by 0x00001061
+abort_end    ``CONTROL`` = 3 answered ``BUSY`` 46.06 cycles after the first strobe of subband 3, and the
+             adaptation then ends with 0x00000004 (``DONE``) and ``ADAPT_COUNT`` 3 instead of ``ABORTED``
+             and 2
+abort_end    ``CONTROL`` = 3 answered ``OK`` 47.04 cycles after it, and the new adaptation shows 0x00001005
+             (``DONE`` while ``BUSY``) and ends with 0x0000000C
+===========  ================================================================================================
 
 Limits
 ~~~~~~
@@ -251,5 +325,11 @@ Limits
 * The ``taps`` case builds and solves subband 0 alone, so the residual records of the other subbands are checked
   only as the zeros of the clear. The other model cases check only the vector memory's x copy and zero upper
   bits.
+* The ends of a capture time-out and of a broken capture are timed from the start, which comes through ``clk_ctl``
+  like the bursts, so the bench cannot tell in which ``clk_tx`` cycle of the end each command was executed. Those
+  sweeps rest on many trials at varied phases, and on the time-out at 300 and 301. Only the normal end is met in
+  its exact cycles.
+* At the first ``clk_tx`` edge of ``rst_tx_n`` the port may register the next coefficient whole or nothing, and
+  the bench accepts both. The RTL registers it, so the sweep sees that strobe in reset.
 * In test mode the bench runs only a reset and the clear, and checks nothing at the ports while test mode is on.
   The scan chains are covered by the scan shift simulation.

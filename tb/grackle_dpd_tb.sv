@@ -106,6 +106,7 @@ module grackle_dpd_tb;
   int coef_limit = 0;
   longint coef_last_cycle = 0;
   longint coef_first_cycle = 0;
+  real coef_last_time = 0.0;
 
   longint tx_release_cycle = 0;
   real orx_reset_min_ns = 24.5;
@@ -129,7 +130,7 @@ module grackle_dpd_tb;
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in run %s", total, test_name);
+      $display("BENCH FAIL: %0d errors in run %s", total, run_name);
     end
     $finish;
   endtask
@@ -183,6 +184,11 @@ module grackle_dpd_tb;
   real ctl_last_rise = 0.0;
   longint tx_cycle = 0;
   longint orx_cycle = 0;
+  longint ctl_cycle = 0;
+
+  // Time steps are 1 ps, so the clk_tx period that the simulator keeps is measured rather than taken from its setting
+  real tx_last_rise = 0.0;
+  real tx_rise_period = 1.0;
 
   task automatic tx_clock();
     real half;
@@ -197,6 +203,8 @@ module grackle_dpd_tb;
       #(half);
       if (!clk_tx) begin
         tx_cycle++;
+        tx_rise_period = $realtime - tx_last_rise;
+        tx_last_rise = $realtime;
       end
       clk_tx = !clk_tx;
     end
@@ -230,6 +238,7 @@ module grackle_dpd_tb;
       clk_ctl = 1'b1;
       ctl_last_edge = $realtime;
       ctl_last_rise = $realtime;
+      ctl_cycle++;
       ctl_next_edge = $realtime + CTL_PERIOD_NS / 2.0;
       #(CTL_PERIOD_NS / 2.0);
       clk_ctl = 1'b0;
@@ -302,6 +311,8 @@ module grackle_dpd_tb;
   int unsigned queued_words = 0;
   int unsigned accepted_words = 0;
   longint accept_cycle_log [0:255];
+  real accept_time_log [0:255];
+  longint accept_ctl_log [0:255];
   bit fabric_in_reset = 1'b0;
   bit fabric_presenting = 1'b0;
   bit fabric_paused = 1'b0;
@@ -316,6 +327,8 @@ module grackle_dpd_tb;
   always @(posedge clk_ctl) begin
     if (pkt_in_valid && pkt_in_ready) begin
       accept_cycle_log[accepted_words % 256] = tx_cycle;
+      accept_time_log[accepted_words % 256] = $realtime;
+      accept_ctl_log[accepted_words % 256] = ctl_cycle;
       accepted_words++;
       if (!fabric_paused && fabric_words.size() > 0) begin
         void'(fabric_words.pop_front());
@@ -664,7 +677,7 @@ module grackle_dpd_tb;
     clear_of_edges();
     rst_tx_n = 1'b0;
     stop_stimulus();
-    coef_limit = coef_seen + 1;
+    coef_limit = coef_seen + 2;
     mark_cut_commands();
   endtask
 
@@ -909,8 +922,12 @@ module grackle_dpd_tb;
 
   // Coefficient port
 
+  // Strobes are taken until the second clk_tx edge of rst_tx_n, from which the checker requires the strobe low
+  int coef_reset_edges = 0;
+  int coef_reset_strobes = 0;
+
   always @(posedge clk_tx) begin
-    if (armed && rst_tx_n && coef_strobe === 1'b1) begin
+    if (armed && coef_strobe === 1'b1 && (rst_tx_n || coef_reset_edges < 2)) begin
       if (coef_seen >= coef_limit) begin
         fail($sformatf("unexpected coefficient strobe, address %0d, after %0d strobes", coef_addr, coef_seen));
       end else begin
@@ -921,12 +938,17 @@ module grackle_dpd_tb;
                          coef_expected[coef_addr]));
         end
       end
+      if (!rst_tx_n) begin
+        coef_reset_strobes++;
+      end
       if (coef_seen == 0) begin
         coef_first_cycle = tx_cycle;
       end
       coef_seen++;
       coef_last_cycle = tx_cycle;
+      coef_last_time = $realtime;
     end
+    coef_reset_edges = rst_tx_n ? 0 : coef_reset_edges + 1;
   end
 
   // Model cases
@@ -1376,6 +1398,7 @@ module grackle_dpd_tb;
   localparam int PROC_CHECK_STATUS_BITS = 10;
   localparam int PROC_CHECK_END_STATUS = 11;
   localparam int PROC_DRAIN = 12;
+  localparam int PROC_END_TRIAL = 13;
 
   int procedures_made = 0;
   int procedures_done = 0;
@@ -1386,6 +1409,7 @@ module grackle_dpd_tb;
   logic [31:0] procedure_value = 32'h0;
   logic [31:0] procedure_mask = 32'h0;
   string procedure_text = "";
+  string burst_pattern = "";
   longint procedure_duration = 0;
   int procedure_latency = 0;
 
@@ -1419,6 +1443,7 @@ module grackle_dpd_tb;
         PROC_CHECK_STATUS_BITS: check_status_bits_body(procedure_mask, procedure_value, procedure_text);
         PROC_CHECK_END_STATUS: check_end_status_body(procedure_text, procedure_a[0], procedure_a[1], procedure_a[2],
                                                      procedure_a[3]);
+        PROC_END_TRIAL: end_trial_body(procedure_a, procedure_b, burst_pattern, procedure_text);
         default: drain_body(procedure_a);
       endcase
       procedures_done++;
@@ -1877,8 +1902,38 @@ module grackle_dpd_tb;
     end
   endtask
 
+  // Pulse rst_tx_n some cycles after the strobe of coefficient 2 in the write-out of subband 0. Strobes come every
+  // three cycles, so cycles 0 to 2 cover one period: the reset falls in the cycle in which the strobe of coefficient
+  // 3 is registered and in the cycle in which it is high. Both halves of coefficient 3 of this case are nonzero, so a
+  // strobe that carries part of it differs from it. Strobes seen up to the second clk_tx edge of the reset must carry
+  // the next coefficient whole, and the checker requires the strobe low after it.
+  task automatic reset_around_strobe(input int cycles, input real fraction);
+    string what;
+    longint previous;
+    int seen;
+    coef_seen = 0;
+    coef_limit = 80;
+    coef_check_values = 1'b1;
+    fb_mode = FB_STREAM;
+    start_and_feed(1'b1);
+    wait (coef_seen >= 2);
+    previous = coef_last_cycle;
+    wait (coef_seen >= 3);
+    what = $sformatf("rst_tx_n %0.1f cycles after strobe 2", cycles + fraction);
+    if (coef_last_cycle - previous != 3) begin
+      fail($sformatf("%s: strobes %0d cycles apart, the sweep covers 3", what, coef_last_cycle - previous));
+    end
+    #((cycles + fraction) * tx_rise_period);
+    seen = coef_reset_strobes;
+    pulse_tx_reset(RESET_TX_MIN_NS);
+    progress($sformatf("%s: %0d strobes, %0d of them while rst_tx_n was low", what, coef_seen,
+                       coef_reset_strobes - seen));
+    wait_clear_end(STATUS_AFTER_RESET, what);
+  endtask
+
   task automatic run_reset_tx();
     longint duration;
+    int strobes;
     startup();
 
     // Cut commands and responses
@@ -1898,6 +1953,18 @@ module grackle_dpd_tb;
     reset_in_step(4, 2000 + random_below(8000), 0, "reset in the Gram build");
     configure_case(case_iterations(0));
     reset_in_step(8, 0, 2 + random_below(15), "reset in the write-out");
+
+    // Reset early and late in each cycle of a strobe period of the write-out
+    strobes = coef_reset_strobes;
+    for (int cycles = 0; cycles < 3; cycles++) begin
+      for (int late = 0; late < 2; late++) begin
+        configure_case(case_iterations(0));
+        reset_around_strobe(cycles, late ? 0.7 : 0.3);
+      end
+    end
+    if (coef_reset_strobes == strobes) begin
+      fail("no strobe seen while rst_tx_n was low, so the sweep checked none");
+    end
 
     // Reset in each cycle of a Gram write-back
     for (int offset = BUILD_WRITE_FIRST; offset < BUILD_WRITE_FIRST + BUILD_WRITE_CYCLES; offset++) begin
@@ -2183,7 +2250,7 @@ module grackle_dpd_tb;
     rst_tx_n = 1'b0;
     rst_orx_n = 1'b0;
     stop_stimulus();
-    coef_limit = coef_seen + 1;
+    coef_limit = coef_seen + 2;
     mark_cut_commands();
     ctl_reset_assert();
     length_tx = RESET_TX_MIN_NS + 0.001 * random_below(3000);
@@ -2908,24 +2975,531 @@ module grackle_dpd_tb;
     compare_memory(MEM_VECTOR, 128, 1'b0, "vector memory");
   endtask
 
+  // Runs: status_end and abort_end
+
+  // Ends of an adaptation that a burst of commands can meet
+  localparam int END_TIMEOUT = 0;
+  localparam int END_BROKEN = 1;
+  localparam int END_DONE = 2;
+
+  // STATUS bits that the end rules cover: BUSY, CLEARING, the four outcome flags and STEP
+  localparam logic [31:0] END_RULE_MASK = 32'h0000_F03F;
+
+  localparam int BURST_STATUS = 0;
+  localparam int BURST_COUNT = 1;
+  localparam int BURST_CONTROL = 2;
+
+  int burst_kinds[$];
+  int burst_words[$];
+  logic [31:0] burst_control = 32'h0;
+  bit burst_started = 1'b0;
+
+  // The adaptation that a burst meets, and what it must end with
+  logic [31:0] end_outcome = 32'h0;
+  logic [15:0] end_count = 16'h0;
+  bit end_counted = 1'b0;
+  bit end_abortable = 1'b0;
+  longint trial_trigger_ctl = 0;
+  real trial_trigger_time = 0.0;
+  real trial_target = -1.0;
+
+  // Tallies of a sweep, with the times of first commands in clk_tx cycles after the trigger
+  int tally_early = 0;
+  int tally_late = 0;
+  int tally_straddle = 0;
+  int tally_start_ok = 0;
+  int tally_start_busy = 0;
+  real latest_early = -1.0e9;
+  real earliest_late = 1.0e9;
+
+  // Queue the commands of a burst so that they leave back to back: S reads STATUS, A reads ADAPT_COUNT, C writes
+  // burst_control to CONTROL
+  task automatic queue_burst_commands(input string pattern);
+    logic [31:0] values[$];
+    burst_kinds.delete();
+    burst_words.delete();
+    for (int i = 0; i < pattern.len(); i++) begin
+      burst_words.push_back(int'(queued_words));
+      if (pattern[i] == "S") begin
+        issue_read(REG_STATUS, 1);
+        burst_kinds.push_back(BURST_STATUS);
+      end else if (pattern[i] == "A") begin
+        issue_read(REG_ADAPT_COUNT, 1);
+        burst_kinds.push_back(BURST_COUNT);
+      end else begin
+        values = '{burst_control};
+        issue_write(REG_CONTROL, values);
+        burst_kinds.push_back(BURST_CONTROL);
+      end
+    end
+  endtask
+
+  // Check every response of a burst against the end rules, then let the adaptation end unless a start was taken
+  task automatic check_burst(input string what);
+    int phase;
+    int last_busy;
+    bit saw_early;
+    bit saw_late;
+    real taken;
+    real first_time;
+    logic [31:0] word;
+    logic [31:0] outcome;
+    logic [15:0] final_count;
+    logic [3:0] stopped;
+    bit stopped_seen;
+    logic [15:0] counts[$];
+    int count_index[$];
+    int count_phase[$];
+    string trace;
+
+    // Phases: 0 the adaptation runs, 1 its end was read, 2 a start of the burst was taken
+    phase = 0;
+    last_busy = -1;
+    saw_early = 1'b0;
+    saw_late = 1'b0;
+    outcome = end_outcome;
+    final_count = end_count + 16'(end_counted);
+    stopped = 4'h0;
+    stopped_seen = 1'b0;
+    burst_started = 1'b0;
+    trace = "";
+    first_time = 0.0;
+    foreach (burst_kinds[i]) begin
+      collect();
+      if (!last_ok) begin
+        return;
+      end
+      taken = (accept_time_log[burst_words[i] % 256] - trial_trigger_time) / tx_rise_period;
+      if (i == 0) begin
+        first_time = taken;
+      end
+      word = last_data.size() > 0 ? last_data[0] : 32'h0;
+      trace = {trace, $sformatf(" %0.2f ", taken)};
+      case (burst_kinds[i])
+        BURST_STATUS: begin
+          trace = {trace, $sformatf("STATUS %08h", word)};
+          if (last_status != ST_OK) begin
+            fail($sformatf("%s: STATUS read %0d answered %02h", what, i, last_status));
+          end else if (phase == 2) begin
+            if (!word[BIT_BUSY] || word[15:12] == 4'h0 || word[5:1] != 5'h0 || word[11:8] != 4'h0) begin
+              fail($sformatf("%s: STATUS read %0d is %08h after a start was taken, expected BUSY, a STEP, no outcome",
+                             what, i, word));
+            end
+          end else if (word[BIT_BUSY]) begin
+            last_busy = i;
+            saw_early = 1'b1;
+            if (phase == 1) begin
+              fail($sformatf("%s: STATUS read %0d is %08h, BUSY again after the end was read", what, i, word));
+            end else if (word[15:12] == 4'h0 || word[5:1] != 5'h0) begin
+              fail($sformatf("%s: STATUS read %0d is %08h, BUSY with STEP 0, CLEARING or an outcome flag", what, i,
+                             word));
+            end
+          end else begin
+            saw_late = 1'b1;
+            if ((word & END_RULE_MASK) != outcome) begin
+              fail($sformatf("%s: STATUS read %0d is %08h at the end, expected %08h under mask %08h", what, i, word,
+                             outcome, END_RULE_MASK));
+            end
+            if (stopped_seen && word[11:8] != stopped) begin
+              fail($sformatf("%s: STATUS read %0d is %08h, SOLVE_STOPPED changed after the end", what, i, word));
+            end
+            stopped = word[11:8];
+            stopped_seen = 1'b1;
+            phase = 1;
+          end
+        end
+        BURST_COUNT: begin
+          trace = {trace, $sformatf("ADAPT_COUNT %0d", word[15:0])};
+          counts.push_back(word[15:0]);
+          count_index.push_back(i);
+          count_phase.push_back(phase);
+        end
+        default: begin
+          trace = {trace, $sformatf("CONTROL=%0h %s", burst_control, last_status == ST_OK ? "OK" :
+                                    last_status == ST_BUSY ? "BUSY" : "?")};
+          if (last_status == ST_OK && burst_control[0]) begin
+            tally_start_ok++;
+            saw_late = 1'b1;
+            burst_started = 1'b1;
+            phase = 2;
+          end else if (last_status == ST_BUSY && burst_control[0]) begin
+            tally_start_busy++;
+            saw_early = 1'b1;
+            if (phase != 0) begin
+              fail($sformatf("%s: start %0d refused with BUSY after STATUS showed the end", what, i));
+            end
+            if (burst_control[1] && end_abortable) begin
+              outcome = 32'h1 << BIT_ABORTED;
+              final_count = end_count;
+            end
+          end else begin
+            fail($sformatf("%s: CONTROL write %08h answered %02h", what, burst_control, last_status));
+          end
+        end
+      endcase
+
+      // Keep the first command's side of the end
+      if (i == 0) begin
+        if (saw_late) begin
+          tally_late++;
+          earliest_late = first_time < earliest_late ? first_time : earliest_late;
+        end else begin
+          tally_early++;
+          latest_early = first_time > latest_early ? first_time : latest_early;
+        end
+      end
+    end
+    if (saw_early && saw_late) begin
+      tally_straddle++;
+    end
+
+    // ADAPT_COUNT must agree with the STATUS reads around it
+    foreach (counts[k]) begin
+      if (count_phase[k] != 0 && counts[k] != final_count) begin
+        fail($sformatf("%s: ADAPT_COUNT read %0d is %0d after the end, expected %0d", what, count_index[k], counts[k],
+                       final_count));
+      end else if (count_phase[k] == 0 && count_index[k] < last_busy && counts[k] != end_count) begin
+        fail($sformatf("%s: ADAPT_COUNT read %0d is %0d before a BUSY read, expected %0d", what, count_index[k],
+                       counts[k], end_count));
+      end else if (counts[k] != end_count && counts[k] != final_count) begin
+        fail($sformatf("%s: ADAPT_COUNT read %0d is %0d, expected %0d or %0d", what, count_index[k], counts[k],
+                       end_count, final_count));
+      end
+    end
+    progress($sformatf("%s:%s", what, trace));
+
+    // Without a start taken the adaptation ends as the burst left it
+    if (!burst_started) begin
+      wait_idle_body(200000, what);
+      if ((final_status & END_RULE_MASK) != outcome) begin
+        fail($sformatf("%s: STATUS %08h after the end, expected %08h under mask %08h", what, final_status, outcome,
+                       END_RULE_MASK));
+      end
+      if (stopped_seen && final_status[11:8] != stopped) begin
+        fail($sformatf("%s: STATUS %08h after the end, SOLVE_STOPPED changed", what, final_status));
+      end
+    end
+    read_register(REG_ADAPT_COUNT, word);
+    if (word[15:0] != final_count) begin
+      fail($sformatf("%s: ADAPT_COUNT %0d after the burst, expected %0d", what, word[15:0], final_count));
+    end
+    end_count = final_count;
+  endtask
+
+  // Start the adaptation that a trial meets
+  task automatic begin_trial(input int kind);
+    logic [31:0] values[$];
+    int last;
+    coef_seen = 0;
+    coef_limit = kind == END_DONE ? 80 : 0;
+    coef_check_values = 1'b0;
+    if (kind == END_TIMEOUT) begin
+      fb_mode = FB_IDLE;
+    end else begin
+      load_vectors(0);
+      fb_mode = FB_STREAM;
+    end
+    values.push_back(CONTROL_START);
+    issue_write(REG_CONTROL, values);
+    last = int'(pending[pending.size() - 1].last_word);
+    wait (accepted_words > last);
+    start_cycle = accept_cycle_log[last % 256];
+    trial_trigger_ctl = accept_ctl_log[last % 256];
+    trial_trigger_time = accept_time_log[last % 256];
+    expect_response(ST_OK, "start of a trial");
+
+    // Start the reference a few cycles late at random, up to 15 before a normal end and 2 before a broken capture,
+    // whose sweep is timed from the start. The burst and the start both come through clk_ctl, so without this the
+    // number of clk_tx edges between them is only ever one of two values, and some cycles of the end could never be
+    // met.
+    if (kind != END_TIMEOUT) begin
+      while (tx_cycle < start_cycle + 100) begin
+        @(posedge clk_tx);
+      end
+      repeat (random_below(kind == END_DONE ? 16 : 3)) @(posedge clk_tx);
+      start_reference();
+    end
+    if (kind == END_BROKEN) begin
+      wait (fb_index >= 200);
+      pulse_orx_reset(orx_reset_min_ns);
+    end
+  endtask
+
+  // Meet one end with a burst. The trigger is the start being taken (time-out and broken capture) or the first
+  // strobe of subband 3 (normal end). The burst is queued offset clk_ctl cycles after the trigger, so its first word
+  // is taken two clk_ctl edges later. With trial_target set, the offset is chosen instead so that the first word is
+  // taken nearest to that many clk_tx cycles after the strobe.
+  task automatic end_trial_body(input int kind, input int offset, input string pattern, input string what);
+    logic [31:0] count;
+    logic [31:0] expected;
+    real planned;
+    real taken;
+    real best;
+    read_register(REG_ADAPT_COUNT, count);
+    end_count = count[15:0];
+    begin_trial(kind);
+    end_counted = kind == END_DONE;
+    end_abortable = kind == END_DONE;
+    end_outcome = kind == END_TIMEOUT ? 32'h1 << BIT_CAPTURE_TIMEOUT : kind == END_BROKEN ?
+                  32'h1 << BIT_FEEDBACK_BROKEN : 32'h1 << BIT_DONE;
+    planned = -1.0;
+    if (kind == END_DONE) begin
+      wait (coef_seen >= 61);
+      trial_trigger_ctl = ctl_cycle;
+      trial_trigger_time = coef_last_time;
+      if (trial_target >= 0.0) begin
+        best = 1.0e9;
+        for (int candidate = 1; candidate < 60; candidate++) begin
+          taken = (ctl_last_rise + (candidate + 2) * CTL_PERIOD_NS - trial_trigger_time) / tx_rise_period;
+          if (distance(taken, trial_target) < best) begin
+            best = distance(taken, trial_target);
+            offset = candidate;
+            planned = taken;
+          end
+        end
+      end
+    end
+    if (ctl_cycle >= trial_trigger_ctl + offset) begin
+      fail($sformatf("%s: offset %0d clk_ctl cycles already passed", what, offset));
+    end
+    while (ctl_cycle < trial_trigger_ctl + offset) begin
+      @(posedge clk_ctl);
+    end
+    #(0.1);
+    queue_burst_commands(pattern);
+    check_burst(what);
+    taken = (accept_time_log[burst_words[0] % 256] - trial_trigger_time) / tx_rise_period;
+    if (planned >= 0.0 && distance(planned, taken) > 0.01) begin
+      fail($sformatf("%s: first word planned %0.2f clk_tx cycles after the strobe but taken at %0.2f", what, planned,
+                     taken));
+    end
+    if (kind == END_DONE && coef_seen != 80) begin
+      fail($sformatf("%s: %0d strobes, expected 80", what, coef_seen));
+    end
+
+    // A start taken by the burst runs a new adaptation, which must not carry the old outcome. After a normal end it
+    // is aborted in its capture to keep the run short, and must end with ABORTED alone.
+    if (burst_started) begin
+      coef_seen = 0;
+      coef_limit = 0;
+      if (kind == END_DONE) begin
+        start_reference();
+        control(CONTROL_ABORT, ST_OK);
+      end
+      wait_idle_body(20000, {what, ", the adaptation of the start taken"});
+      expected = kind == END_DONE ? 32'h1 << BIT_ABORTED : 32'h1 << BIT_CAPTURE_TIMEOUT;
+      if ((final_status & END_RULE_MASK) != expected) begin
+        fail($sformatf("%s: STATUS %08h after the adaptation of the start taken, expected %08h under mask %08h",
+                       what, final_status, expected, END_RULE_MASK));
+      end
+      expect_register(REG_ADAPT_COUNT, 32'(end_count), {what, ", the adaptation of the start taken"});
+    end
+    if (kind == END_BROKEN) begin
+      wait (fb_index >= 1024);
+      write_register(REG_CAPTURE_OFFSET, case_config[1], ST_OK);
+    end
+  endtask
+
+  task automatic end_trial(input int kind, input int offset, input string pattern, input logic [31:0] control_value,
+                           input string what);
+    burst_control = control_value;
+    burst_pattern = pattern;
+    procedure(PROC_END_TRIAL, kind, offset, 0, 32'h0, 32'h0, what);
+  endtask
+
+  // Place the next first command in the middle of the gap across the end, or four cycles past the side not met yet
+  function automatic real next_target();
+    if (earliest_late > 1.0e8) begin
+      return latest_early + 4.0;
+    end
+    if (latest_early < -1.0e8) begin
+      return earliest_late - 4.0;
+    end
+    return (latest_early + earliest_late) / 2.0;
+  endfunction
+
+  // Check that a sweep met the end from both sides, and with exact set that two first commands less than a
+  // clk_tx cycle apart did, one in the last BUSY cycle and one in the cycle after
+  task automatic check_sweep(input string what, input bit exact);
+    progress($sformatf("%s: first command before the end in %0d bursts and after it in %0d, %0d bursts saw both sides",
+                       what, tally_early, tally_late, tally_straddle));
+    if (tally_early == 0 || tally_late == 0) begin
+      fail($sformatf("%s: the sweep did not cross the end, so its offsets must be measured again", what));
+    end
+    if (exact) begin
+      progress($sformatf("%s: latest first command before the end %0.2f, earliest after it %0.2f clk_tx cycles", what,
+                         latest_early, earliest_late));
+      if (earliest_late - latest_early >= 1.0) begin
+        fail($sformatf("%s: no first commands less than a cycle apart across the end (%0.2f and %0.2f)", what,
+                       latest_early, earliest_late));
+      end
+    end
+    tally_early = 0;
+    tally_late = 0;
+    tally_straddle = 0;
+    tally_start_ok = 0;
+    tally_start_busy = 0;
+    latest_early = -1.0e9;
+    earliest_late = 1.0e9;
+  endtask
+
+  // Clear the sticky bits that the end rules leave out
+  task automatic quiet_status();
+    control(CONTROL_CLEAR, ST_OK);
+    write_register(REG_CAPTURE_OFFSET, case_config[1], ST_OK);
+    check_status_bits(32'hFFFF_FFFF, 32'h0, "before the trials");
+  endtask
+
+  task automatic run_status_end();
+    int values[$];
+    startup();
+    load_case("basic");
+    configure_case(1);
+    quiet_status();
+
+    // Capture time-out at 300 cycles with fb_valid low, which ends about 123 clk_ctl cycles after the start is
+    // taken. Three reads of STATUS, then a start of each kind and two reads, from each clk_ctl cycle around it. The
+    // time-out counts from the start, which comes through clk_ctl like the burst, so it is run at 301 as well to
+    // meet every clk_tx cycle of the end.
+    for (int timeout = 300; timeout <= 301; timeout++) begin
+      write_register(REG_CAPTURE_TIMEOUT, 32'(timeout), ST_OK);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int offset = 117; offset <= 124; offset++) begin
+          end_trial(END_TIMEOUT, offset, "SSS", 32'h0, $sformatf("time-out %0d, reads from %0d", timeout, offset));
+        end
+      end
+    end
+    check_sweep("time-out, reads", 1'b0);
+    values = '{CONTROL_START, CONTROL_START | CONTROL_ABORT, CONTROL_START | CONTROL_CLEAR};
+    foreach (values[v]) begin
+      for (int timeout = 300; timeout <= 301; timeout++) begin
+        write_register(REG_CAPTURE_TIMEOUT, 32'(timeout), ST_OK);
+        for (int offset = 117; offset <= 124; offset++) begin
+          end_trial(END_TIMEOUT, offset, "CSS", values[v], $sformatf("time-out %0d, CONTROL=%0d at %0d", timeout,
+                                                                     values[v], offset));
+        end
+      end
+      check_sweep($sformatf("time-out, CONTROL=%0d", values[v]), 1'b0);
+    end
+
+    // Broken capture: rst_orx_n in the capture, which then ends about 263 clk_ctl cycles after the start is taken
+    write_register(REG_CAPTURE_TIMEOUT, 32'd3000, ST_OK);
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int offset = 256; offset <= 263; offset++) begin
+        end_trial(END_BROKEN, offset, "SSS", 32'h0, $sformatf("broken capture, reads from %0d", offset));
+      end
+    end
+    check_sweep("broken capture, reads", 1'b0);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 256; offset <= 263; offset++) begin
+        end_trial(END_BROKEN, offset, "CSS", CONTROL_START, $sformatf("broken capture, CONTROL=1 at %0d", offset));
+      end
+    end
+    check_sweep("broken capture, CONTROL=1", 1'b0);
+    write_register(REG_CAPTURE_TIMEOUT, CAPTURE_TIMEOUT_RESET, ST_OK);
+
+    // Normal end at CG_ITERATIONS 1. The first read is placed 47.5 and 51 clk_tx cycles after the first strobe of
+    // subband 3, across the end, and then in the middle of the gap left until reads less than a cycle apart have
+    // seen both sides.
+    trial_target = 47.5;
+    end_trial(END_DONE, 0, "SASCS", CONTROL_START, "normal end, first read at 47.50");
+    trial_target = 51.0;
+    end_trial(END_DONE, 0, "SASCS", CONTROL_START, "normal end, first read at 51.00");
+    for (int trial = 0; trial < 8 && earliest_late - latest_early >= 1.0; trial++) begin
+      trial_target = next_target();
+      end_trial(END_DONE, 0, "SASCS", CONTROL_START, $sformatf("normal end, first read at %0.2f", trial_target));
+    end
+    trial_target = -1.0;
+    check_sweep("normal end", 1'b1);
+  endtask
+
+  task automatic run_abort_end();
+    startup();
+    load_case("basic");
+    configure_case(1);
+    quiet_status();
+
+    // CONTROL = 3 by single clk_ctl cycles from about 34 to 49 clk_tx cycles after the first strobe of subband 3,
+    // executed across its last strobe 57 cycles after it
+    for (int offset = 13; offset <= 18; offset++) begin
+      end_trial(END_DONE, offset, "CSAS", CONTROL_ABORT | CONTROL_START, $sformatf("CONTROL=3 at %0d", offset));
+    end
+
+    // Then in the middle of the gap between the latest write answered BUSY and the earliest answered OK, until
+    // they are less than a cycle apart, so that one came in the last BUSY cycle
+    for (int trial = 0; trial < 8 && earliest_late - latest_early >= 1.0; trial++) begin
+      trial_target = next_target();
+      end_trial(END_DONE, 0, "CSAS", CONTROL_ABORT | CONTROL_START, $sformatf("CONTROL=3 at %0.2f", trial_target));
+    end
+    trial_target = -1.0;
+    progress($sformatf("CONTROL=3 answered BUSY %0d times and OK %0d times", tally_start_busy, tally_start_ok));
+    check_sweep("CONTROL=3", 1'b1);
+  endtask
+
   // Main sequence
 
+  // A run holds one test or several separated by commas, which run one after another with every reset between them
+  string run_name = "basic";
+  string run_tests[$];
+
+  task automatic split_run_name();
+    string test;
+    test = "";
+    for (int i = 0; i < run_name.len(); i++) begin
+      if (run_name[i] == ",") begin
+        run_tests.push_back(test);
+        test = "";
+      end else begin
+        test = {test, run_name.substr(i, i)};
+      end
+    end
+    run_tests.push_back(test);
+  endtask
+
+  // Put the block and the bench back to their power-up state, so that the next test starts as a run does
+  task automatic reset_for_next_test();
+    drain(40);
+    tx_reset_assert();
+    orx_reset_assert();
+    ctl_reset_assert();
+    fb_mode = FB_IDLE;
+    coef_seen = 0;
+    coef_limit = 0;
+    coef_check_values = 1'b0;
+    coef_case = "";
+    stopped_override = -1;
+    ref_gap_percent = 0;
+    fb_gap_percent = 0;
+    in_gap_percent = 0;
+    out_stall_percent = 0;
+    fb_burst_on = 0;
+  endtask
+
   task automatic run_test();
-    case (test_name)
-      "basic": run_basic();
-      "workload": run_workload();
-      "average": run_case_series("average", 10);
-      "fullscale": run_case_series("fullscale", 0);
-      "reset_tx": run_reset_tx();
-      "reset_orx": run_reset_orx();
-      "reset_ctl": run_reset_ctl();
-      "resets_all": run_resets_all();
-      "orx_stopped": run_orx_stopped();
-      "fb_gaps": run_fb_gaps();
-      "link": run_link();
-      "abort": run_abort();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (run_tests[i]) begin
+      test_name = run_tests[i];
+      if (i > 0) begin
+        reset_for_next_test();
+      end
+      case (test_name)
+        "basic": run_basic();
+        "workload": run_workload();
+        "average": run_case_series("average", 10);
+        "fullscale": run_case_series("fullscale", 0);
+        "reset_tx": run_reset_tx();
+        "reset_orx": run_reset_orx();
+        "reset_ctl": run_reset_ctl();
+        "resets_all": run_resets_all();
+        "orx_stopped": run_orx_stopped();
+        "fb_gaps": run_fb_gaps();
+        "link": run_link();
+        "abort": run_abort();
+        "status_end": run_status_end();
+        "abort_end": run_abort_end();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      progress("done");
+    end
   endtask
 
   function automatic real watchdog_for(input string name);
@@ -2933,8 +3507,11 @@ module grackle_dpd_tb;
       "fullscale": return 900000.0;
       "workload": return 800000.0;
       "average": return 600000.0;
-      "basic", "reset_tx", "reset_ctl": return 400000.0;
+      "basic", "reset_ctl": return 400000.0;
+      "reset_tx": return 700000.0;
       "abort": return 400000.0;
+      "status_end": return 1000000.0;
+      "abort_end": return 2000000.0;
       default: return 150000.0;
     endcase
   endfunction
@@ -2942,9 +3519,11 @@ module grackle_dpd_tb;
   initial begin
     int seed;
     seed = 1;
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", tx_period_ns));
+    split_run_name();
+    test_name = run_tests[0];
     random_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
     if (random_state == 0) begin
       random_state = 32'h1;
@@ -2954,8 +3533,11 @@ module grackle_dpd_tb;
     orx_reset_min_ns = RESET_ORX_MIN_CYCLES * tx_period_ns + 0.01;
     orx_phase_ns = 0.011 + tx_period_ns * random_below(997) / 1000.0;
     ctl_phase_ns = 0.013 + CTL_PERIOD_NS * random_below(997) / 1000.0;
-    watchdog_ns = watchdog_for(test_name);
-    $display("[%s] seed %0d, clk_tx period %0.5f ns", test_name, seed, tx_period_ns);
+    watchdog_ns = 0.0;
+    foreach (run_tests[i]) begin
+      watchdog_ns += watchdog_for(run_tests[i]);
+    end
+    $display("[%s] seed %0d, clk_tx period %0.5f ns", run_name, seed, tx_period_ns);
     fork
       tx_clock();
       orx_clock();
@@ -2967,7 +3549,6 @@ module grackle_dpd_tb;
       end
     join_none
     run_test();
-    progress("done");
     finish_run();
   end
 

@@ -25,7 +25,7 @@ module grackle_dpd_tb_checker (
   int ctl_high_edges = 0;
   logic held_valid = 1'b0;
   logic [31:0] held_data = '0;
-  logic tx_was_low = 1'b0;
+  int tx_reset_edges = 0;
 
   initial error_count = 0;
 
@@ -95,20 +95,21 @@ module grackle_dpd_tb_checker (
     held_data = pkt_out_data;
   end
 
-  // Check the coefficient port around rst_tx_n
+  // Check the coefficient port around rst_tx_n. The port registers take rst_tx_n at the first clk_tx edge after it
+  // falls, so the strobe is low from the second.
   always @(posedge clk_tx) begin
     if (armed) begin
-      if (tx_was_low && coef_strobe !== 1'b0) begin
-        report("coef_strobe not low during rst_tx_n");
+      if (tx_reset_edges >= 2 && coef_strobe !== 1'b0) begin
+        report($sformatf("coef_strobe high after the clk_tx edge %0d of rst_tx_n", tx_reset_edges));
       end
       if (rst_tx_n && $isunknown(coef_strobe)) begin
         report("coef_strobe unknown");
       end
-      if (rst_tx_n && coef_strobe === 1'b1 && ($isunknown(coef_addr) || $isunknown(coef_data))) begin
+      if (coef_strobe === 1'b1 && ($isunknown(coef_addr) || $isunknown(coef_data))) begin
         report("coef_addr or coef_data unknown during a strobe");
       end
     end
-    tx_was_low = !rst_tx_n;
+    tx_reset_edges = rst_tx_n ? 0 : tx_reset_edges + 1;
   end
 
 endmodule

@@ -62,10 +62,20 @@ total=0
 for run in "${runs[@]}"; do
   name=${run#+test=}
   name=${name%% *}
-  if [ $# -gt 0 ] && [[ ! " $* " =~ " $name " ]]; then
-    continue
+
+  # A run may hold several tests separated by commas, and runs whole when any of them is named
+  if [ $# -gt 0 ]; then
+    wanted=0
+    for test in ${name//,/ }; do
+      if [[ " $* " =~ " $test " ]]; then
+        wanted=1
+      fi
+    done
+    if [ $wanted -eq 0 ]; then
+      continue
+    fi
   fi
-  log="$build/run.$name.log"
+  log="$build/run.${name//,/+}.log"
   "$build/obj/bench" +verilator+seed+1 $run +period_ns=$period > "$log" 2>&1
   last=$(grep -v "^- \|^$\|^FIGURE\|^SIGNOFF" "$log" | tail -1)
   cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
