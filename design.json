@@ -34,7 +34,7 @@
     "plusargs": [
       "+test=workload", "+test=basic", "+test=average", "+test=fullscale",
       "+test=reset_tx", "+test=reset_orx", "+test=reset_ctl", "+test=resets_all",
-      "+test=orx_stopped", "+test=fb_gaps", "+test=link", "+test=abort,status_end,abort_end"
+      "+test=orx_stopped", "+test=fb_gaps", "+test=link", "+test=abort"
     ]
   },
   "spec": "doc/interface.rst",

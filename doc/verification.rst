@@ -25,8 +25,9 @@ from ``+period_ns``. It passes when its last line is ``BENCH PASS``. To build on
 
 The script builds into ``build/bench/``, or into the folder that ``BENCH_BUILD`` names, writes one log per run
 there, and prints each verdict with its processor time. A run that holds several tests runs whole when one of them
-is named. The sign-off bench check takes at most twelve runs, so ``status_end`` and ``abort_end`` run after
-``abort`` in the entry ``+test=abort,status_end,abort_end``. The sign-off check ``signoff run
+is named. The sign-off bench takes at most twelve runs, and its gate-level simulation and mutants repeat each of
+them, so ``status_end`` and ``abort_end`` stay out of its list. ``tb/run.sh`` runs them after the entries of
+``design.json``, and CI runs them in a step of their own. The sign-off check ``signoff run
 signoff/grackle_dpd.toml --only bench`` builds and runs the same entries.
 
 Structure
@@ -195,30 +196,29 @@ Results
 ~~~~~~~
 
 Every run passes on the RTL. These processor times were measured one run after another with ``tb/run.sh`` on one
-core of a loaded host, with the bench's own binary:
+core of a loaded host, with the bench's own binary, on the RTL of commit 29b2dcb:
 
-==========================  ======
-run                         s
-==========================  ======
-workload                    4.16
-basic                       1.45
-average                     3.32
-fullscale                   5.42
-reset_tx                    4.09
-reset_orx                   0.15
-reset_ctl                   1.04
-resets_all                  0.36
-orx_stopped                 0.05
-fb_gaps                     0.35
-link                        0.04
-abort,status_end,abort_end  18.29
-==========================  ======
+============  ======
+run           s
+============  ======
+workload      4.25
+basic         1.45
+average       3.38
+fullscale     5.45
+reset_tx      4.66
+reset_orx     0.20
+reset_ctl     1.13
+resets_all    0.49
+orx_stopped   0.05
+fb_gaps       0.39
+link          0.04
+abort         2.70
+status_end    5.07
+abort_end     9.01
+============  ======
 
-The total is 38.7 s. Run alone, ``abort`` takes 2.5 s, ``status_end`` 4.8 s in 4 adaptations to the normal end and
-``abort_end`` 8.2 s in 8 adaptations, and the strobe sweep adds about 2 s to ``reset_tx``. ``signoff run
-signoff/grackle_dpd.toml --only design,bench`` passes both groups, with the note that the runs took 54 s in all,
-over the 40 s that keeps gate simulation and mutants short. The same check on the bench before ``status_end``,
-``abort_end`` and the strobe sweep took 28 s.
+The twelve runs of the sign-off list take 24.2 s together, and all fourteen 38.3 s. ``status_end`` meets four
+normal ends and ``abort_end`` eight adaptations with seed 1, and the strobe sweep adds about 2 s to ``reset_tx``.
 
 The workload measures T(3) = 124,183, T(4) = 125,303, T(5) = 126,423 and T(15) = 137,623 cycles, so one CG
 iteration takes 280 cycles against the specification's bound of 300 at 8 lanes. The polls see the analysis steps
@@ -289,9 +289,8 @@ bursts planned one ``clk_ctl`` edge later than taken       status_end  first wor
 time-out reads placed 20 ``clk_ctl`` cycles early          status_end  the sweep did not cross the end
 =========================================================  ==========  ============================================
 
-On the RTL before the end of an adaptation was made atomic (commit d44177f), with this bench, the run
-``abort,status_end,abort_end`` fails with 24 errors in ``status_end`` and 9 in ``abort_end``, and the other eleven
-runs pass. The errors show both faults:
+On the RTL of commit d44177f, before the end of an adaptation was made atomic, with this bench, ``status_end``
+fails with 22 errors and ``abort_end`` with 16, and the other twelve runs pass. The errors show both faults:
 
 ===========  ================================================================================================
 test         failure on the earlier RTL

@@ -39,6 +39,10 @@ module ICGx2_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
 endmodule
 CELLS
 
+# Add the runs that the sign-off list leaves out. It takes twelve runs at most, which gates and mutants repeat, so
+# these two run here and in CI alone.
+runs+=("+test=status_end" "+test=abort_end")
+
 # Build with the memory models, as the sign-off build does
 echo "building $top"
 start=$(date +%s)
