@@ -84,9 +84,10 @@ $(STAMPS)/gds: $(RESULTS)/6_final.odb FORCE
 $(STAMPS)/views: $(RESULTS)/6_final.gds $(VIEWS_INPUTS) FORCE
 	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(VIEWS_INPUTS))
 
-# Detailed routing uses the global router's gcell grid. DETAIL_ROUTE_GCELLS=2 routes on gcells twice as wide and
-# tall, which cuts the router's peak memory (run r15); the setting is part of the route stamp.
-DETAIL_ROUTE_GCELLS ?= 1
+# Detailed routing runs on gcells DETAIL_ROUTE_GCELLS times as wide and tall as the global router's. At 2 the
+# router's peak was 28.5 GB (run r15), against 47.8 GB at 1 (run r16), which needed swap on a 48 GB machine. The
+# setting is part of the route stamp.
+DETAIL_ROUTE_GCELLS ?= 2
 export DETAIL_ROUTE_GCELLS
 
 # Global placement is timing driven. GLOBAL_PLACEMENT=untimed leaves its timing passes out (4 minutes against 20
