@@ -16,12 +16,176 @@ proc output_net { inst } {
   return NULL
 }
 
+# Give registers on upper tree nets a leaf buffer
+# The builder leaves a few registers and lockup latches on nets that also drive tree buffers, a whole level ahead
+# of the leaves around them, and the earliest of them set the skew. Each group of them within 30 um gets a buffer.
+proc is_register { inst } {
+  return [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
+}
+set leaf_cell BUFx4_ASAP7_75t_SL
+set micron [$block getDbUnitsPerMicron]
+set leaf_index 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set registers {}
+  set repeaters 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [is_repeater [$iterm getInst]] } {
+      incr repeaters
+    } elseif { [is_register [$iterm getInst]] } {
+      lappend registers $iterm
+    }
+  }
+  if { !$repeaters || ![llength $registers] } {
+    continue
+  }
+  set groups {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set placed 0
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      lassign [lindex $groups $index] group_x group_y members
+      if { abs($group_x - $x) + abs($group_y - $y) < 30 * $micron } {
+        lappend members $iterm
+        lset groups $index [list $group_x $group_y $members]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lassign $group x y members
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_cell] clkbuf_upper_$leaf_index]
+    set output [odb::dbNet_create $block clknet_upper_$leaf_index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock tree: [llength $members] registers on [$net getName] behind clkbuf_upper_$leaf_index"
+    incr leaf_index
+  }
+}
+detailed_placement
+
 # Time the built tree
 # The SDC is read again now that the tree exists, so that the port budgets count from the mean register arrival.
 # SRAM clock pins do not count into that mean.
 set ::clock_tree_built 1
 source $::env(GRACKLE_SDC)
 estimate_parasitics -placement
+
+# Buffer the long wires of the tree
+# A tree buffer can sit far from its loads: on the placement of run r17 the fourth-level buffer of the south-east
+# corner drove 16 leaf buffers 40 to 60 um away through wires of 28 to 46 ps, and the clk_tx registers behind them
+# were the latest of the block (351 ps). Where a buffer's wire to a load takes more than 40 ps, the loads beyond
+# half that delay get a buffer of their own at their centre. A buffer is kept only where the latest registers below
+# those loads get earlier. Lower limits buffered wires that the builder had balanced in the gated trees and made
+# the tree later.
+set wire_limit 40.0
+set wire_cell BUFx16f_ASAP7_75t_SL
+
+proc pin_arrival { iterm } {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Latest register arrival at or one buffer below each load
+proc latest_register { iterms } {
+  set latest 0.0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if { ![is_repeater $inst] } {
+      set latest [expr { max($latest, [pin_arrival $iterm]) }]
+      continue
+    }
+    foreach load [[output_net $inst] getITerms] {
+      if { [$load isInputSignal] } {
+        set latest [expr { max($latest, [pin_arrival $load]) }]
+      }
+    }
+  }
+  return $latest
+}
+
+set wire_index 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match clkbuf_* $name] || ![is_repeater $inst] } {
+    continue
+  }
+  set net [output_net $inst]
+  if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set start [get_property [get_pins $name/Y] arrival_max_rise]
+  if { ![string is double -strict $start] } {
+    continue
+  }
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set wire [expr { [pin_arrival $iterm] - $start }]
+      lappend loads [list $iterm $wire]
+      set worst [expr { max($worst, $wire) }]
+    }
+  }
+  if { $worst <= $wire_limit || [llength $loads] < 2 } {
+    continue
+  }
+  set far {}
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load iterm wire
+    if { $wire > $worst / 2.0 } {
+      lappend far $iterm
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+  }
+  set before [latest_register $far]
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr { double($sum_x) / [llength $far] / $micron }]
+  set y [expr { double($sum_y) / [llength $far] / $micron }]
+  insert_buffer -buffer_cell $wire_cell -load_pins $pins -location [list $x $y] -buffer_name clkbuf_wire_$wire_index \
+    -net_name clknet_wire_$wire_index
+  set wire_net [[lindex $far 0] getNet]
+  set wire_buffer [[$wire_net getFirstOutput] getInst]
+  $wire_net setSigType CLOCK
+  estimate_parasitics -placement
+  set after [latest_register $far]
+  if { $after < $before } {
+    puts [format "clock tree: %s wire %.1f ps, %d of %d loads behind %s, latest register %.1f ps, before %.1f ps" \
+      $name $worst [llength $far] [llength $loads] [$wire_buffer getName] $after $before]
+  } else {
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $wire_buffer
+    odb::dbNet_destroy $wire_net
+    estimate_parasitics -placement
+    puts [format "clock tree: %s wire %.1f ps left, a buffer made its latest register %.1f ps against %.1f ps" \
+      $name $worst $after $before]
+  }
+  incr wire_index
+}
 
 # Rising-edge arrival of each clock at a pin, midway between early and late
 proc rise_arrivals { pin corner } {
@@ -94,7 +258,7 @@ proc pick_net { root_name pin_box clock target } {
     foreach sink [$net getITerms] {
       if { [$sink isOutputSignal] } {
         set driver $sink
-      } elseif { [is_repeater [$sink getInst]] && ![string match clkbuf_sram_* [[$sink getInst] getName]] } {
+      } elseif { [is_repeater [$sink getInst]] && ![string match *_sram_* [[$sink getInst] getName]] } {
         lappend pending [output_net [$sink getInst]]
       }
     }
@@ -129,6 +293,66 @@ proc pick_net { root_name pin_box clock target } {
   return $best
 }
 
+set ::delay_cell BUFx4_ASAP7_75t_SL
+set ::branch_nets {}
+
+# Hang an SRAM's own buffer on a tree net through a chain of delay buffers
+proc set_branch { name net count } {
+  set block [ord::get_db_block]
+  set buffer [$block findInst clkbuf_sram_$name]
+  set input [$buffer findITerm A]
+  $input disconnect
+  set k 0
+  while { [set old [$block findInst clkdly_sram_${name}_$k]] != "NULL" } {
+    set old_net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $old_net
+    incr k
+  }
+  set tap [$block findInst clktap_sram_$name]
+  if { $tap != "NULL" } {
+    set tap_net [[$tap findITerm Y] getNet]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+  }
+  lassign [$buffer getLocation] x y
+  set micron [$block getDbUnitsPerMicron]
+  set from $net
+
+  # Tap an upper net beside its driver
+  # The wire to the SRAM would otherwise load a net that drives a whole region of the tree.
+  set upper 0
+  foreach sink [$net getITerms] {
+    if { [$sink isInputSignal] && [is_repeater [$sink getInst]] && ![string match *_sram_* [[$sink getInst] getName]] } {
+      set upper 1
+    }
+  }
+  if { $upper } {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_cell] clktap_sram_$name]
+    set tap_net [odb::dbNet_create $block clknet_tap_sram_$name]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    $tap setLocation [expr { $driver_x + [[$driver getMaster] getWidth] }] $driver_y
+    $tap setPlacementStatus PLACED
+    set from $tap_net
+  }
+  for { set k 0 } { $k < $count } { incr k } {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_cell] clkdly_sram_${name}_$k]
+    set out [odb::dbNet_create $block clknet_dly_sram_${name}_$k]
+    $out setSigType CLOCK
+    [$delay findITerm A] connect $from
+    [$delay findITerm Y] connect $out
+    $delay setLocation $x [expr { $y + ($k + 1) * $micron }]
+    $delay setPlacementStatus PLACED
+    set from $out
+  }
+  $input connect $from
+  dict set ::branch_nets $name $net
+}
+
 # Hang each pin first with 50 ps for its buffer and wire
 set through 50e-12
 dict for {name connection} $::sram_clock_roots {
@@ -152,7 +376,6 @@ dict for {name connection} $::sram_clock_roots {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clkbuf_sram_$name]
   set buffered [odb::dbNet_create $block clknet_sram_$name]
   $buffered setSigType CLOCK
-  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $buffered
   $iterm connect $buffered
   set inst_box [$inst getBBox]
@@ -164,6 +387,7 @@ dict for {name connection} $::sram_clock_roots {
   }
   $buffer setLocation $x [$pin_box yCenter]
   $buffer setPlacementStatus PLACED
+  set_branch $name $best 0
   dict set ::sram_clock_roots $name [list $pin_name $root_name $clock]
   puts [format "clock tree: %s/%s on %s, latest launch %.1f ps at %s" $name $pin_name [$best getName] \
     [sta::time_sta_ui $latest] $register]
@@ -202,35 +426,6 @@ proc parent_net { net root_name } {
   return [$input getNet]
 }
 
-# Hang an SRAM's own buffer on a tree net through a chain of delay buffers
-proc set_branch { name net count } {
-  set block [ord::get_db_block]
-  set buffer [$block findInst clkbuf_sram_$name]
-  set input [$buffer findITerm A]
-  $input disconnect
-  set k 0
-  while { [set old [$block findInst clkdly_sram_${name}_$k]] != "NULL" } {
-    set old_net [[$old findITerm Y] getNet]
-    odb::dbInst_destroy $old
-    odb::dbNet_destroy $old_net
-    incr k
-  }
-  lassign [$buffer getLocation] x y
-  set micron [$block getDbUnitsPerMicron]
-  set from $net
-  for { set k 0 } { $k < $count } { incr k } {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_cell] clkdly_sram_${name}_$k]
-    set out [odb::dbNet_create $block clknet_dly_sram_${name}_$k]
-    $out setSigType CLOCK
-    [$delay findITerm A] connect $from
-    [$delay findITerm Y] connect $out
-    $delay setLocation $x [expr { $y + ($k + 1) * $micron }]
-    $delay setPlacementStatus PLACED
-    set from $out
-  }
-  $input connect $from
-}
-
 proc branch_score { lead goal floor limit } {
   set score [expr { abs($lead - $goal) }]
   if { $lead < $floor || $lead > $limit } {
@@ -243,7 +438,7 @@ set step_guess 15e-12
 set branches {}
 set tried {}
 dict for {name connection} $::sram_clock_roots {
-  dict set branches $name [list [[[$block findInst clkbuf_sram_$name] findITerm A] getNet] 0]
+  dict set branches $name [list [dict get $::branch_nets $name] 0]
   dict set tried $name {}
 }
 for { set round 1 } { $round <= 8 } { incr round } {
