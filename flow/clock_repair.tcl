@@ -18,7 +18,8 @@ proc output_net { inst } {
 
 # Give registers on upper tree nets a leaf buffer
 # The builder leaves a few registers and lockup latches on nets that also drive tree buffers, a whole level ahead
-# of the leaves around them, and the earliest of them set the skew. Each group of them within 30 um gets a buffer.
+# of the leaves around them. On the placement of run r17 the earliest of them (u_ref_capture.pair_count[3], 250 ps
+# at SS) set the clk_tx skew, 24 ps ahead of every register on a leaf. Each group of them within 30 um gets a buffer.
 proc is_register { inst } {
   return [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
 }
@@ -92,8 +93,8 @@ estimate_parasitics -placement
 # corner drove 16 leaf buffers 40 to 60 um away through wires of 28 to 46 ps, and the clk_tx registers behind them
 # were the latest of the block (351 ps). Where a buffer's wire to a load takes more than 40 ps, the loads beyond
 # half that delay get a buffer of their own at their centre. A buffer is kept only where the latest registers below
-# those loads get earlier. Lower limits buffered wires that the builder had balanced in the gated trees and made
-# the tree later.
+# those loads get earlier. Without that test, a limit of 30 ps put a buffer ahead of most branches of the lanes' and
+# the bank's trees in a tree trial on the same placement, and clk_tx went to 411/140 ps.
 set wire_limit 40.0
 set wire_cell BUFx16f_ASAP7_75t_SL
 
@@ -320,7 +321,8 @@ proc set_branch { name net count } {
   set from $net
 
   # Tap an upper net beside its driver
-  # The wire to the SRAM would otherwise load a net that drives a whole region of the tree.
+  # The long wire to the SRAM then loads the tap alone. Hung directly on a second-level net, u_gram0 and u_gram1
+  # made the fourth-level buffers of the west 20 to 39 ps later on the placement of run r17.
   set upper 0
   foreach sink [$net getITerms] {
     if { [$sink isInputSignal] && [is_repeater [$sink getInst]] && ![string match *_sram_* [[$sink getInst] getName]] } {
@@ -405,7 +407,6 @@ dict for {name connection} $::sram_clock_roots {
 # level, which slowed another SRAM under that level by 34 ps in a trial on this placement. The branch kept is the
 # one measured closest to the goal within -10 to 40 ps: a pin much later than its registers would lengthen the
 # tree's insertion delay and skew, and one more than 40 ps ahead breaks the lead limit.
-set ::delay_cell BUFx4_ASAP7_75t_SL
 
 proc measured_lead { name pin_name clock } {
   set latest [lindex [latest_launch $name $name/$pin_name $clock slow] 0]
