@@ -296,8 +296,10 @@ pulse between the start and the last feedback sample of a capture ends the adapt
 and the coefficient port are not affected.
 
 After the release of a reset, the first cycle of its clock accepts accesses: ``pkt_in_ready`` may be high in the
-first ``clk_ctl`` cycle after ``rst_ctl_n`` and ``rst_tx_n`` have both been released and synchronized, and a
-``fb_valid`` word is taken in the first ``clk_orx`` cycle after ``rst_orx_n`` is synchronized.
+first ``clk_ctl`` cycle after ``rst_tx_n`` has been released and synchronized and in the second after
+``rst_ctl_n`` has, and a ``fb_valid`` word is taken in the first ``clk_orx`` cycle after ``rst_orx_n`` is
+synchronized. The link's port registers take ``rst_ctl_n`` through one flop after its synchronizer, which asserts
+at the first ``clk_ctl`` edge after the pin falls and releases one edge after the synchronizer.
 
 The feedback FIFO is written in every ``clk_orx`` cycle with the feedback word and its valid bit, and after a
 reset its read side waits until it holds 4 entries and then reads one in every ``clk_tx`` cycle. Its latency is

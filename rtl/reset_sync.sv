@@ -26,10 +26,11 @@ module reset_sync #(
       end
     end
 
-    // A copy that asserts on a clock edge, for registers whose outputs leave the block: it falls at the first
-    // edge after the pin falls and rises with the synchronized reset
+    // Copy that asserts on a clock edge
+    // Registers whose outputs leave the block take it. It follows the second stage, so the first stage keeps a
+    // single load, and it falls at the first edge after the pin falls and rises one edge after the second stage.
     always_ff @(posedge clk) begin
-      edge_stage <= first_stage;
+      edge_stage <= second_stage;
     end
   end else begin : g_foreign
     // Assert and release through two flops, so every register of this domain sees the same edge

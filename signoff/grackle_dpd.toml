@@ -70,9 +70,8 @@ reason = "Gray-coded FIFO pointers and the Gray-coded dropped-sample counter"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctl_link.u_command_fifo.read_pointer[3]", "u_ctl_link.u_response_fifo.write_pointer[3]",
-  "u_fb_capture.u_fifo.write_pointer[4]"]
-reason = "The top bit of a Gray pointer equals the top bit of its binary pointer, so synthesis keeps one register for both, under the binary name"
+from = ["u_ctl_link.u_command_fifo.read_pointer[3]"]
+reason = "The top bit of a Gray pointer equals the top bit of its binary pointer, so synthesis keeps one register for both. Here it keeps the binary name; in the other two FIFO pointers it keeps the Gray name, which the entry above takes"
 
 # Placed before the qualified entry so that it takes this crossing first
 [[crossing]]

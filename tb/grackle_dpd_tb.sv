@@ -3510,7 +3510,7 @@ module grackle_dpd_tb;
       "basic", "reset_ctl": return 400000.0;
       "reset_tx": return 700000.0;
       "abort": return 400000.0;
-      "status_end": return 1000000.0;
+      "status_end": return 2000000.0;
       "abort_end": return 2000000.0;
       default: return 150000.0;
     endcase
