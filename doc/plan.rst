@@ -148,6 +148,14 @@ hold that a late SRAM clock takes from the paths into it.
 Far more hold buffers are needed than the estimate above, most of them on scan inputs where a chain passes from
 one clock-gate branch to another, so the hold-fix area is reported by clock domain after every full run.
 
+The tree builder's result moves with the placement, so the flow corrects three things on the built tree before
+it times it. Registers and lockup latches that the builder left on a net that also drives tree buffers get a
+leaf buffer for each group within 30 um, since they are a whole level early. A tree buffer whose wire to a load
+takes more than 40 ps at SS gets a BUFx16f at the centre of its far loads, which is kept only where the latest
+registers below those loads get earlier. An SRAM branch that hangs on a net above the leaves starts at a BUFx4 tap
+beside that net's driver, so its long wire does not load the net. On the placement of run r17 the three steps
+took the clk_tx tree from 361/111 ps to 343/72 ps of insertion and skew.
+
 ``scan_clk`` and ``test_mode`` run from the south edge to the three muxes, and each scan port to the head or
 tail of its chain anywhere in the core. The functional mode holds ``test_mode`` constant and gives ``scan_clk``
 no clock, so timing repair passes over these nets. Before the tree is built, the flow gives each port a chain of

@@ -13,52 +13,46 @@ feedback capture purple, link magenta, sequencer yellow-green, reference capture
 
 ## Status
 
-The design is **signed off**. Run r12, one `make signoff` from an empty build folder, ended with
+The current sources are **not signed off**. Release 1.0 is the block of run r12, built from the RTL before
+the changes below; it signed off and stays as it was (`doc/release.rst`).
 
-    SIGNOFF PASS grackle_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+Commit 29b2dcb changed the RTL at the block's ports. `STATUS` now changes in one cycle at the end of an
+adaptation, and a start is refused until then; an abort executed in the last cycle of the last solve ends the
+adaptation with `ABORTED`; and the registers that drive output ports take reset copies that assert on a clock
+edge, so that a reset between edges cannot send part of a coefficient. The bench runs `status_end` and
+`abort_end` and the reset port check (`make reset-ports`) fail on the RTL before that commit and pass after it.
+Run r17, one `make signoff` from an empty build folder at commit 1650d8c, built that RTL and ended
+`SIGNOFF FAIL`, with its misses in `signoff/pending` (`runs/r17_port_resets.rst`):
 
-and every own check passed (`own checks: 0 of 8 did not pass`). `signoff/pending` is empty, and
-`runs/signoff.csv` holds the figures of that sign-off run. Release 1.0 is this block: `signoff run --release` on the
-same build ended `SIGNOFF PASS grackle_dpd: 29 passed` (`doc/release.rst`).
+- crossings: the clk_ctl reset synchronizer's first stage also fed the new port copy. Commit 54425aa takes the
+  copy from the second stage, which releases `pkt_in_ready` and `pkt_out_valid` one `clk_ctl` cycle later; the
+  crossings check passes on a floorplan of that RTL, which has not been placed and routed yet.
+- slack: setup -45.8 ps at SS on the lanes' pair sums (`u_mac_array.pair_sum[2][31]`), where the launching
+  register's clock arrives 77 ps after the capturing register's (SS, with the 5% derates); hold -1.8 ps (func) and -3.9 ps (shift) at FF.
+- clocks: one SRAM address register's clock pin slews 92 ps at TT against 60 ps.
+- own clock-tree check: clk_tx 361 ps of insertion and 111 ps of skew against 350 and 80.
 
-The flow takes the design to a routed GDS with no router violations, and the routed block meets setup and hold
-at every corner in both modes without post-route repair: the repairs before routing carry a 30 ps setup margin
-and a 20% slew and load margin, and placement is timing driven. The clock-tree step roots each gated tree at its
-clock gate and corrects each SRAM's clock lead by measurement, which brought clk_tx to 336 ps of insertion
-against 350 ps. What stays open is listed at the end of `doc/integration.rst`.
+Commit 16a2a41 corrects the built clock tree (leaf buffers for registers on upper tree nets, buffers on tree
+wires over 40 ps, SRAM taps beside their net's driver). Run r18 took r17's placement through the flow with it:
+clk_tx 343/72 ps, but its global routing ended as r17's did (setup repair at -74.1 ps against the 30 ps
+margin), so the setup failure stays: the failing paths need their launching and capturing leaves balanced.
 
-Detailed routing peaks at 48.9 GB on the global router's gcells, as r12 ran it, so a 48 GB machine needs swap
-for it. The router's memory grows with its number of workers, and `DETAIL_ROUTE_GCELLS=2` on each `make` call
-routes on gcells twice as wide and tall, with four times fewer workers. Run r15 routed r12's global-routed block
-that way with a peak of 28.5 GB and no swap, and its sign-off passed (`SIGNOFF PASS grackle_dpd: 29 passed`, own
-checks: 0 of 8 did not pass; `runs/r15_router_memory.rst`). The default stays the routing of r12, whose figures
-the table gives.
+Detailed routing now runs on gcells twice as wide and tall as the global router's (`DETAIL_ROUTE_GCELLS=2`, the
+default since commit 1650d8c). It peaked at 28.5 GB in r15 and r17, against 47.8 to 48.9 GB on the global
+router's gcells (r12, r16), which needed swap on a 48 GB machine (`runs/r15_router_memory.rst`).
 
-Run r13 rebuilt the block from a rewrite of three RTL files that lets Icarus compile them, proven equivalent to
-`rtl/` module by module. Its placement met as r12's did, but its clock tree missed the own check's limits
-(clk_tx 376 ps of insertion and 106 ps of skew against 350 and 80), so `rtl/` stays that of r12 and the rewrite
-serves the four-state reset simulation as a patch (`runs/r13_icarus_rewrite.rst`). The tree step met on r12's
-placement and not on r13's: it is sensitive to placement. Buffering tree wires of more than 40 ps after the
-builder looked like a cure in trials of the builder alone, but in the whole tree stage it took r13's clk_tx
-tree only from 376/106 to 369/99 ps, since the SRAM taps then lengthen upper tree nets; the tree step and the
-rewrite wait for the next clean rebuild. Icarus forms kept inside `rtl/` under `` `ifdef __ICARUS__ ``, which left the
-synthesized database byte-identical to r12's, are refused by the sign-off command's design check
-(`rtl/tool_switches`), so they were taken back; the forms that both tools read and that were tried are listed in
-the r13 record. The nearest, the seed table as a packed `const` variable, synthesizes to a slightly different
-netlist whose clock tree came out 2.2 ps over the insertion limit in a build to the tree step; it was not routed.
+The four-state reset simulation compiles a rewrite of three RTL files that lets Icarus read them, proven
+equivalent to `rtl/` module by module first (`runs/r13_icarus_rewrite.rst`). The rewrite stays out of `rtl/`,
+and Icarus forms under `` `ifdef __ICARUS__ `` are refused by the sign-off command's design check
+(`rtl/tool_switches`).
 
-The figures below come from run r12, one `make signoff` from an empty build folder whose sources are those of
-commit 4fa7306 (its record, `runs/r12_clean_signoff.rst`, says how the run met that commit). Later commits leave
-`rtl/`, `flow/`, `constraints/`, `signoff/` and `design.json` as they were at 4fa7306 and change tests, check
-scripts and documents, and in the `Makefile` only the switch `GLOBAL_PLACEMENT`, whose default (timed) is the
-placement that r12 ran, and the switch `DETAIL_ROUTE_GCELLS` with two hook files in `flow/`, whose default (1)
-leaves the gcell grid as it is (the block was not rebuilt at that default after the hooks were added). Run r14,
-one `make signoff` in a fresh checkout of commit 9128427 with an empty build folder, rebuilt the same block: the
-same final DEF, netlist and parasitics, a GDS that differs only in its dates, `SIGNOFF PASS grackle_dpd: 28
-passed`, the same sign-off figures and every own check passing with the same figures
-(`runs/r14_reproduction.rst`). The RTL is frozen at commit 2832fd0, with the die outline fixed at 266.652 x
-213.300 um (56,876.9 um2) in `flow/freeze_outline.txt` and in the locked limits. A later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit 2832fd0, with the die outline fixed at 266.652 x 213.300 um (56,876.9 um2) in
+`flow/freeze_outline.txt` and in the locked limits. Later RTL changes each answer a failing test or check, named
+in their commit messages. Run r14 showed that `make signoff` repeats a build exactly at a fixed thread count
+(`runs/r14_reproduction.rst`), and r16 and r17 gave the same figures stage by stage up to detailed routing.
+
+Releases are made from a signed-off build only, so nothing after release 1.0 is released. The figures below are
+still those of release 1.0 (run r12); the runs' table in `runs/README.rst` gives r16 to r18 beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
