@@ -298,24 +298,24 @@ own checks                      8 of 8 passed
 Open items
 ----------
 
-None of these stands in the way of sign-off; each is what the block leaves open at release 1.0 (run r12).
+The current sources are not signed off, and release 1.0 (run r12) is the block to integrate. The items below are
+open on the current sources. ``signoff/pending`` lists the sign-off misses with their figures.
 
 ==================================  ==========================================================================
 item                                state
 ==================================  ==========================================================================
-detailed-route memory               48.9 GB peak at eight threads on the global router's gcells (r12's
-                                    routing); a 48 GB machine needs swap for ``make route``.
-                                    ``DETAIL_ROUTE_GCELLS=2`` peaked at 28.5 GB without swap (run r15,
-                                    ``runs/r15_router_memory.rst``), with another routing of the same
-                                    global route, which signed off too
+layout of the current RTL           not built. The last layout (run r17) is of the RTL before commit 54425aa,
+                                    which moved the clk_ctl port reset copy to the synchronizer's second stage
+setup at SS                         -45.8 ps on the lanes' pair sums in r17, where the launching clock leaf
+                                    arrives 77 ps after the capturing one; the tree step of commit 16a2a41
+                                    did not change that path (run r18)
+hold at FF                          -1.8 ps (func) and -3.9 ps (shift) in r17
+clock tree                          r17 361/111 ps against 350/80 and one clock pin slewing 92 ps at TT; the
+                                    tree step of commit 16a2a41 gave 343/72 ps on the same placement (r18)
 four-state reset simulation         Icarus compiles a copy of ``rtl/`` with three constructs rewritten
-                                    (``tests/xcheck/icarus_rewrite.patch``), proven equivalent first; the
-                                    rewrite is not in ``rtl/``, since its rebuild (r13) missed the clock-tree
-                                    limits. Icarus forms under ```ifdef`` fail the sign-off's design check
+                                    (``tests/xcheck/icarus_rewrite.patch``), proven equivalent first. Icarus
+                                    forms under ```ifdef`` fail the sign-off's design check
                                     (``rtl/tool_switches``)
-clock-tree step                     met on r12's placement (336/61 ps), missed on r13's (376/106 ps against
-                                    350/80): sensitive to placement. Buffering tree wires of more than 40 ps
-                                    before the SRAM taps gave 369/99 ps there; no fix in the flow yet
 mutants                             seven survivors, each listed with its reason in :doc:`verification`
 SRAM models                         typical view only: every figure that rests on an SRAM path is an estimate
 timing models                       ``scan_out[15]`` keeps one clock-to-output arc from ``clk_orx``

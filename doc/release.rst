@@ -28,8 +28,8 @@ reads them, and every read passed.
 What is open
 ------------
 
-Nothing is open against the sign-off: ``signoff/pending`` is empty. What the block leaves open is listed at the
-end of :doc:`integration`: detailed routing peaks at 48.9 GB, so a 48 GB machine needs swap for ``make route``;
+At release 1.0 nothing was open against the sign-off, and ``signoff/pending`` was empty. What the block left open
+then: detailed routing peaks at 48.9 GB, so a 48 GB machine needs swap for ``make route``;
 CI took 34 minutes against an aim of 20; the four-state reset simulation reads the RTL as Yosys elaborates it,
 not ``rtl/`` in Icarus; seven mutant survivors stand with their reasons in :doc:`verification`; the SRAM models
 are typical only, so figures that rest on SRAM paths are estimates; and the own-check self-test sees the TT hold
@@ -38,23 +38,24 @@ check fail on its damaged copy for a reason other than the one it expects (``run
 Since release 1.0
 -----------------
 
-The block is unchanged: ``rtl/``, the flow, the constraints and the sign-off files are those of commit 4fa7306.
-A rewrite of three RTL files that lets Icarus compile them was proven equivalent to ``rtl/`` and rebuilt (run r13,
-``runs/r13_icarus_rewrite.rst``), but its clock tree missed the own check's limits, so the rewrite stays out of
-``rtl/`` and serves only the four-state reset simulation, as a patch applied to a copy. The TT hold check was
-seen to fail on damaged parasitics with hold violations (worst -36.6 ps), which its damaged database does not
-show. Detailed routing's memory was probed: its first pass grows by 9 to 11 GB a tenth at four or eight threads
-alike.
+Nothing after release 1.0 is released, and the current sources are not signed off. ``signoff/pending`` lists
+what the last build of them missed, with its figures.
 
-CI's global placement now leaves out the timing-driven passes (``GLOBAL_PLACEMENT=untimed``), and ``.ci/run`` took
-950 s on a clean clone of commit a53b31d and 996 s at commit d2dc1d2 as the CI service timed it. ``make place``
-and ``make signoff`` still place with timing, so the block and its figures are unchanged.
+The RTL changed at the block's ports (commit 29b2dcb). ``STATUS`` changes in one cycle at the end of an
+adaptation and a start is refused until then, an abort executed in the last cycle of the last solve ends the
+adaptation with ``ABORTED``, and the registers that drive output ports take reset copies that assert on a clock
+edge. :doc:`interface` gives the resulting rules. Run r17 (``make signoff`` at commit 1650d8c) built that RTL and
+failed sign-off on crossings, setup, hold, one clock slew and the own clock-tree check
+(``runs/r17_port_resets.rst``). The crossings failure was the RTL's, mended in commit 54425aa, which releases
+``pkt_in_ready`` and ``pkt_out_valid`` one ``clk_ctl`` cycle after the rest of the domain. That RTL has not been
+placed and routed yet.
 
-``DETAIL_ROUTE_GCELLS=2`` routes on gcells twice as wide and tall, which cut detailed routing's peak from 48.9 GB
-to 28.5 GB without swap. Run r15 routed release 1.0's global-routed block that way: SIGNOFF PASS grackle_dpd: 29
-passed, own checks: 0 of 8 did not pass (``runs/r15_router_memory.rst``). Release 1.0 keeps r12's routing; the
-default of the switch leaves the flow's gcell grid as it is.
+The flow's tree step now corrects the built clock tree (commit 16a2a41), which took clk_tx from 361/111 ps to
+343/72 ps on r17's placement (run r18), and detailed routing runs on gcells twice as wide by default, which
+peaked at 28.5 GB (runs r15 and r17).
 
-Run r14, one ``make signoff`` in a fresh checkout of commit 9128427 with an empty build folder, rebuilt the
-block of release 1.0: the same final DEF, netlist and parasitics, the same sign-off figures and verdict
-(``SIGNOFF PASS grackle_dpd: 28 passed``) and every own check passing (``runs/r14_reproduction.rst``).
+A rewrite of three RTL files that lets Icarus compile them was proven equivalent to ``rtl/`` and serves only the
+four-state reset simulation, as a patch applied to a copy (``runs/r13_icarus_rewrite.rst``). CI's global
+placement leaves out the timing-driven passes (``GLOBAL_PLACEMENT=untimed``), while ``make place`` and
+``make signoff`` place with timing. Run r14 rebuilt the block of release 1.0 exactly from a fresh checkout
+(``runs/r14_reproduction.rst``).
