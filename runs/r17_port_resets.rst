@@ -195,9 +195,11 @@ Outcome
 The RTL change and its tests stand: the three new tests fail on the RTL before it and pass after, and the whole
 bench, the unit tests, gate-level simulation and equivalence passed on r17's build. Its layout missed sign-off
 on setup, hold by under 4 ps, one clock slew and the clock tree, and the RTL itself missed the crossings check,
-now mended in commit 54425aa. The mended RTL has been synthesized and floorplanned only (bench, unit tests,
-``make xcheck``, ``make reset-ports`` and the crossings check passed on it), so no layout of the current sources
-exists yet. The next rebuild starts from it with the tree step of 16a2a41, and has to balance the lanes' tree
+now mended in commit 54425aa. The mended RTL has been synthesized and floorplanned only, so no layout of the current
+sources exists yet. On it the bench (14 runs), the unit tests, ``make xcheck`` and ``make reset-ports`` passed,
+and ``signoff run --only design,bench,gatesim,equiv,rtl`` with the floorplan database in a scratch copy of the
+configuration passed every item (bench 18 of 18, gatesim 24 of 24, equiv 6 of 6), besides the crossings run
+above. The next rebuild starts from it with the tree step of 16a2a41, and has to balance the lanes' tree
 or skew the pair-sum paths.
 
 Not run: ``signoff run --release`` (nothing here is released), the own-check self-test, and a clean
