@@ -67,6 +67,13 @@ reduction stage (``u_cg_solver.stage_sum_imag[39]`` -14.1 ps, ``u_mac_array.pair
 Their cells were already SLVT after the repair, so the post-route stage, which swaps flavors only, cannot
 mend them. The RTL change touched none of these paths; the placement moved with the changed reset copies.
 
+.. image:: r17_route_layout.png
+
+r17's routed layout, drawn from its ``6_final.odb`` by ``scripts/layout_picture.py`` (colours as in the README's
+picture of r12). The lanes (green) spread from the east half to a group at x = 25 to 45 um on the west side,
+further than in r12, and that west group holds the launching registers of the failing pair-sum paths, whose
+pair sums lie in the east.
+
 Clock tree
 ----------
 
