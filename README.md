@@ -76,7 +76,7 @@ still those of release 1.0 (run r12); the runs' table in `runs/README.rst` gives
 | static IR drop | 3% per rail | 1.22% (8.5 mV) | r12 sign-off |
 | M7 reservation, supply layers | one M7 track in three free; M8 and M9 supply | met | r12, `make own-checks` |
 | RTL comparison (sign-off `rtl`) | passes | passed | r12 sign-off |
-| continuous integration time | 20 minutes | 17 minutes (996 s), global placement without its timing passes; before that 34 minutes (2,057 s) with them | `.ci/run` at commit d2dc1d2 and at commit 08c125e, timed by the CI service |
+| continuous integration time | 20 minutes | 14 min 24 s on a clean clone with an empty HOME; 17 minutes (996 s) as the CI service timed it, global placement without its timing passes; before that 34 minutes (2,057 s) with them | `.ci/run` at commit 9e6e1f2 with eight flow threads; at commits d2dc1d2 and 08c125e |
 | detailed-route memory | under 40 GB at the pinned thread count, without swap | 48.9 GB peak at 8 threads on the global router's gcells; 28.5 GB and no swap with `DETAIL_ROUTE_GCELLS=2` | r12; r15 |
 
 ## Using it
@@ -84,14 +84,13 @@ still those of release 1.0 (run r12); the runs' table in `runs/README.rst` gives
 You need the machine's `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the
 design off. You also need OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 `read_slang`, Verilator, Icarus Verilog, OpenROAD, KLayout's Python module, Python 3 with NumPy, PyYAML and
-pytest, and `patch` (`.ci/run` installs the last four where they are missing). Detailed routing needs about 49 GB
-of memory at its peak (r07, r08, r11 and r12, at eight or twelve threads alike), so give a machine of 48 GB some
-swap before `make route`, or route with `DETAIL_ROUTE_GCELLS=2` on every `make` call (28.5 GB in r15), which
-gives another routing than r12's.
+pytest, and `patch` (`.ci/run` installs the last four where they are missing). Detailed routing peaks at about 29 GB
+(r15, r17). `DETAIL_ROUTE_GCELLS=1` on every `make` call routes on the global router's gcells as release 1.0 did,
+which needs about 49 GB, so give a machine of 48 GB some swap for it.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks, as `.ci/run` calls them (about 17 minutes, see below) |
+| `make test` | the continuous-integration checks, as `.ci/run` calls them (about 15 minutes, see below) |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage runs again when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
@@ -101,7 +100,7 @@ gives another routing than r12's.
 | `make cts`, `make grt`, `make route`, `make finish`, `make gds` | the rest of the flow to GDS; the tree stage also repairs hold in shift mode, and the route stage extracts the routed block and checks its wiring |
 | `make views` | the hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make own-checks` | the project's own checks on the final database (clock trees, SLVT share, hold-fix area, TT hold, outline, M7 reservation, reset and scan simulations) |
-| `make signoff` | rebuilds everything from a clean checkout, then runs `signoff run --record` and the own checks (r12 took 3 h 57 min, 12 min of it paused, with eight flow threads) |
+| `make signoff` | rebuilds everything from a clean checkout, then runs `signoff run --record` and the own checks (r12 took 3 h 57 min, 12 min of it paused, and r17 3 h 46 min, with eight flow threads) |
 
 `.ci/run` installs PyYAML, NumPy, pytest and `patch` where they are missing and calls `make test`. While the flow runs
 through global placement in the background, the reference model and unit tests,
