@@ -188,13 +188,17 @@ clock tree and its repair       own check passes on ``4_cts.odb``: clk_tx 343/72
 shift-mode hold                 +15.0 ps with 385 buffers (r17 721)
 global route                    no overflow; setup repair ended at -74.1 ps against the 30 ps margin
                                 (``u_mac_array.pair_sum[2][31]``), 92 buffers, 667 hold buffers; 23 min 8 s
-detailed route                  running when this record was written
+detailed route                  0 violations after 1 h 17 min 6 s (47,523, 5,239, 4,303, 99, 14, 4, 4 and 0
+                                violations after its passes), router's peak 26.2 GB, stage 26.8 GB
+post-route stage                extracted setup -48.6 ps at SS (total -379.1 ps, 18 endpoints), hold +4.1 ps
+                                at FF, no endpoint failing hold; no cell swapped
 ==============================  ===========================================================================
 
 The tree step gives the lanes' far leaves a buffer of their own (``clkbuf_wire_222047`` ahead of
 ``clkbuf_leaf_3_clk_lanes``), but on the placement estimate after the tree the launching register of the
 failing pair-sum path still has its clock 81 ps after the capturing one (353.5 against 272.2 ps), so the setup
-failure stays. The path needs its launch and capture leaves balanced, or useful skew, which neither step gives.
+failure stays: -48.6 ps after routing, against r17's -45.8 ps. The path needs its launch and capture leaves
+balanced, or useful skew, which neither step gives. Hold at FF met after routing (+4.1 ps, r17 -1.8 ps).
 
 Outcome
 -------

@@ -34,8 +34,9 @@ Run r17, one `make signoff` from an empty build folder at commit 1650d8c, built 
 
 Commit 16a2a41 corrects the built clock tree (leaf buffers for registers on upper tree nets, buffers on tree
 wires over 40 ps, SRAM taps beside their net's driver). Run r18 took r17's placement through the flow with it:
-clk_tx 343/72 ps, but its global routing ended as r17's did (setup repair at -74.1 ps against the 30 ps
-margin), so the setup failure stays: the failing paths need their launching and capturing leaves balanced.
+clk_tx 343/72 ps and hold met at FF after routing (+4.1 ps), but setup stayed at -48.6 ps at SS on the same
+paths, which need their launching and capturing leaves balanced (the lanes' launching registers lie about 140 um
+west of the pair sums).
 
 Detailed routing now runs on gcells twice as wide and tall as the global router's (`DETAIL_ROUTE_GCELLS=2`, the
 default since commit 1650d8c). It peaked at 28.5 GB in r15 and r17, against 47.8 to 48.9 GB on the global
