@@ -195,29 +195,30 @@ abort_end      ``CONTROL`` = 3 at ``CG_ITERATIONS`` 1 from each ``clk_ctl`` cycl
 Results
 ~~~~~~~
 
-Every run passes on the RTL. These processor times were measured one run after another with ``tb/run.sh`` on one
-core of a loaded host, with the bench's own binary, on the RTL of commit 29b2dcb:
+Every run passes on the RTL. These processor times were measured one run after another with ``tb/run.sh`` on two
+cores of a loaded host, with the bench's own binary, on the RTL of commit 54425aa (``status_end`` in a second
+invocation, once its watchdog was 2 ms):
 
 ============  ======
 run           s
 ============  ======
-workload      4.25
-basic         1.45
-average       3.38
-fullscale     5.45
-reset_tx      4.66
-reset_orx     0.20
-reset_ctl     1.13
-resets_all    0.49
-orx_stopped   0.05
-fb_gaps       0.39
-link          0.04
-abort         2.70
-status_end    5.07
-abort_end     9.01
+workload      4.67
+basic         1.63
+average       3.17
+fullscale     3.85
+reset_tx      4.42
+reset_orx     0.11
+reset_ctl     0.83
+resets_all    0.26
+orx_stopped   0.04
+fb_gaps       0.27
+link          0.03
+abort         1.92
+status_end    6.82
+abort_end     7.11
 ============  ======
 
-The twelve runs of the sign-off list take 24.2 s together, and all fourteen 38.3 s. ``status_end`` meets four
+The twelve runs of the sign-off list take 21.2 s together, and all fourteen 35.1 s. ``status_end`` meets eight
 normal ends and ``abort_end`` eight adaptations with seed 1, and the strobe sweep adds about 2 s to ``reset_tx``.
 
 The workload measures T(3) = 124,183, T(4) = 125,303, T(5) = 126,423 and T(15) = 137,623 cycles, so one CG
