@@ -304,14 +304,13 @@ open on the current sources. ``signoff/pending`` lists the sign-off misses with 
 ==================================  ==========================================================================
 item                                state
 ==================================  ==========================================================================
-layout of the current RTL           not built. The last layout (run r17) is of the RTL before commit 54425aa,
+layout of the current RTL           not built. The last layouts (runs r17, r18) are of the RTL before 54425aa,
                                     which moved the clk_ctl port reset copy to the synchronizer's second stage
-setup at SS                         -45.8 ps on the lanes' pair sums in r17, where the launching clock leaf
-                                    arrives 77 ps after the capturing one; the tree step of commit 16a2a41
-                                    did not change that path (run r18)
-hold at FF                          -1.8 ps (func) and -3.9 ps (shift) in r17
-clock tree                          r17 361/111 ps against 350/80 and one clock pin slewing 92 ps at TT; the
-                                    tree step of commit 16a2a41 gave 343/72 ps on the same placement (r18)
+setup at SS                         -48.6 ps on the lanes' pair sums in r18 (-45.8 ps in r17), where the
+                                    launching registers lie about 140 um west of the pair sums and their
+                                    clock leaf arrives about 77 ps after the capturing one
+hold at FF                          -5.9 ps in shift mode on two scan inputs in r18; functional hold met
+                                    there (r17: -1.8 ps func, -3.9 ps shift)
 four-state reset simulation         Icarus compiles a copy of ``rtl/`` with three constructs rewritten
                                     (``tests/xcheck/icarus_rewrite.patch``), proven equivalent first. Icarus
                                     forms under ```ifdef`` fail the sign-off's design check

@@ -51,7 +51,8 @@ failed sign-off on crossings, setup, hold, one clock slew and the own clock-tree
 placed and routed yet.
 
 The flow's tree step now corrects the built clock tree (commit 16a2a41), which took clk_tx from 361/111 ps to
-343/72 ps on r17's placement (run r18), and detailed routing runs on gcells twice as wide by default, which
+343/72 ps on r17's placement (run r18, whose sign-off then failed only crossings, setup at -48.6 ps and
+shift-mode hold at -5.9 ps), and detailed routing runs on gcells twice as wide by default, which
 peaked at 28.5 GB (runs r15 and r17).
 
 A rewrite of three RTL files that lets Icarus compile them was proven equivalent to ``rtl/`` and serves only the

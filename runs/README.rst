@@ -27,8 +27,8 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r14_reproduction`             signed off     +30.5     0.00      +8.7       0         0    22,556
 :doc:`r15_router_memory`            signed off     +25.7     0.00      +8.6       0         0    22,556
 :doc:`r17_port_resets` (r16)        routed         -14.1     -0.05     -14.8      0         0
-:doc:`r17_port_resets`              sign-off run   -45.8     -0.37     -1.8       0         0    R17AREA
-:doc:`r17_port_resets` (r18)        routed         -14.1     -0.05     -14.8      0         0
+:doc:`r17_port_resets`              sign-off run   -45.8     -0.37     -1.8       0         0    22,656
+:doc:`r17_port_resets` (r18)        sign-off run   -48.6     -0.38     +4.1       0         0    22,563
 ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 ``signoff.csv`` holds the figures of r12's sign-off run (``signoff run --record`` from ``make signoff``, sources

@@ -200,12 +200,43 @@ failing pair-sum path still has its clock 81 ps after the capturing one (353.5 a
 failure stays: -48.6 ps after routing, against r17's -45.8 ps. The path needs its launch and capture leaves
 balanced, or useful skew, which neither step gives. Hold at FF met after routing (+4.1 ps, r17 -1.8 ps).
 
+``signoff run signoff/grackle_dpd.toml --record -j 7`` on r18's build, from a checkout of 16a2a41 (the
+configuration and RTL of r17)::
+
+   FAIL  crossings    6 of 8 items passed, 205 s
+   FAIL  slack        43 of 45 items passed, 756 s
+           fail setup/func/SS: -0.048645 ns (at least 0), u_mac_array.g_lane[4].u_multiply.product[1]$_DFF_P_/QN to u_mac_array.pair_sum[2][31]$_DFF_P_/D; 18 of 41858 endpoints miss, by 0.3791 ns in all
+           fail hold/shift/FF: -0.005926 ns (at least 0), scan_in[4] to u_analysis_bank.g_multiplier[2].u_multiplier_q.carry[21]$_DFF_P_/SI; 2 of 41806 endpoints miss, by 0.006193 ns in all
+   PASS  clocks       16 of 16 items passed, 1408 s
+   figures: bench_cg_iteration_cycles=280 bench_lanes=8 synth_cells=1.527e+05 die_area_um2=56877 core_area_um2=54822 cell_area_um2=22563 wire_length_um=9.7259e+05 power_mw=94.914 period_ns=1.0172 setup_slack_ns=-0.048645 hold_slack_ns=-0.005926 timed_endpoints=83970 exceptions=17 excepted_endpoints=2299 max_delays_ns=1 cg_iteration_over_bound_cycles=-20
+   SIGNOFF FAIL grackle_dpd (not signed off): 26 passed; failed: crossings, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The crossings items failed as in r17, since the RTL is the same. The clock slew and functional hold at FF now
+pass, and so does the own clock-tree check::
+
+   PASS clock_tree: clk_tx 343/72, clk_orx 172/18, clk_ctl 164/30, SRAM lead 29 ps (insertion/skew limits 350.0/80.0, lead 40.0)
+   PASS slvt_share: SLVT 3.2% of cells (5257 of 166493), limit 25%
+   PASS hold_fix_area: hold-fix cells 1011.8 um2, 4.48% of 22562.9 um2 standard-cell area, limit 10%
+   FAIL tt_hold: func worst hold slack +13.6 ps, total 0.0 ps, 0 violating endpoints; shift worst hold slack -8.8 ps, total -8.8 ps, 1 violating endpoints
+   PASS outline: die 266.652 x 213.300 um, aspect and RTL freeze outline met
+   PASS routing_layers: kept M7 tracks free and obstructed, nothing above M7 but supply, grid complete
+   PASS reset_xcheck (odb)
+   PASS scan_shift
+   own checks: 1 of 8 did not pass
+
+The TT hold miss in shift mode is one endpoint, ``u_ref_capture.port_valid`` from ``rst_tx_n`` (r17 passed it
+with +4.8 ps).
+
+``signoff/pending`` holds r18's two slack misses and its TT hold miss, the last figures of the current flow;
+r17's functional hold, clock slew and clock-tree misses passed in r18 and have no row.
+
 Outcome
 -------
 
 The RTL change and its tests stand: the three new tests fail on the RTL before it and pass after, and the whole
 bench, the unit tests, gate-level simulation and equivalence passed on r17's build. Its layout missed sign-off
-on setup, hold by under 4 ps, one clock slew and the clock tree, and the RTL itself missed the crossings check,
+on setup, hold by under 4 ps, one clock slew and the clock tree (r17), and with the corrected tree step on setup,
+shift-mode hold and the TT hold check (r18), and the RTL itself missed the crossings check,
 now mended in commit 54425aa. The mended RTL has been synthesized and floorplanned only, so no layout of the current
 sources exists yet. On it the bench (14 runs), the unit tests, ``make xcheck`` and ``make reset-ports`` passed,
 and ``signoff run --only design,bench,gatesim,equiv,rtl`` with the floorplan database in a scratch copy of the

@@ -22,7 +22,7 @@ adaptation with `ABORTED`; and the registers that drive output ports take reset 
 edge, so that a reset between edges cannot send part of a coefficient. The bench runs `status_end` and
 `abort_end` and the reset port check (`make reset-ports`) fail on the RTL before that commit and pass after it.
 Run r17, one `make signoff` from an empty build folder at commit 1650d8c, built that RTL and ended
-`SIGNOFF FAIL`, with its misses in `signoff/pending` (`runs/r17_port_resets.rst`):
+`SIGNOFF FAIL` (`runs/r17_port_resets.rst`):
 
 - crossings: the clk_ctl reset synchronizer's first stage also fed the new port copy. Commit 54425aa takes the
   copy from the second stage, which releases `pkt_in_ready` and `pkt_out_valid` one `clk_ctl` cycle later; the
@@ -34,9 +34,11 @@ Run r17, one `make signoff` from an empty build folder at commit 1650d8c, built 
 
 Commit 16a2a41 corrects the built clock tree (leaf buffers for registers on upper tree nets, buffers on tree
 wires over 40 ps, SRAM taps beside their net's driver). Run r18 took r17's placement through the flow with it:
-clk_tx 343/72 ps and hold met at FF after routing (+4.1 ps), but setup stayed at -48.6 ps at SS on the same
-paths, which need their launching and capturing leaves balanced (the lanes' launching registers lie about 140 um
-west of the pair sums).
+clk_tx 343/72 ps, and its sign-off (`SIGNOFF FAIL`, 26 passed) passed the clock slew and functional hold that
+r17 missed. It still failed crossings (the same RTL), setup at -48.6 ps on the same paths, which need their
+launching and capturing leaves balanced (the lanes' launching registers lie about 140 um west of the pair sums),
+and shift-mode hold at -5.9 ps on two scan inputs; of the own checks only TT hold missed (-8.8 ps on one
+shift-mode endpoint). `signoff/pending` holds those three misses.
 
 Detailed routing now runs on gcells twice as wide and tall as the global router's (`DETAIL_ROUTE_GCELLS=2`, the
 default since commit 1650d8c). It peaked at 28.5 GB in r15 and r17, against 47.8 to 48.9 GB on the global
