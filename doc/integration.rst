@@ -310,7 +310,8 @@ setup at SS                         -48.6 ps on the lanes' pair sums in r18 (-45
                                     launching registers lie about 140 um west of the pair sums and their
                                     clock leaf arrives about 77 ps after the capturing one
 hold at FF                          -5.9 ps in shift mode on two scan inputs in r18; functional hold met
-                                    there (r17: -1.8 ps func, -3.9 ps shift)
+                                    there (r17: -1.8 ps func, -3.9 ps shift); at TT one shift-mode endpoint
+                                    misses by 8.8 ps in r18 (own check)
 four-state reset simulation         Icarus compiles a copy of ``rtl/`` with three constructs rewritten
                                     (``tests/xcheck/icarus_rewrite.patch``), proven equivalent first. Icarus
                                     forms under ```ifdef`` fail the sign-off's design check
