@@ -50,7 +50,8 @@ PLACE_INPUTS := flow/config.mk flow/place.mk $(CONSTRAINTS) flow/pins.tcl flow/p
 CTS_INPUTS := flow/config.mk flow/cts.mk $(CONSTRAINTS) flow/clock_prepare.tcl flow/clock_repair.tcl flow/shift_hold.tcl
 GRT_INPUTS := flow/config.mk flow/route.mk flow/route_prepare.tcl flow/route_antennas.tcl
 ROUTE_INPUTS := flow/config.mk flow/route.mk flow/route_gcells.tcl flow/route_gcells_restore.tcl
-ROUTE_REPAIR_INPUTS := flow/config.mk flow/route.mk flow/route_repair.tcl $(CONSTRAINTS)
+ROUTE_REPAIR_INPUTS := flow/config.mk flow/route.mk flow/route_repair.tcl flow/route_eco.tcl flow/route_gcells.tcl \
+	flow/route_gcells_restore.tcl $(CONSTRAINTS)
 FINISH_INPUTS := flow/config.mk flow/finish.mk flow/final_prepare.tcl flow/final_timing.tcl
 VIEWS_INPUTS := flow/config.mk flow/finish.mk flow/views.tcl $(CONSTRAINTS) $(RESULTS)/6_final.spef
 
@@ -126,9 +127,17 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route
 		POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_gcells_restore.tcl do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
+# The post-route repair swaps cells to SLVT, and the ECO after it (flow/route_eco.tcl) delays the clocks of
+# registers whose data still arrive late and repairs hold at the three corners in both modes, in sessions of its
+# own: extraction, functional edits, extraction, shift edits and routing.
+ECO_STEPS := 1_extract 2_func 3_extract 4_shift 5_route
 $(RESULTS)/5_route.odb: $(STAMPS)/route_repair
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_repair run
+	for step in $(ECO_STEPS); do \
+		GRACKLE_ECO_STEP=$${step#*_} $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS="slow typ fast" \
+			RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_$$step run || exit 1; \
+	done
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish

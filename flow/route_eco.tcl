@@ -1,0 +1,226 @@
+# Post-route ECO: useful skew for the last setup misses, and hold at every corner in both modes
+#
+# The stage runs after the post-route repair, on 5_2_route.odb, in five sessions (GRACKLE_ECO_STEP):
+#   extract  extracts the block and writes 5_2_route_eco.spef; extraction rebuilds every wire in order and drops
+#            the router's patches, so this session writes no database
+#   func     reads that SPEF with the flow constraints (functional mode, scan_en free) at the slow, typical and
+#            fast corners, delays the clock of registers whose data arrive late, and repairs hold
+#   extract  again, on the result
+#   shift    reads the new SPEF with the shift constraints and repairs hold at the three corners, which the
+#            clock tree step repairs at the slow and fast corners only
+#   route    routes the nets that the edits changed
+# The editing sessions legalize their new cells alone, so routed cells keep their places, give the changed nets
+# new global routes, remove their detailed wires, and write 5_2_route.odb again. The second extraction sees the
+# nets changed by the first editing session without wires, which leaves their wire load out of the shift
+# session's timing. The routing runs in a session of its own, since with the timing of three corners loaded
+# beside it the router took 46 GB.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set results $::env(RESULTS_DIR)
+read_db $results/5_2_route.odb
+set block [ord::get_db_block]
+set step $::env(GRACKLE_ECO_STEP)
+set spef $results/5_2_route_eco.spef
+
+if { $step == "extract" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  puts "route eco: parasitics written to $spef"
+  exit
+}
+if { $step == "route" } {
+  source $::env(FLOW_DIR)/route_gcells.tcl
+  set drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  source $::env(FLOW_DIR)/route_gcells_restore.tcl
+  if { ![file exists $drc] || [file size $drc] > 0 } {
+    utl::error FLW 832 "route eco: the router left violations or no report in $drc"
+  }
+  set unrouted {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
+      lappend unrouted [$net getName]
+    }
+  }
+  if { [llength $unrouted] } {
+    utl::error FLW 831 "route eco: [llength $unrouted] signal nets have no wires: [lrange $unrouted 0 9]"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_eco_antennas.log
+  write_db $results/5_2_route.odb
+  puts "route eco: routed and written"
+  exit
+}
+if { $step ni {func shift} } {
+  utl::error FLW 830 "route eco: GRACKLE_ECO_STEP must be extract, func, shift or route, not '$step'"
+}
+
+# The parasitics come before the constraints: the port delays refer to the register whose clock arrives nearest
+# the mean, which the constraints choose when they are read
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source [expr { $step == "func" ? $::env(GRACKLE_SDC) : $::env(GRACKLE_SHIFT_SDC) }]
+set_propagated_clock [all_clocks]
+
+# Worst slack at each corner
+proc report_slack { stage } {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "route eco: %s %s, %s: setup %.1f ps, hold %.1f ps" $::step $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts "route eco: $::step $stage, [sta::endpoint_violation_count max] setup and\
+    [sta::endpoint_violation_count min] hold endpoints failing"
+}
+report_slack before
+
+# Names of the block's cells before the edits
+set originals [dict create]
+foreach inst [$block getInsts] {
+  dict set originals [$inst getName] [[$inst getMaster] getName]
+}
+
+# The incremental global router follows the edits and routes the nets that they change
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
+global_route -start_incremental
+
+# Useful skew
+# A register whose data arrive late gets its clock from a buffer inserted between its leaf net and its clock pin,
+# so that it captures later. Only registers qualify whose own outputs have the delay to spare in setup and whose
+# D input has it to spare in hold (the SI input is left to the shift session), with the margins below. Registers
+# of one leaf net that need a delay share the buffer, and a register that still misses the target in the next
+# pass gets another buffer behind the first. Paths between different clocks are left alone. The target leaves
+# 5 ps of setup slack; the flow's extraction gave sign-off's setup slack to 0.1 ps on run r18.
+set skew_cell BUFx2_ASAP7_75t_L
+set skew_target 5
+set skew_setup_margin 10
+set skew_stage 20
+set skew_hold_margin [expr { $::env(HOLD_SLACK_MARGIN) + 10 }]
+set skew_passes 6
+set skew_count 0
+if { $step == "func" } {
+  for { set pass 1 } { $pass <= $skew_passes } { incr pass } {
+    set groups [dict create]
+    # Collect the endpoints first: a slack query between two paths can free the paths that find_timing_paths
+    # returned
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $skew_target] {
+      set end [get_property $path endpoint]
+      set start_clock [get_property $path startpoint_clock]
+      set end_clock [get_property $path endpoint_clock]
+      if { $start_clock == "" || $end_clock == "" || [get_name $start_clock] != [get_name $end_clock] } {
+        continue
+      }
+      lappend ends [list [get_full_name $end] [get_property $path slack]]
+    }
+    foreach entry $ends {
+      lassign $entry end_name slack
+      set end [get_pins $end_name]
+      if { [llength $end] != 1 || [get_name $end] ni {D} } {
+        continue
+      }
+      set inst_name [get_full_name [get_cells -of_objects $end]]
+      set clock_pin [get_pins -quiet $inst_name/CLK]
+      if { [llength $clock_pin] != 1 } {
+        continue
+      }
+      set need [expr { $skew_target - $slack }]
+      set spare_out 1e9
+      foreach out [get_pins -quiet $inst_name/Q*] {
+        set spare_out [expr { min($spare_out, [get_property $out slack_max] - $skew_setup_margin) }]
+      }
+      set spare_hold [expr { [get_property $end slack_min] - $skew_hold_margin }]
+      # One buffer delays the clock by about 18 ps at the slow corner (run r18), so the spares must hold that
+      if { min($spare_out, $spare_hold) < $skew_stage } {
+        puts [format "route eco: %s not delayed (needs %.1f ps, outputs spare %.1f ps, hold spares %.1f ps)" \
+          $inst_name $need $spare_out $spare_hold]
+        continue
+      }
+      set net [get_full_name [get_nets -of_objects $clock_pin]]
+      dict lappend groups $net $clock_pin
+    }
+    if { [dict size $groups] == 0 } {
+      break
+    }
+    dict for {net pins} $groups {
+      set xs 0
+      set ys 0
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        set xs [expr { $xs + $x }]
+        set ys [expr { $ys + $y }]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr { $xs / [llength $pins] / double($dbu) }] [expr { $ys / [llength $pins] / double($dbu) }]]
+      incr skew_count
+      insert_buffer -buffer_cell $skew_cell -net [get_nets $net] -load_pins [lsort -unique $pins] \
+        -location $location -buffer_name eco_skew_$skew_count -net_name eco_skew_net_$skew_count
+    }
+    puts [format "route eco: skew pass %d, %d buffers on %d leaf nets, setup %.1f ps" $pass $skew_count \
+      [dict size $groups] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  }
+  report_slack skewed
+}
+
+# Hold at every corner
+# The margin is smaller than the flow's HOLD_SLACK_MARGIN: the slack here is that of the extracted block, and the
+# typical corner, which no earlier step repairs, has a few hundred endpoints under the flow's margin. It covers
+# the difference between one register nearest the mean clock arrival at three corners together, as here, and at
+# each corner alone, as in sign-off.
+set eco_hold_margin 8
+repair_timing -hold -hold_margin $eco_hold_margin
+report_slack repaired
+
+# Legalize the new and resized cells alone
+set added {}
+set changed [dict create]
+foreach inst [$block getInsts] {
+  if { ![dict exists $originals [$inst getName]] || [dict get $originals [$inst getName]] != [[$inst getMaster] getName] } {
+    lappend added $inst
+    dict set changed [$inst getName] 1
+  }
+}
+puts "route eco: $step added [llength $added] cells"
+if { [llength $added] == 0 } {
+  global_route -end_incremental
+  exit
+}
+set held {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the changed nets
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+global_route -end_incremental
+dict for {name net} $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route eco: $step leaves [dict size $touched] nets to be routed again"
+write_db $results/5_2_route.odb
+puts "route eco: $step written"
