@@ -128,15 +128,18 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route
 	mv $(RESULTS)/5_2_route.odb $@
 
 # The post-route repair swaps cells to SLVT, and the ECO after it (flow/route_eco.tcl) delays the clocks of
-# registers whose data still arrive late and repairs hold at the three corners in both modes, in sessions of its
-# own: extraction, functional edits, extraction, shift edits and routing.
-ECO_STEPS := 1_extract 2_func 3_extract 4_shift 5_route
+# registers whose data still arrive late, then repairs hold in each mode at each corner alone, and routes the
+# changes, each step in a session of its own. A step named hold_MODE_CORNER loads that corner alone.
+ECO_STEPS := 01_extract 02_skew 03_extract 04_hold_func_fast 05_hold_func_typ 06_hold_func_slow \
+	07_hold_shift_fast 08_hold_shift_typ 09_hold_shift_slow 10_route
 $(RESULTS)/5_route.odb: $(STAMPS)/route_repair
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_repair run
 	for step in $(ECO_STEPS); do \
-		GRACKLE_ECO_STEP=$${step#*_} $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS="slow typ fast" \
-			RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_$$step run || exit 1; \
+		IFS=_ read -r number action mode corner <<< "$$step"; \
+		GRACKLE_ECO_STEP=$$action GRACKLE_ECO_MODE=$$mode $(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
+			CORNERS="$${corner:-slow typ fast}" RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl \
+			RUN_LOG_NAME_STEM=5_2_route_eco_$$step run || exit 1; \
 	done
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -251,18 +251,19 @@ setup still fails, the stage swaps cells on the failing paths to SLVT, which kee
 is, and skips cells whose output has less than the hold margin. It fails when any signal net has no wires.
 
 An ECO on the routed block follows (``flow/route_eco.tcl``), in sessions of its own. It extracts the block and
-times it at the slow, typical and fast corners, first with the flow constraints. A register whose data still
-arrive less than 5 ps before the setup limit gets its clock through an inserted BUFx2 (about 18 ps at SS), when
-its own outputs keep 10 ps of setup slack and its D input 25 ps of hold slack beyond that delay; registers of
-one leaf net share the buffer, and a register still short of the target gets another one behind it. Hold is
-then repaired to 8 ps at the three corners. The block is extracted again and timed with the shift constraints,
-read after the parasitics since they refer the port delays to the register whose clock arrives nearest the
-mean, and hold is repaired the same way: no earlier step repairs the typical corner, and the clock tree step
-times shift mode on estimated wires. The editing sessions legalize their new cells with every routed cell
-locked, take the wires off the nets that they change, and give those nets new global routes; the last session
-routes them, and the stage fails when the router leaves a violation or a signal net has no wires. Each
-detailed-routing iteration still walks the whole die, so the stage took 28 minutes of routing on run r18's
-block, at a peak of 26.7 GB on the doubled gcells. Every repair from placement on
+times it at the slow, typical and fast corners with the flow constraints. A register whose data still arrive
+less than 5 ps before the setup limit gets its clock through an inserted BUFx2 (about 18 ps at SS), when its own
+outputs keep 10 ps of setup slack and its D input 25 ps of hold slack beyond that delay; registers of one leaf
+net share the buffer, and a register still short of the target gets another one behind it. Hold is then
+repaired to 8 ps at the three corners. The block is extracted again, and hold is repaired to the same margin in
+each mode at each corner in a session of its own, with the parasitics read before the constraints: the port
+delays refer to the register whose clock arrives nearest the mean, which the constraints choose from the
+corners loaded, and sign-off times each corner alone. No earlier step repairs the typical corner, and the clock
+tree step times shift mode on estimated wires. The editing sessions legalize their new cells with every routed
+cell locked, take the wires off the nets that they change, and give those nets new global routes; the last
+session routes them, and the stage fails when the router leaves a violation or a signal net has no wires. Each
+detailed-routing iteration still walks the whole die, so routing took 28 minutes on run r18's block, at a peak
+of 26.7 GB on the doubled gcells. Every repair from placement on
 aims 30 ps past the setup limit, the loss that routing caused in runs r07 and r08, and keeps 20% of slew and
 load in hand, since extraction puts more resistance on long two-pin nets than the estimates do.
 

@@ -1,19 +1,21 @@
 # Post-route ECO: useful skew for the last setup misses, and hold at every corner in both modes
 #
-# The stage runs after the post-route repair, on 5_2_route.odb, in five sessions (GRACKLE_ECO_STEP):
+# The stage runs after the post-route repair, on 5_2_route.odb, in sessions of its own (GRACKLE_ECO_STEP):
 #   extract  extracts the block and writes 5_2_route_eco.spef; extraction rebuilds every wire in order and drops
 #            the router's patches, so this session writes no database
-#   func     reads that SPEF with the flow constraints (functional mode, scan_en free) at the slow, typical and
+#   skew     reads that SPEF with the flow constraints (functional mode, scan_en free) at the slow, typical and
 #            fast corners, delays the clock of registers whose data arrive late, and repairs hold
-#   extract  again, on the result
-#   shift    reads the new SPEF with the shift constraints and repairs hold at the three corners, which the
-#            clock tree step repairs at the slow and fast corners only
+#   hold     reads the SPEF with the constraints of one mode (GRACKLE_ECO_MODE, func or shift) at one corner
+#            (CORNERS) and repairs hold there. The port delays refer to the register whose clock arrives nearest
+#            the mean, which the constraints choose from the corners loaded, so one corner at a time gives the
+#            same register as sign-off, which times each corner alone; with three corners loaded, hold at FF read
+#            8 ps here where sign-off read 0.3 ps (run r18's block).
 #   route    routes the nets that the edits changed
-# The editing sessions legalize their new cells alone, so routed cells keep their places, give the changed nets
-# new global routes, remove their detailed wires, and write 5_2_route.odb again. The second extraction sees the
-# nets changed by the first editing session without wires, which leaves their wire load out of the shift
-# session's timing. The routing runs in a session of its own, since with the timing of three corners loaded
-# beside it the router took 46 GB.
+# The Makefile runs extract, skew, extract, hold in each mode at each corner, and route. The editing sessions
+# legalize their new cells alone, so routed cells keep their places, give the changed nets new global routes,
+# remove their detailed wires, and write 5_2_route.odb again. The hold sessions see the nets changed before them
+# without wires, which leaves those wires' load out of their timing. The routing runs in a session of its own,
+# since with the timing of three corners loaded beside it the router took 46 GB.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -53,9 +55,14 @@ if { $step == "route" } {
   puts "route eco: routed and written"
   exit
 }
-if { $step ni {func shift} } {
-  utl::error FLW 830 "route eco: GRACKLE_ECO_STEP must be extract, func, shift or route, not '$step'"
+if { $step ni {skew hold} } {
+  utl::error FLW 830 "route eco: GRACKLE_ECO_STEP must be extract, skew, hold or route, not '$step'"
 }
+set mode [expr { $step == "skew" ? "func" : $::env(GRACKLE_ECO_MODE) }]
+if { $mode ni {func shift} } {
+  utl::error FLW 833 "route eco: GRACKLE_ECO_MODE must be func or shift, not '$mode'"
+}
+set label "$step $mode [join $::env(CORNERS) {, }]"
 
 # The parasitics come before the constraints: the port delays refer to the register whose clock arrives nearest
 # the mean, which the constraints choose when they are read
@@ -64,17 +71,17 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-source [expr { $step == "func" ? $::env(GRACKLE_SDC) : $::env(GRACKLE_SHIFT_SDC) }]
+source [expr { $mode == "func" ? $::env(GRACKLE_SDC) : $::env(GRACKLE_SHIFT_SDC) }]
 set_propagated_clock [all_clocks]
 
 # Worst slack at each corner
 proc report_slack { stage } {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
-    puts [format "route eco: %s %s, %s: setup %.1f ps, hold %.1f ps" $::step $stage $corner \
+    puts [format "route eco: %s %s, %s: setup %.1f ps, hold %.1f ps" $::label $stage $corner \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
-  puts "route eco: $::step $stage, [sta::endpoint_violation_count max] setup and\
+  puts "route eco: $::label $stage, [sta::endpoint_violation_count max] setup and\
     [sta::endpoint_violation_count min] hold endpoints failing"
 }
 report_slack before
@@ -103,7 +110,7 @@ set skew_stage 20
 set skew_hold_margin [expr { $::env(HOLD_SLACK_MARGIN) + 10 }]
 set skew_passes 6
 set skew_count 0
-if { $step == "func" } {
+if { $step == "skew" } {
   for { set pass 1 } { $pass <= $skew_passes } { incr pass } {
     set groups [dict create]
     # Collect the endpoints first: a slack query between two paths can free the paths that find_timing_paths
@@ -171,9 +178,7 @@ if { $step == "func" } {
 
 # Hold at every corner
 # The margin is smaller than the flow's HOLD_SLACK_MARGIN: the slack here is that of the extracted block, and the
-# typical corner, which no earlier step repairs, has a few hundred endpoints under the flow's margin. It covers
-# the difference between one register nearest the mean clock arrival at three corners together, as here, and at
-# each corner alone, as in sign-off.
+# typical corner, which no earlier step repairs, has a few hundred endpoints under the flow's margin.
 set eco_hold_margin 8
 repair_timing -hold -hold_margin $eco_hold_margin
 report_slack repaired
@@ -187,7 +192,7 @@ foreach inst [$block getInsts] {
     dict set changed [$inst getName] 1
   }
 }
-puts "route eco: $step added [llength $added] cells"
+puts "route eco: $label added [llength $added] cells"
 if { [llength $added] == 0 } {
   global_route -end_incremental
   exit
@@ -221,6 +226,6 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "route eco: $step leaves [dict size $touched] nets to be routed again"
+puts "route eco: $label leaves [dict size $touched] nets to be routed again"
 write_db $results/5_2_route.odb
-puts "route eco: $step written"
+puts "route eco: $label written"
