@@ -258,8 +258,12 @@ net share the buffer, and a register still short of the target gets another one 
 repaired to 8 ps at the three corners. The block is extracted again, and hold is repaired to the same margin in
 each mode at each corner in a session of its own, with the parasitics read before the constraints: the port
 delays refer to the register whose clock arrives nearest the mean, which the constraints choose from the
-corners loaded, and sign-off times each corner alone. No earlier step repairs the typical corner, and the clock
-tree step times shift mode on estimated wires. The editing sessions legalize their new cells with every routed
+corners loaded, and sign-off times each corner alone. In shift mode ``scan_en`` holds every clock gate's SE
+pin at 1, through which OpenSTA passes no rising edge, so these sessions hold SE at 0 with the enable free
+before they read the constraints, and the registers behind the gates are clocked. No earlier step repairs the
+typical corner, and the clock tree step's shift-mode repair times neither estimated wires as routed nor the
+registers behind the clock gates. Extraction gives each cut layer the platform's via resistance, which the
+technology LEF leaves out. The editing sessions legalize their new cells with every routed
 cell locked, take the wires off the nets that they change, and give those nets new global routes; the last
 session routes them, and the stage fails when the router leaves a violation or a signal net has no wires. Each
 detailed-routing iteration still walks the whole die, so routing took 28 minutes on run r18's block, at a peak

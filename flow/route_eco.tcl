@@ -6,7 +6,7 @@
 #   skew     reads that SPEF with the flow constraints (functional mode, scan_en free) at the slow, typical and
 #            fast corners, delays the clock of registers whose data arrive late, and repairs hold
 #   hold     reads the SPEF with the constraints of one mode (GRACKLE_ECO_MODE, func or shift) at one corner
-#            (CORNERS) and repairs hold there. The port delays refer to the register whose clock arrives nearest
+#            (CORNERS) and repairs hold there; in shift mode the clock gates pass the clock (see below). The port delays refer to the register whose clock arrives nearest
 #            the mean, which the constraints choose from the corners loaded, so one corner at a time gives the
 #            same register as sign-off, which times each corner alone; with three corners loaded, hold at FF read
 #            8 ps here where sign-off read 0.3 ps (run r18's block).
@@ -27,6 +27,21 @@ set step $::env(GRACKLE_ECO_STEP)
 set spef $results/5_2_route_eco.spef
 
 if { $step == "extract" } {
+  # The technology LEF gives the cut layers no resistance, so the extractor would take vias as ideal. Each cut
+  # layer takes the platform's via resistance (setRC.tcl, in kilohms), as the sign-off extraction does.
+  set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set cuts 0
+  foreach line [split [read $rc] \n] {
+    if { [regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms] } {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr { $kohms * 1000.0 }]
+      incr cuts
+    }
+  }
+  close $rc
+  if { $cuts == 0 } {
+    utl::error FLW 834 "route eco: no via resistance found in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+  puts "route eco: $cuts cut layers take the platform's via resistance"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -69,6 +84,24 @@ set label "$step $mode [join $::env(CORNERS) {, }]"
 set_dont_use $::env(DONT_USE_CELLS)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
+}
+# In shift mode scan_en holds each clock gate's SE pin at 1, and OpenSTA then passes no rising edge through the
+# gate, which leaves the registers behind the gates unclocked. Their clocks pass when SE is held at 0 instead,
+# with the enable free, before the constraints are read, so that the register nearest the mean clock arrival
+# is chosen among all registers, as in sign-off (the same pin and the same -6.5 ps hold miss at FF on run r18's
+# block after its first ECO).
+if { $mode == "shift" } {
+  set gate_pins {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gate_pins [$inst getName]/SE
+    }
+  }
+  if { [llength $gate_pins] == 0 } {
+    utl::error FLW 835 "route eco: no clock gate found"
+  }
+  set_case_analysis 0 [get_pins $gate_pins]
+  puts "route eco: SE held at 0 on [llength $gate_pins] clock gates"
 }
 set ::clock_tree_built 1
 source [expr { $mode == "func" ? $::env(GRACKLE_SDC) : $::env(GRACKLE_SHIFT_SDC) }]
