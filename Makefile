@@ -129,7 +129,9 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route
 
 # The post-route repair swaps cells to SLVT, and the ECO after it (flow/route_eco.tcl) delays the clocks of
 # registers whose data still arrive late, then repairs hold in each mode at each corner alone, and routes the
-# changes, each step in a session of its own. A step named hold_MODE_CORNER loads that corner alone.
+# changes, each step in a session of its own. A step named hold_MODE_CORNER loads that corner alone. The router
+# can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch; the routing is then
+# tried again, up to four times, with the wires of each such pin's net removed.
 ECO_STEPS := 01_extract 02_skew 03_extract 04_hold_func_fast 05_hold_func_typ 06_hold_func_slow \
 	07_hold_shift_fast 08_hold_shift_typ 09_hold_shift_slow 10_route
 $(RESULTS)/5_route.odb: $(STAMPS)/route_repair
@@ -137,9 +139,18 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route_repair
 		RUN_LOG_NAME_STEM=5_2_route_repair run
 	for step in $(ECO_STEPS); do \
 		IFS=_ read -r number action mode corner <<< "$$step"; \
+		[ "$$action" = route ] && continue; \
 		GRACKLE_ECO_STEP=$$action GRACKLE_ECO_MODE=$$mode $(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
 			CORNERS="$${corner:-slow typ fast}" RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl \
 			RUN_LOG_NAME_STEM=5_2_route_eco_$$step run || exit 1; \
+	done
+	pins=; for attempt in 1 2 3 4; do \
+		GRACKLE_ECO_STEP=route GRACKLE_ECO_PINS="$$pins" $(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
+			RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_10_route_$$attempt run && break; \
+		found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+			$(LOGS)/5_2_route_eco_10_route_$$attempt.log); \
+		[ -n "$$found" ] && [ $$attempt -lt 4 ] || exit 1; \
+		pins="$$pins $$found"; \
 	done
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 

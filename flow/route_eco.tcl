@@ -49,6 +49,26 @@ if { $step == "extract" } {
   exit
 }
 if { $step == "route" } {
+  # A pin that the router found without an access point in an earlier attempt (DRT-1231, on nets that the
+  # edits did not touch) has its net's wires removed, so that the net is routed again from its pins
+  set pins [expr { [info exists ::env(GRACKLE_ECO_PINS)] ? $::env(GRACKLE_ECO_PINS) : "" }]
+  foreach pin $pins {
+    set name [string map {\\ {}} $pin]
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr { $cut - 1 }]]]
+    if { $inst == "NULL" } {
+      utl::error FLW 836 "route eco: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $name [expr { $cut + 1 }] end]]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      utl::error FLW 837 "route eco: pin $pin is on no net"
+    }
+    set net [$iterm getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route eco: wires of [$net getName] removed for pin $pin"
+  }
   source $::env(FLOW_DIR)/route_gcells.tcl
   set drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
   detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
