@@ -52,14 +52,21 @@ if { $step == "route" } {
   # A pin that the router found without an access point in an earlier attempt (DRT-1231, on nets that the
   # edits did not touch) has its net's wires removed, so that the net is routed again from its pins
   set pins [expr { [info exists ::env(GRACKLE_ECO_PINS)] ? $::env(GRACKLE_ECO_PINS) : "" }]
-  foreach pin $pins {
-    set name [string map {\\ {}} $pin]
-    set cut [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr { $cut - 1 }]]]
+  # The names come as the router prints them, with escaped brackets, so they are split as text, not as a list
+  foreach pin [split $pins] {
+    if { $pin == "" } {
+      continue
+    }
+    set cut [string last / $pin]
+    set inst_name [string range $pin 0 [expr { $cut - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if { $inst == "NULL" } {
       utl::error FLW 836 "route eco: no instance for pin $pin"
     }
-    set iterm [$inst findITerm [string range $name [expr { $cut + 1 }] end]]
+    set iterm [$inst findITerm [string range $pin [expr { $cut + 1 }] end]]
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
       utl::error FLW 837 "route eco: pin $pin is on no net"
     }
