@@ -265,9 +265,11 @@ typical corner, and the clock tree step's shift-mode repair times neither estima
 registers behind the clock gates. Extraction gives each cut layer the platform's via resistance, which the
 technology LEF leaves out. The editing sessions legalize their new cells with every routed
 cell locked, take the wires off the nets that they change, and give those nets new global routes; the last
-session routes them, and the stage fails when the router leaves a violation or a signal net has no wires. Each
-detailed-routing iteration still walks the whole die, so routing took 28 minutes on run r18's block, at a peak
-of 26.7 GB on the doubled gcells. Every repair from placement on
+session routes them, and the stage fails when the router leaves a violation or a signal net has no wires. The
+router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch, as it did on
+run r19's block; the routing is then tried again with the wires of that pin's net removed, up to four times.
+Each detailed-routing iteration still walks the whole die, so routing took 28 minutes on run r18's block, at a
+peak of 26.7 GB on the doubled gcells. Every repair from placement on
 aims 30 ps past the setup limit, the loss that routing caused in runs r07 and r08, and keeps 20% of slew and
 load in hand, since extraction puts more resistance on long two-pin nets than the estimates do.
 
