@@ -304,14 +304,13 @@ open on the current sources. ``signoff/pending`` lists the sign-off misses with 
 ==================================  ==========================================================================
 item                                state
 ==================================  ==========================================================================
-layout of the current RTL           not built. The last layouts (runs r17, r18) are of the RTL before 54425aa,
-                                    which moved the clk_ctl port reset copy to the synchronizer's second stage
-setup at SS                         -48.6 ps on the lanes' pair sums in r18 (-45.8 ps in r17), where the
-                                    launching registers lie about 140 um west of the pair sums and their
-                                    clock leaf arrives about 77 ps after the capturing one
-hold at FF                          -5.9 ps in shift mode on two scan inputs in r18; functional hold met
-                                    there (r17: -1.8 ps func, -3.9 ps shift); at TT one shift-mode endpoint
-                                    misses by 8.8 ps in r18 (own check)
+layout of the current RTL           runs r19 and r20 (r19's block after the post-route ECO); every logic
+                                    check of the sign-off passes on it
+setup at SS                         -88.7 ps on 25 endpoints in r20 (r19 -98.7 ps, 76 endpoints), on the
+                                    solver's last reduction stage and the lanes' pair sums; the placement
+                                    already missed by 70.6 ps with ideal clocks
+slew at FF                          one net, 5 pins over the 320 ps limit by at most 0.8 ps (r20)
+hold                                met at every corner in both modes in r20 (worst +1.9 ps)
 four-state reset simulation         Icarus compiles a copy of ``rtl/`` with three constructs rewritten
                                     (``tests/xcheck/icarus_rewrite.patch``), proven equivalent first. Icarus
                                     forms under ```ifdef`` fail the sign-off's design check

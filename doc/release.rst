@@ -44,16 +44,19 @@ what the last build of them missed, with its figures.
 The RTL changed at the block's ports (commit 29b2dcb). ``STATUS`` changes in one cycle at the end of an
 adaptation and a start is refused until then, an abort executed in the last cycle of the last solve ends the
 adaptation with ``ABORTED``, and the registers that drive output ports take reset copies that assert on a clock
-edge. :doc:`interface` gives the resulting rules. Run r17 (``make signoff`` at commit 1650d8c) built that RTL and
-failed sign-off on crossings, setup, hold, one clock slew and the own clock-tree check
-(``runs/r17_port_resets.rst``). The crossings failure was the RTL's, mended in commit 54425aa, which releases
-``pkt_in_ready`` and ``pkt_out_valid`` one ``clk_ctl`` cycle after the rest of the domain. That RTL has not been
-placed and routed yet.
+edge. :doc:`interface` gives the resulting rules. Run r17 found that the clk_ctl port copy sampled the reset
+synchronizer's first stage (sign-off's crossings check), mended in commit 54425aa, which releases
+``pkt_in_ready`` and ``pkt_out_valid`` one ``clk_ctl`` cycle after the rest of the domain
+(``runs/r17_port_resets.rst``).
 
-The flow's tree step now corrects the built clock tree (commit 16a2a41), which took clk_tx from 361/111 ps to
-343/72 ps on r17's placement (run r18, whose sign-off then failed only crossings, setup at -48.6 ps and
-shift-mode hold at -5.9 ps), and detailed routing runs on gcells twice as wide by default, which
-peaked at 28.5 GB (runs r15 and r17).
+Run r19 (``make signoff`` at commit b4e91f4) built that RTL: every logic check passed, crossings included, and
+the layout missed setup at SS by 98.7 ps, shift-mode hold at FF by 5.3 ps and the fast corner's slew limit on
+one net by under 1 ps. The flow now ends routing with an ECO stage (useful skew and hold repair in each mode at
+each corner), and run r20 took r19's routed block through it: setup -88.7 ps at SS on 25 endpoints, every hold
+check met, the same slew miss (``runs/r19_route_eco.rst``).
+
+The flow's tree step corrects the built clock tree (commit 16a2a41), and detailed routing runs on gcells twice
+as wide by default, which peaked at 28.5 GB (runs r15 and r17).
 
 A rewrite of three RTL files that lets Icarus compile them was proven equivalent to ``rtl/`` and serves only the
 four-state reset simulation, as a patch applied to a copy (``runs/r13_icarus_rewrite.rst``). CI's global

@@ -21,24 +21,22 @@ adaptation, and a start is refused until then; an abort executed in the last cyc
 adaptation with `ABORTED`; and the registers that drive output ports take reset copies that assert on a clock
 edge, so that a reset between edges cannot send part of a coefficient. The bench runs `status_end` and
 `abort_end` and the reset port check (`make reset-ports`) fail on the RTL before that commit and pass after it.
-Run r17, one `make signoff` from an empty build folder at commit 1650d8c, built that RTL and ended
-`SIGNOFF FAIL` (`runs/r17_port_resets.rst`):
+Run r17 built that RTL and failed the sign-off's crossings check: the clk_ctl reset synchronizer's first stage
+also fed the new port copy (`runs/r17_port_resets.rst`). Commit 54425aa takes the copy from the second stage,
+which releases `pkt_in_ready` and `pkt_out_valid` one `clk_ctl` cycle later.
 
-- crossings: the clk_ctl reset synchronizer's first stage also fed the new port copy. Commit 54425aa takes the
-  copy from the second stage, which releases `pkt_in_ready` and `pkt_out_valid` one `clk_ctl` cycle later; the
-  crossings check passes on a floorplan of that RTL, which has not been placed and routed yet.
-- slack: setup -45.8 ps at SS on the lanes' pair sums (`u_mac_array.pair_sum[2][31]`), where the launching
-  register's clock arrives 77 ps after the capturing register's (SS, with the 5% derates); hold -1.8 ps (func) and -3.9 ps (shift) at FF.
-- clocks: one SRAM address register's clock pin slews 92 ps at TT against 60 ps.
-- own clock-tree check: clk_tx 361 ps of insertion and 111 ps of skew against 350 and 80.
+Run r19, one `make signoff` from an empty build folder at commit b4e91f4, built the current RTL
+(`runs/r19_route_eco.rst`). Crossings, bench (18 of 18), gatesim (24 of 24), equivalence and every other check
+passed but electrical (four slews at FF on one net, under 1 ps over 320 ps) and slack: setup -98.7 ps at SS, on
+the solver's last reduction stage and the lanes' pair sums, which the placement already missed by 70.6 ps with
+ideal clocks, and shift-mode hold -5.3 ps at FF. The own clock-tree check read clk_tx 354/88 ps against 350/80.
 
-Commit 16a2a41 corrects the built clock tree (leaf buffers for registers on upper tree nets, buffers on tree
-wires over 40 ps, SRAM taps beside their net's driver). Run r18 took r17's placement through the flow with it:
-clk_tx 343/72 ps, and its sign-off (`SIGNOFF FAIL`, 26 passed) passed the clock slew and functional hold that
-r17 missed. It still failed crossings (the same RTL), setup at -48.6 ps on the same paths, which need their
-launching and capturing leaves balanced (the lanes' launching registers lie about 140 um west of the pair sums),
-and shift-mode hold at -5.9 ps on two scan inputs; of the own checks only TT hold missed (-8.8 ps on one
-shift-mode endpoint). `signoff/pending` holds those three misses.
+Since then the flow ends routing with an ECO stage (`flow/route_eco.tcl`, `doc/plan.rst`): registers whose
+data arrive late get their clock through inserted buffers where their outputs and D inputs have the time to
+spare, and hold is repaired in each mode at each corner in a session of its own, as sign-off times them. Run r20
+took r19's routed block through it (commit 065b4d9): setup -88.7 ps at SS on 25 endpoints (r19: 76), every
+hold check met, the same slew miss; its sign-off ended `SIGNOFF FAIL` with 26 checks passed and slack and
+electrical failed, and the own clock-tree check failed as in r19. `signoff/pending` holds r20's misses.
 
 Detailed routing now runs on gcells twice as wide and tall as the global router's (`DETAIL_ROUTE_GCELLS=2`, the
 default since commit 1650d8c). It peaked at 28.5 GB in r15 and r17, against 47.8 to 48.9 GB on the global
@@ -55,7 +53,7 @@ in their commit messages. Run r14 showed that `make signoff` repeats a build exa
 (`runs/r14_reproduction.rst`), and r16 and r17 gave the same figures stage by stage up to detailed routing.
 
 Releases are made from a signed-off build only, so nothing after release 1.0 is released. The figures below are
-still those of release 1.0 (run r12); the runs' table in `runs/README.rst` gives r16 to r18 beside them.
+still those of release 1.0 (run r12); the runs' table in `runs/README.rst` gives r16 to r20 beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
