@@ -32,6 +32,7 @@ module ctl_framer (
   logic [1:0]  count_next;
   logic        pop;
   logic        ready_next;
+  logic        ready_q;
 
   // The write side of the command FIFO and the skid buffer stop while
   // either reset is asserted. The tracker stops only for rst_ctl_n, so it
@@ -104,16 +105,19 @@ module ctl_framer (
   assign fifo_write_enable = pop;
   assign fifo_write_data   = skid_q[head_q];
 
-  // Offer ready only when the words that may still arrive fit. The port register takes rst_ctl_n from the copy
-  // that asserts on a clock edge, so that the reset never reaches its D pin between edges.
-  assign ready_next = pkt_in_ready ? (count_next <= 2'd1) : (count_next <= 2'd2);
+  // Offer ready only when the words that may still arrive fit. The registered ready takes rst_ctl_n from the
+  // copy that asserts on a clock edge, so that the reset never reaches its D pin between edges, and the same
+  // copy gates it after the register: the port refuses from the edge at which the link's reset takes effect.
+  assign ready_next = ready_q ? (count_next <= 2'd1) : (count_next <= 2'd2);
 
   always_ff @(posedge clk) begin
     if (!port_rst_n || !tx_rst_n) begin
-      pkt_in_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      pkt_in_ready <= ready_next;
+      ready_q <= ready_next;
     end
   end
+
+  assign pkt_in_ready = ready_q & port_rst_n;
 
 endmodule
