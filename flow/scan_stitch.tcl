@@ -1,5 +1,9 @@
 # Scan chain stitching by placement
 
+# Release the engine region of global placement
+source $::env(FLOW_DIR)/place_region.tcl
+engine_region_remove
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,132 @@
+# Engine placement region
+
+# The lanes and the solver are kept in the north centre, between the inner Gram memories, for global placement
+# alone. Without it the placer split the lanes into two groups on some netlists (lanes 4 and 5 beside G0), and the
+# pair sums and the solver's reduction missed setup by up to 71 ps at SS. The region is a power-domain group,
+# since that is the form the global placer honours, and it is removed again after global placement, so that
+# repair, legalization and the clock tree see no fence.
+set engine_region_name engine
+set engine_region_pattern {^u_mac_array\.|^u_cg_solver\.}
+set engine_region_box {40.0 90.0 226.0 211.0}
+
+proc engine_region_is_cell { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$inst isFixed] } {
+    return 0
+  }
+  return [expr { [$master getType] == "CORE" }]
+}
+
+proc engine_region_is_register { inst } {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Collect the engine's registers and named cells, then every cell whose loads all belong to it
+proc engine_region_members { block pattern } {
+  set members [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if { [engine_region_is_cell $inst] && [regexp $pattern [$inst getName]] } {
+      dict set members [$inst getName] $inst
+      lappend queue $inst
+    }
+  }
+
+  while { [llength $queue] > 0 } {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if { $driver == "NULL" } {
+          continue
+        }
+        set candidate [$driver getInst]
+        set name [$candidate getName]
+        if { [dict exists $members $name] || ![engine_region_is_cell $candidate]
+             || [engine_region_is_register $candidate] } {
+          continue
+        }
+        set inside 1
+        foreach output [$candidate getITerms] {
+          if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            if { [$load isInputSignal] && ![dict exists $members [[$load getInst] getName]] } {
+              set inside 0
+              break
+            }
+          }
+          if { [llength [[$output getNet] getBTerms]] > 0 } {
+            set inside 0
+          }
+          if { !$inside } {
+            break
+          }
+        }
+        if { $inside } {
+          dict set members $name $candidate
+          lappend next $candidate
+        }
+      }
+    }
+    set queue $next
+  }
+  return [dict values $members]
+}
+
+proc engine_region_create { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $::engine_region_box x0 y0 x1 y1
+
+  # Make the region and its group
+  set region [odb::dbRegion_create $block $::engine_region_name]
+  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  set group [odb::dbGroup_create $region $::engine_region_name]
+  set domain [odb::dbPowerDomain_create $block $::engine_region_name]
+  $domain setGroup $group
+
+  # Add the engine's cells
+  set area 0.0
+  set members [engine_region_members $block $::engine_region_pattern]
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  }
+  set box_area [expr { ($x1 - $x0) * ($y1 - $y0) }]
+  puts [format "Engine region %s: %d cells, %.0f um2 in %.0f um2 (%.1f%%)" $::engine_region_box \
+    [llength $members] $area $box_area [expr { 100.0 * $area / $box_area }]]
+  if { [llength $members] == 0 } {
+    utl::error FLW 1 "Engine region: no cell matches $::engine_region_pattern"
+  }
+}
+
+proc engine_region_remove { } {
+  set block [ord::get_db_block]
+  set domain [$block findPowerDomain $::engine_region_name]
+  set region [$block findRegion $::engine_region_name]
+  if { $domain == "NULL" || $region == "NULL" } {
+    utl::error FLW 2 "Engine region $::engine_region_name not found after global placement"
+  }
+  odb::dbPowerDomain_destroy $domain
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  puts "Engine region removed"
+}
