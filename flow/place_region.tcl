@@ -1,10 +1,9 @@
 # Engine placement region
 
-# The lanes and the solver are kept in the north centre, between the inner Gram memories, for global placement
-# alone. Without it the placer split the lanes into two groups on some netlists (lanes 4 and 5 beside G0), and the
-# pair sums and the solver's reduction missed setup by up to 71 ps at SS. The region is a power-domain group,
-# since that is the form the global placer honours, and it is removed again after global placement, so that
-# repair, legalization and the clock tree see no fence.
+# Hold the lanes and the solver in the north centre while global placement runs, because the placer otherwise
+# splits the lanes on some netlists and the pair sums and the solver's reduction stretch across the die. The
+# global placer honours a region only as a power-domain group. Take the region away again after global placement,
+# so that repair, legalization and the clock tree see no fence.
 set engine_region_name engine
 set engine_region_pattern {^u_mac_array\.|^u_cg_solver\.}
 set engine_region_box {40.0 90.0 226.0 211.0}
