@@ -47,10 +47,11 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk $(CONSTRAINTS) flow/outline
 	flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl flow/via_stacks.tcl flow/check_floorplan.tcl \
 	$(wildcard flow/freeze_outline.txt)
 PLACE_INPUTS := flow/config.mk flow/place.mk $(CONSTRAINTS) flow/pins.tcl flow/place_prepare.tcl flow/place_region.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place.tcl flow/report_place.tcl
-CTS_INPUTS := flow/config.mk flow/cts.mk $(CONSTRAINTS) flow/clock_prepare.tcl flow/clock_repair.tcl flow/shift_hold.tcl
+CTS_INPUTS := flow/config.mk flow/cts.mk $(CONSTRAINTS) flow/clock_prepare.tcl flow/clock_repair.tcl flow/shift_hold.tcl \
+	flow/shift_gates.tcl
 GRT_INPUTS := flow/config.mk flow/route.mk flow/route_prepare.tcl flow/route_antennas.tcl
 ROUTE_INPUTS := flow/config.mk flow/route.mk flow/route_gcells.tcl flow/route_gcells_restore.tcl
-ROUTE_REPAIR_INPUTS := flow/config.mk flow/route.mk flow/route_repair.tcl flow/route_eco.tcl flow/route_gcells.tcl \
+ROUTE_REPAIR_INPUTS := flow/config.mk flow/route.mk flow/route_repair.tcl flow/route_eco.tcl flow/shift_gates.tcl flow/route_gcells.tcl \
 	flow/route_gcells_restore.tcl $(CONSTRAINTS)
 FINISH_INPUTS := flow/config.mk flow/finish.mk flow/final_prepare.tcl flow/final_timing.tcl
 VIEWS_INPUTS := flow/config.mk flow/finish.mk flow/views.tcl $(CONSTRAINTS) $(RESULTS)/6_final.spef

@@ -1,21 +1,21 @@
-# Post-route ECO: useful skew for the last setup misses, and hold at every corner in both modes
+# Post-route ECO: slew, useful skew for the last setup misses, and hold at every corner in both modes
 #
 # The stage runs after the post-route repair, on 5_2_route.odb, in sessions of its own (GRACKLE_ECO_STEP):
 #   extract  extracts the block and writes 5_2_route_eco.spef; extraction rebuilds every wire in order and drops
 #            the router's patches, so this session writes no database
 #   skew     reads that SPEF with the flow constraints (functional mode, scan_en free) at the slow, typical and
-#            fast corners, delays the clock of registers whose data arrive late, and repairs hold
+#            fast corners, repairs slew and capacitance, delays the clock of registers whose data arrive late,
+#            and repairs hold
 #   hold     reads the SPEF with the constraints of one mode (GRACKLE_ECO_MODE, func or shift) at one corner
-#            (CORNERS) and repairs hold there; in shift mode the clock gates pass the clock (see below). The port delays refer to the register whose clock arrives nearest
-#            the mean, which the constraints choose from the corners loaded, so one corner at a time gives the
-#            same register as sign-off, which times each corner alone; with three corners loaded, hold at FF read
-#            8 ps here where sign-off read 0.3 ps (run r18's block).
+#            (CORNERS) and repairs hold there; in shift mode the clock gates pass the clock. The port delays refer
+#            to the register whose clock arrives nearest the mean, which the constraints choose from the corners
+#            loaded, so one corner at a time gives the same register as sign-off, which times each corner alone.
 #   route    routes the nets that the edits changed
 # The Makefile runs extract, skew, extract, hold in each mode at each corner, and route. The editing sessions
 # legalize their new cells alone, so routed cells keep their places, give the changed nets new global routes,
 # remove their detailed wires, and write 5_2_route.odb again. The hold sessions see the nets changed before them
 # without wires, which leaves those wires' load out of their timing. The routing runs in a session of its own,
-# since with the timing of three corners loaded beside it the router took 46 GB.
+# because the router beside the timing of three corners would not fit in memory.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -112,23 +112,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-# In shift mode scan_en holds each clock gate's SE pin at 1, and OpenSTA then passes no rising edge through the
-# gate, which leaves the registers behind the gates unclocked. Their clocks pass when SE is held at 0 instead,
-# with the enable free, before the constraints are read, so that the register nearest the mean clock arrival
-# is chosen among all registers, as in sign-off (the same pin and the same -6.5 ps hold miss at FF on run r18's
-# block after its first ECO).
+# Clock the registers behind the gates in shift mode
 if { $mode == "shift" } {
-  set gate_pins {}
-  foreach inst [$block getInsts] {
-    if { [string match ICG* [[$inst getMaster] getName]] } {
-      lappend gate_pins [$inst getName]/SE
-    }
-  }
-  if { [llength $gate_pins] == 0 } {
-    utl::error FLW 835 "route eco: no clock gate found"
-  }
-  set_case_analysis 0 [get_pins $gate_pins]
-  puts "route eco: SE held at 0 on [llength $gate_pins] clock gates"
+  source $::env(FLOW_DIR)/shift_gates.tcl
+  open_clock_gates $block "route eco"
 }
 set ::clock_tree_built 1
 source [expr { $mode == "func" ? $::env(GRACKLE_SDC) : $::env(GRACKLE_SHIFT_SDC) }]
@@ -155,6 +142,14 @@ foreach inst [$block getInsts] {
 # The incremental global router follows the edits and routes the nets that they change
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
 global_route -start_incremental
+
+# Repair slew and capacitance on the routed parasitics
+# Routed slews come out a little over the placement's estimate, so the nets within 5% of a limit at any corner
+# are buffered or their drivers resized here, and the changed nets are routed again below.
+if { $step == "skew" } {
+  repair_design -slew_margin 5 -cap_margin 5
+  report_slack "slew repaired"
+}
 
 # Useful skew
 # A register whose data arrive late gets its clock from a buffer inserted between its leaf net and its clock pin,

@@ -9,7 +9,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Read the shift constraints with the tree built
+# Read the shift constraints with the tree built and the registers behind the clock gates clocked
+source $::env(FLOW_DIR)/shift_gates.tcl
+open_clock_gates [ord::get_db_block] "shift hold"
 set ::clock_tree_built 1
 source $::env(GRACKLE_SHIFT_SDC)
 set_propagated_clock [all_clocks]
