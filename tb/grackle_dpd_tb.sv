@@ -3436,6 +3436,127 @@ module grackle_dpd_tb;
     check_sweep("CONTROL=3", 1'b1);
   endtask
 
+  // Run: ctl_reset_ready
+
+  // Offer the header of a read of ID up to a given time, then expect that it was never taken
+  task automatic offer_refused(input real first_edge, input real end_time, input string what);
+    int unsigned base;
+    int edge_number;
+    base = accepted_words;
+    fabric_paused = 1'b1;
+    pkt_in_data = header_word(OP_READ, 4'd9, REG_ID, 8'd1);
+    pkt_in_valid = 1'b1;
+    #(end_time - $realtime);
+    @(negedge clk_ctl);
+    pkt_in_valid = 1'b0;
+    fabric_paused = 1'b0;
+    if (accepted_words != base) begin
+      edge_number = $rtoi((accept_time_log[base % 256] - first_edge) / CTL_PERIOD_NS + 1.5);
+      fail($sformatf("%s: a header offered after the first clk_ctl edge of rst_ctl_n was taken at edge %0d",
+                     what, edge_number));
+    end
+  endtask
+
+  int taken_at_first_edge = 0;
+  int responding_at_first_edge = 0;
+
+  // Assert rst_ctl_n a fraction of a clk_ctl cycle after an edge, and offer a read of ID from after the first
+  // edge of the reset to its release. The fabric keeps offering until that first edge, so a word may be taken
+  // there and dropped, but none later.
+  task automatic refuse_in_ctl_reset(input real fraction, input string what);
+    real previous_edge;
+    real asserted;
+    real first_edge;
+    int unsigned accepted;
+    int received;
+
+    // Assert within the cycle
+    @(posedge clk_ctl);
+    previous_edge = $realtime;
+    #(fraction * CTL_PERIOD_NS);
+    clear_of_edges();
+    rst_ctl_n = 1'b0;
+    asserted = $realtime;
+    accepted = accepted_words;
+    responding_at_first_edge += int'(pkt_out_valid === 1'b1);
+    if (asserted - previous_edge >= CTL_PERIOD_NS) begin
+      fail($sformatf("%s: rst_ctl_n fell %0.3f ns after a clk_ctl edge, outside the cycle planned", what,
+                     asserted - previous_edge));
+    end
+
+    // Offer between the first and second edges of the reset
+    @(posedge clk_ctl);
+    first_edge = $realtime;
+    #((0.2 + 0.6 * fraction) * CTL_PERIOD_NS);
+    taken_at_first_edge += int'(accepted_words - accepted);
+    ctl_reset_assert();
+    offer_refused(first_edge, asserted + RESET_CTL_MIN_NS, what);
+    ctl_reset_release();
+
+    // Expect nothing from before the reset, then a working link
+    received = words_received;
+    wait_ctl(40);
+    if (words_received != received) begin
+      fail($sformatf("%s: %0d response words after rst_ctl_n", what, words_received - received));
+    end
+    expect_register(REG_ID, ID_VALUE, what);
+  endtask
+
+  task automatic run_ctl_reset_ready();
+    real phases[$] = '{0.01, 0.125, 0.25, 0.375, 0.5, 0.625, 0.75, 0.875, 0.99};
+    real first_edge;
+    int unsigned base;
+    int received;
+    int edge_count;
+
+    // Power-up, with rst_ctl_n low from before the first clk_ctl edge
+    @(posedge clk_ctl);
+    first_edge = $realtime;
+    #(0.4 * CTL_PERIOD_NS);
+    offer_refused(first_edge, first_edge + 20.0, "power-up");
+    armed = 1'b1;
+    #100.0;
+    orx_reset_release();
+    tx_reset_release();
+    ctl_reset_release();
+    progress("read of ID offered through the power-up reset");
+
+    // Pulse rst_ctl_n again as soon as pkt_in_ready rises, during the clear that follows power-up
+    edge_count = 0;
+    while (pkt_in_ready !== 1'b1 && edge_count < 40) begin
+      @(posedge clk_ctl);
+      edge_count++;
+    end
+    if (pkt_in_ready !== 1'b1) begin
+      fail("pkt_in_ready still low 40 clk_ctl cycles after power-up");
+    end
+    refuse_in_ctl_reset(0.3, "first cycle out of power-up reset");
+    wait_clear_end(STATUS_AFTER_RESET, "power-up");
+    progress("rst_ctl_n in the first cycle of pkt_in_ready after power-up, clear ended");
+
+    // Idle link
+    foreach (phases[p]) begin
+      drain(20);
+      refuse_in_ctl_reset(phases[p], $sformatf("idle, rst_ctl_n at %0.3f of the cycle", phases[p]));
+    end
+    progress($sformatf("rst_ctl_n at %0d phases of an idle link", phases.size()));
+
+    // Commands and responses moving
+    taken_at_first_edge = 0;
+    responding_at_first_edge = 0;
+    foreach (phases[p]) begin
+      base = queued_words;
+      received = words_received;
+      queue_burst(12);
+      wait (accepted_words >= base + 3 + p && words_received > received);
+      refuse_in_ctl_reset(phases[p], $sformatf("in traffic, rst_ctl_n at %0.3f of the cycle", phases[p]));
+      drain(20);
+    end
+    progress($sformatf("rst_ctl_n at %0d phases of traffic both ways", phases.size()));
+    progress($sformatf("at its first edge %0d words taken, pkt_out_valid high %0d times", taken_at_first_edge,
+                       responding_at_first_edge));
+  endtask
+
   // Main sequence
 
   // A run holds one test or several separated by commas, which run one after another with every reset between them
@@ -3496,6 +3617,7 @@ module grackle_dpd_tb;
         "abort": run_abort();
         "status_end": run_status_end();
         "abort_end": run_abort_end();
+        "ctl_reset_ready": run_ctl_reset_ready();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       progress("done");

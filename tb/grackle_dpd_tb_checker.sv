@@ -55,10 +55,11 @@ module grackle_dpd_tb_checker (
     end
 
     if (armed) begin
-      // Check that the link takes nothing after a reset has taken effect in clk_ctl. The port registers take
-      // rst_ctl_n at the first edge after it falls, so they are low from the second.
-      if (pkt_in_ready && !rst_ctl_n && ctl_low_edges >= 3) begin
-        report($sformatf("pkt_in_ready high %0d clk_ctl edges after rst_ctl_n asserted", ctl_low_edges));
+      // Check that the link takes nothing after a reset has taken effect in clk_ctl. rst_ctl_n takes effect at
+      // the first edge after it falls, so pkt_in_ready must be low at the second and every later edge of the
+      // reset. pkt_out_valid may still be high at the second.
+      if (pkt_in_ready && !rst_ctl_n && ctl_low_edges >= 2) begin
+        report($sformatf("pkt_in_ready high at clk_ctl edge %0d of rst_ctl_n", ctl_low_edges));
       end
       if (pkt_in_ready && rst_ctl_n && ctl_high_edges == 1) begin
         report("pkt_in_ready high in the first clk_ctl cycle after rst_ctl_n released, before its synchronizer");

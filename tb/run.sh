@@ -40,8 +40,8 @@ endmodule
 CELLS
 
 # Add the runs that the sign-off list leaves out. It takes twelve runs at most, which gates and mutants repeat, so
-# these two run here and in CI alone.
-runs+=("+test=status_end" "+test=abort_end")
+# these run here and in CI alone.
+runs+=("+test=status_end" "+test=abort_end" "+test=ctl_reset_ready")
 
 # Build with the memory models, as the sign-off build does
 echo "building $top"
@@ -60,7 +60,8 @@ if ! make -s -C "$build/obj" -f "V$top.mk" -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "
 fi
 echo "built in $(( $(date +%s) - start )) s"
 
-# Run each entry, or the ones named on the command line
+# Run each entry, or the ones named on the command line, with or without +test=
+set -- "${@#+test=}"
 failed=0
 total=0
 for run in "${runs[@]}"; do
@@ -85,12 +86,20 @@ for run in "${runs[@]}"; do
   cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   total=$(python3 -c "print(round($total + ${cpu:-0}, 2))")
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    printf "%-12s PASS  %6s s\n" "$name" "${cpu:-?}"
+    printf "%-16s PASS  %6s s\n" "$name" "${cpu:-?}"
   else
     failed=$((failed + 1))
-    printf "%-12s FAIL  %6s s  %s\n" "$name" "${cpu:-?}" "$(grep -m1 "ERROR" "$log")"
+    printf "%-16s FAIL  %6s s  %s\n" "$name" "${cpu:-?}" "$(grep -m1 "ERROR" "$log")"
   fi
   grep "^FIGURE" "$log"
+done
+
+# Fail on a name that no run holds, which would otherwise pass with nothing run
+for test in "$@"; do
+  if ! printf '%s\n' "${runs[@]}" | sed 's/^+test=//; s/ .*//' | tr , '\n' | grep -qx -- "$test"; then
+    failed=$((failed + 1))
+    echo "$test: no such run"
+  fi
 done
 echo "$failed failed, $total s of processor time"
 [ $failed -eq 0 ]
