@@ -4,9 +4,9 @@
 # splits the lanes on some netlists and the pair sums and the solver's reduction stretch across the die. The
 # global placer honours a region only as a power-domain group. Take the region away again after global placement,
 # so that repair, legalization and the clock tree see no fence.
-set engine_region_name engine
-set engine_region_pattern {^u_mac_array\.|^u_cg_solver\.}
-set engine_region_box {40.0 90.0 226.0 211.0}
+set ::engine_region_name engine
+set ::engine_region_pattern {^u_mac_array\.|^u_cg_solver\.}
+set ::engine_region_box {40.0 90.0 226.0 211.0}
 
 proc engine_region_is_cell { inst } {
   set master [$inst getMaster]
