@@ -269,10 +269,11 @@ reset           clears                                           minimum length
 
 A reset takes effect in its own domain at the first clock edge after it asserts (at the second in the registers
 that drive output ports), and in every other domain that it clears at the third edge of that domain's clock,
-after two synchronizer flops. ``pkt_in_ready`` and
-``pkt_out_valid`` are low from the second ``clk_ctl`` edge after ``rst_ctl_n`` asserts, and ``pkt_in_ready`` is
-low from the third ``clk_ctl`` edge after ``rst_tx_n`` asserts. A word transferred on ``pkt_in`` after the reset
-asserts, up to and including the edge at which ``pkt_in_ready`` goes low, is dropped with the command that it
+after two synchronizer flops. ``pkt_in_ready`` is low from the edge at which a reset takes effect in ``clk_ctl``:
+the first ``clk_ctl`` edge after ``rst_ctl_n`` asserts, and the third after ``rst_tx_n`` asserts.
+``pkt_out_valid`` is low from the second ``clk_ctl`` edge after ``rst_ctl_n`` asserts, and the word that it offers
+until then is whole. A word transferred on ``pkt_in`` after the reset asserts, up to and including the edge at
+which ``pkt_in_ready`` goes low, is dropped with the command that it
 belongs to. A FIFO side stops in the cycle that its reset arrives and clears its pointers 16
 of its own cycles later, when the other side has stopped too.
 

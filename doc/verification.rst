@@ -26,7 +26,8 @@ from ``+period_ns``. It passes when its last line is ``BENCH PASS``. To build on
 The script builds into ``build/bench/``, or into the folder that ``BENCH_BUILD`` names, writes one log per run
 there, and prints each verdict with its processor time. A run that holds several tests runs whole when one of them
 is named. The sign-off bench takes at most twelve runs, and its gate-level simulation and mutants repeat each of
-them, so ``status_end`` and ``abort_end`` stay out of its list. ``tb/run.sh`` runs them after the entries of
+them, so ``status_end``, ``abort_end`` and ``ctl_reset_ready`` stay out of its list. ``tb/run.sh`` runs them
+after the entries of
 ``design.json``, and CI runs them in a step of their own. The sign-off check ``signoff run
 signoff/grackle_dpd.toml --only bench`` builds and runs the same entries.
 
@@ -76,10 +77,11 @@ Rules checked in every run
 ================================================================  ===============================================
 rule                                                              checked at
 ================================================================  ===============================================
-``pkt_in_ready`` low from the second ``clk_ctl`` edge after       every ``clk_ctl`` edge while the reset is low,
-``rst_ctl_n`` asserts, and from the fourth after ``rst_tx_n``     and the first edge after its release
-asserts (the reset takes effect at the first and third edge)
-``pkt_out_valid`` low while ``rst_ctl_n`` is low                  from the second ``clk_ctl`` edge after assertion
+``pkt_in_ready`` low from the edge at which the reset takes       every ``clk_ctl`` edge while the reset is low,
+effect in ``clk_ctl``: the first edge after ``rst_ctl_n``         and the first edge after its release
+asserts, and the third after ``rst_tx_n`` asserts
+``pkt_out_valid`` low from the second ``clk_ctl`` edge after      every ``clk_ctl`` edge from the third after
+``rst_ctl_n`` asserts                                             assertion
 ``pkt_out_valid`` and ``pkt_out_data`` held until the word is     every ``clk_ctl`` edge outside ``rst_ctl_n``
 taken
 ``coef_strobe`` low from the second ``clk_tx`` edge after         every ``clk_tx`` edge while the reset is low,
@@ -94,103 +96,108 @@ the run ends before its watchdog (150 us to 3.4 ms)               simulated time
 Runs
 ~~~~
 
-=============  ====================================================================================  ==============
-run            what it does and checks                                                               covers
-=============  ====================================================================================  ==============
-workload       three adaptations back to back on the same data at ``CG_ITERATIONS`` 3, 4 and 5,      R1, R7, R8
-               then a fourth at 15, every strobe against the model (``workload15`` for the fourth);
-               T(n) from the start packet to the last strobe must be linear in n; the length of
-               each step as the polls see it must stay below its bound; prints ``FIGURE
-               cg_iteration_cycles`` (T(4) - T(3)) / 4 and ``FIGURE lanes 8``. Its activity is the
-               power workload.
-basic          reset values of every register; start, configuration write and debug read refused in  R1, R3
-               the first cycle after power-up; every register's width, refused values and sign
-               extension; read-only and unmapped addresses; the first failure in a trailer; unknown
-               opcodes; lengths over 16; the clear (zeros, x(0) = 1.0); one adaptation with
-               refusals while busy, every strobe, then the raw, subband and Gram memories against
-               the model, and the vector memory's x copy against subband 3's x
-average        three adaptations of new data with ``AVERAGING_SHIFT`` 2, ``DIAG_LOAD`` 4096, offset  R6, R9
-               7 and 10% idle cycles in both streams; every strobe, then the subband, Gram and
-               vector memories of the last
-fullscale      five adaptations of full-scale constants and tones with ``AVERAGING_SHIFT`` 5; every  R6
-               strobe, ``SOLVE_STOPPED``, then the subband, Gram and vector memories
-reset_tx       ``rst_tx_n`` at its minimum length cutting a command after 1, 4 and 9 words (data     R2, R3, R11
-               words that would pass as headers must be dropped) and a stalled response after 1 and
-               5 words (zeros and ``CUT``); in analysis, in the Gram build and in the coefficient
-               write-out of other data; each followed by refused accesses in the first cycle and
-               register reset values; early and late in each of the three cycles after the strobe
-               of coefficient 2 of a write-out, so that the strobe of coefficient 3 (both halves
-               nonzero) is registered or high as the reset falls, every strobe seen up to the
-               second edge of the reset against the model; then in each of the 24 cycles 4934 to
-               4957 after the reference starts, which hold the whole write-back of the first build
-               pass, each followed by the clear and both written Gram words read as zero; then a
-               whole adaptation against the model, whose first strobe must come 34,744 cycles after
-               the reference starts, and Gram memory 0
-reset_orx      feedback latency equal in two captures; ``rst_orx_n`` alone and both release orders   R10, S3
-               with ``rst_tx_n``: ``ALIGN_STALE``, ``DROP_COUNT`` 0, latency constant and within a
-               word; ``rst_orx_n`` after each eighth of a period of ``clk_orx`` phase, latency
-               within a word each time; ``rst_orx_n`` in a capture ends the adaptation with
-               ``FEEDBACK_BROKEN`` and sends nothing; the next capture is whole
-reset_ctl      ``rst_ctl_n`` cutting a command at every word position and a response after every     R2, S6
-               word, all during an adaptation; no stale word after the reset, the next header
-               answered; ``rst_ctl_n`` and ``rst_orx_n`` pulsed together every 151 cycles through
-               the builds of subbands 0 and 1 (about 400 pulses, so every cycle of a build pass is
-               hit); a pulse during the write-out; the adaptation still matches the model
-resets_all     all resets together from a random point of an adaptation with traffic, each released  R11, S4
-               at its own minimum length; register reset values and a whole capture after;
-               ``rst_tx_n`` swept over 16 phases and word positions of a command burst,
-               ``rst_ctl_n`` over 8; ``rst_orx_n`` in each of 16 ``clk_orx`` cycles and
-               ``rst_tx_n`` in each of 8 cycles of streaming feedback, latency within a word after;
-               ``rst_orx_n`` in each of 12 cycles while a fast ``clk_orx`` drops words,
-               ``DROP_COUNT`` 0 after; ``rst_tx_n`` and then ``rst_ctl_n`` in each ``clk_tx`` cycle
-               from the first word of three commands taken to their last response word taken; a
-               reset and clear run on ``scan_clk`` in test mode, ``STATUS`` 0xC0 at once when
-               functional mode returns
-orx_stopped    ``clk_orx`` stopped through a start: time-out within ``CAPTURE_TIMEOUT``, only that   R12
-               bit set; ``rst_tx_n`` leaves reset with ``clk_orx`` stopped; ``rst_orx_n`` held
-               through a start with an abort: again only the time-out; a whole capture after
-               restart
-fb_gaps        latency equal with and without ``fb_valid`` gaps, one just before the capture; an     S1, S5
-               odd offset counted over gaps; phase drift over one period with no drop and no
-               underflow; a fast ``clk_orx`` counts drops and sets ``ALIGN_STALE``, a slow one
-               underflows; ``rst_orx_n`` clears ``DROP_COUNT``; drops in a capture with an abort
-               give only ``FEEDBACK_BROKEN``; ``clk_tx`` stopped for 40 ``clk_orx`` cycles, once
-               while streaming and once right after ``rst_orx_n``, counts drops and leaves the same
-               full-FIFO latency both times
-link           120 commands back to back with idle cycles and ``pkt_out_ready`` stalls against a     R5
-               register shadow; back pressure until ``pkt_in_ready`` falls; headers with bad check
-               bytes dropped up to the next good one; every unknown opcode; a write of 20 words;
-               ``pkt_in_ready`` unchanged by ``pkt_in_valid`` toggled between edges
-abort          abort in the capture (raw memories whole), in the analysis (subband memory whole),    interface, R6
-               and with a refused start in solve 1 (exactly the 40 strobes of subbands 0 and 1);
-               abort in the last solve (80 strobes, ``ABORTED``, uncounted); abort and start in one
-               write while idle; then ``rst_tx_n``, the whole vector memory zero after the clear,
-               and the ``taps`` case: its prototype taps, ``AVERAGING_SHIFT`` 0, two adaptations
-               each aborted in solve 0 (20 strobes, ``SOLVE_STOPPED`` of subband 0), the vector
-               memory after each, and the subband memories and Gram memory 0 after the second
-status_end     ends met by bursts of commands at ``CG_ITERATIONS`` 1: a capture time-out at          interface
-               ``CAPTURE_TIMEOUT`` 300 and 301 with ``fb_valid`` low, from each ``clk_ctl`` cycle
-               of eight around it three ``STATUS`` reads (4 times) and a ``CONTROL`` write of 1, 3
-               and 5 then two reads (twice each); a capture broken by ``rst_orx_n``, three reads (3
-               times) and ``CONTROL`` = 1 then two reads (twice); a normal end, met by a read,
-               ``ADAPT_COUNT``, a read, a start and a read, the first read placed 47.5 and 51
-               ``clk_tx`` cycles after the first strobe of subband 3 and then in the middle of the
-               gap across the end, until two less than a cycle apart fall on each side of it (at
-               most 10 adaptations). Every read shows ``BUSY`` with a ``STEP`` and no outcome flag,
-               or ``STEP`` 0 with exactly the outcome of the adaptation that ended; ``ADAPT_COUNT``
-               agrees with the reads around it; a start is refused only before the end is read, and
-               once taken is followed by ``BUSY`` with no outcome flag, its adaptation ending with
-               its own outcome alone
-abort_end      ``CONTROL`` = 3 at ``CG_ITERATIONS`` 1 from each ``clk_ctl`` cycle between about 34   interface
-               and 49 ``clk_tx`` cycles after the first strobe of subband 3, so that it is executed
-               across the last strobe 57 cycles after it and the end, then in the middle of the gap
-               between the latest write answered ``BUSY`` and the earliest answered ``OK`` until
-               they are less than a cycle apart (at most 14 adaptations), each write followed by a
-               read, ``ADAPT_COUNT`` and a read. Every write answered ``BUSY`` ends its adaptation
-               with ``ABORTED`` alone, 80 strobes and ``ADAPT_COUNT`` unchanged; every write
-               answered ``OK`` finds the adaptation counted and starts one that shows ``BUSY`` with
-               no outcome flag and ends aborted
-=============  ====================================================================================  ==============
+===============  ====================================================================================  ==============
+run              what it does and checks                                                               covers
+===============  ====================================================================================  ==============
+workload         three adaptations back to back on the same data at ``CG_ITERATIONS`` 3, 4 and 5,      R1, R7, R8
+                 then a fourth at 15, every strobe against the model (``workload15`` for the fourth);
+                 T(n) from the start packet to the last strobe must be linear in n; the length of
+                 each step as the polls see it must stay below its bound; prints ``FIGURE
+                 cg_iteration_cycles`` (T(4) - T(3)) / 4 and ``FIGURE lanes 8``. Its activity is the
+                 power workload.
+basic            reset values of every register; start, configuration write and debug read refused in  R1, R3
+                 the first cycle after power-up; every register's width, refused values and sign
+                 extension; read-only and unmapped addresses; the first failure in a trailer; unknown
+                 opcodes; lengths over 16; the clear (zeros, x(0) = 1.0); one adaptation with
+                 refusals while busy, every strobe, then the raw, subband and Gram memories against
+                 the model, and the vector memory's x copy against subband 3's x
+average          three adaptations of new data with ``AVERAGING_SHIFT`` 2, ``DIAG_LOAD`` 4096, offset  R6, R9
+                 7 and 10% idle cycles in both streams; every strobe, then the subband, Gram and
+                 vector memories of the last
+fullscale        five adaptations of full-scale constants and tones with ``AVERAGING_SHIFT`` 5; every  R6
+                 strobe, ``SOLVE_STOPPED``, then the subband, Gram and vector memories
+reset_tx         ``rst_tx_n`` at its minimum length cutting a command after 1, 4 and 9 words (data     R2, R3, R11
+                 words that would pass as headers must be dropped) and a stalled response after 1 and
+                 5 words (zeros and ``CUT``); in analysis, in the Gram build and in the coefficient
+                 write-out of other data; each followed by refused accesses in the first cycle and
+                 register reset values; early and late in each of the three cycles after the strobe
+                 of coefficient 2 of a write-out, so that the strobe of coefficient 3 (both halves
+                 nonzero) is registered or high as the reset falls, every strobe seen up to the
+                 second edge of the reset against the model; then in each of the 24 cycles 4934 to
+                 4957 after the reference starts, which hold the whole write-back of the first build
+                 pass, each followed by the clear and both written Gram words read as zero; then a
+                 whole adaptation against the model, whose first strobe must come 34,744 cycles after
+                 the reference starts, and Gram memory 0
+reset_orx        feedback latency equal in two captures; ``rst_orx_n`` alone and both release orders   R10, S3
+                 with ``rst_tx_n``: ``ALIGN_STALE``, ``DROP_COUNT`` 0, latency constant and within a
+                 word; ``rst_orx_n`` after each eighth of a period of ``clk_orx`` phase, latency
+                 within a word each time; ``rst_orx_n`` in a capture ends the adaptation with
+                 ``FEEDBACK_BROKEN`` and sends nothing; the next capture is whole
+reset_ctl        ``rst_ctl_n`` cutting a command at every word position and a response after every     R2, S6
+                 word, all during an adaptation; no stale word after the reset, the next header
+                 answered; ``rst_ctl_n`` and ``rst_orx_n`` pulsed together every 151 cycles through
+                 the builds of subbands 0 and 1 (about 400 pulses, so every cycle of a build pass is
+                 hit); a pulse during the write-out; the adaptation still matches the model
+resets_all       all resets together from a random point of an adaptation with traffic, each released  R11, S4
+                 at its own minimum length; register reset values and a whole capture after;
+                 ``rst_tx_n`` swept over 16 phases and word positions of a command burst,
+                 ``rst_ctl_n`` over 8; ``rst_orx_n`` in each of 16 ``clk_orx`` cycles and
+                 ``rst_tx_n`` in each of 8 cycles of streaming feedback, latency within a word after;
+                 ``rst_orx_n`` in each of 12 cycles while a fast ``clk_orx`` drops words,
+                 ``DROP_COUNT`` 0 after; ``rst_tx_n`` and then ``rst_ctl_n`` in each ``clk_tx`` cycle
+                 from the first word of three commands taken to their last response word taken; a
+                 reset and clear run on ``scan_clk`` in test mode, ``STATUS`` 0xC0 at once when
+                 functional mode returns
+orx_stopped      ``clk_orx`` stopped through a start: time-out within ``CAPTURE_TIMEOUT``, only that   R12
+                 bit set; ``rst_tx_n`` leaves reset with ``clk_orx`` stopped; ``rst_orx_n`` held
+                 through a start with an abort: again only the time-out; a whole capture after
+                 restart
+fb_gaps          latency equal with and without ``fb_valid`` gaps, one just before the capture; an     S1, S5
+                 odd offset counted over gaps; phase drift over one period with no drop and no
+                 underflow; a fast ``clk_orx`` counts drops and sets ``ALIGN_STALE``, a slow one
+                 underflows; ``rst_orx_n`` clears ``DROP_COUNT``; drops in a capture with an abort
+                 give only ``FEEDBACK_BROKEN``; ``clk_tx`` stopped for 40 ``clk_orx`` cycles, once
+                 while streaming and once right after ``rst_orx_n``, counts drops and leaves the same
+                 full-FIFO latency both times
+link             120 commands back to back with idle cycles and ``pkt_out_ready`` stalls against a     R5
+                 register shadow; back pressure until ``pkt_in_ready`` falls; headers with bad check
+                 bytes dropped up to the next good one; every unknown opcode; a write of 20 words;
+                 ``pkt_in_ready`` unchanged by ``pkt_in_valid`` toggled between edges
+abort            abort in the capture (raw memories whole), in the analysis (subband memory whole),    interface, R6
+                 and with a refused start in solve 1 (exactly the 40 strobes of subbands 0 and 1);
+                 abort in the last solve (80 strobes, ``ABORTED``, uncounted); abort and start in one
+                 write while idle; then ``rst_tx_n``, the whole vector memory zero after the clear,
+                 and the ``taps`` case: its prototype taps, ``AVERAGING_SHIFT`` 0, two adaptations
+                 each aborted in solve 0 (20 strobes, ``SOLVE_STOPPED`` of subband 0), the vector
+                 memory after each, and the subband memories and Gram memory 0 after the second
+status_end       ends met by bursts of commands at ``CG_ITERATIONS`` 1: a capture time-out at          interface
+                 ``CAPTURE_TIMEOUT`` 300 and 301 with ``fb_valid`` low, from each ``clk_ctl`` cycle
+                 of eight around it three ``STATUS`` reads (4 times) and a ``CONTROL`` write of 1, 3
+                 and 5 then two reads (twice each); a capture broken by ``rst_orx_n``, three reads (3
+                 times) and ``CONTROL`` = 1 then two reads (twice); a normal end, met by a read,
+                 ``ADAPT_COUNT``, a read, a start and a read, the first read placed 47.5 and 51
+                 ``clk_tx`` cycles after the first strobe of subband 3 and then in the middle of the
+                 gap across the end, until two less than a cycle apart fall on each side of it (at
+                 most 10 adaptations). Every read shows ``BUSY`` with a ``STEP`` and no outcome flag,
+                 or ``STEP`` 0 with exactly the outcome of the adaptation that ended; ``ADAPT_COUNT``
+                 agrees with the reads around it; a start is refused only before the end is read, and
+                 once taken is followed by ``BUSY`` with no outcome flag, its adaptation ending with
+                 its own outcome alone
+abort_end        ``CONTROL`` = 3 at ``CG_ITERATIONS`` 1 from each ``clk_ctl`` cycle between about 34   interface
+                 and 49 ``clk_tx`` cycles after the first strobe of subband 3, so that it is executed
+                 across the last strobe 57 cycles after it and the end, then in the middle of the gap
+                 between the latest write answered ``BUSY`` and the earliest answered ``OK`` until
+                 they are less than a cycle apart (at most 14 adaptations), each write followed by a
+                 read, ``ADAPT_COUNT`` and a read. Every write answered ``BUSY`` ends its adaptation
+                 with ``ABORTED`` alone, 80 strobes and ``ADAPT_COUNT`` unchanged; every write
+                 answered ``OK`` finds the adaptation counted and starts one that shows ``BUSY`` with
+                 no outcome flag and ends aborted
+ctl_reset_ready  ``rst_ctl_n`` asserted at nine phases of a ``clk_ctl`` cycle on an idle link and      R2
+                 with commands and responses moving, once in the first cycle of ``pkt_in_ready``
+                 after power-up, and through power-up; a read of ``ID`` offered from between the
+                 first and second edges of the reset until its release is never taken, no response
+                 word follows the reset, and a read of ``ID`` after the release returns its value
+===============  ====================================================================================  ==============
 
 Results
 ~~~~~~~
@@ -218,7 +225,8 @@ status_end    6.82
 abort_end     7.11
 ============  ======
 
-The twelve runs of the sign-off list take 21.2 s together, and all fourteen 35.1 s. ``status_end`` meets eight
+The twelve runs of the sign-off list take 21.2 s together, and all fourteen 35.1 s. On the RTL of commit
+36ac55a all fifteen runs pass in 31.5 s, ``ctl_reset_ready`` in 0.02 s. ``status_end`` meets eight
 normal ends and ``abort_end`` eight adaptations with seed 1, and the strobe sweep adds about 2 s to ``reset_tx``.
 
 The workload measures T(3) = 124,183, T(4) = 125,303, T(5) = 126,423 and T(15) = 137,623 cycles, so one CG
@@ -269,7 +277,8 @@ feedback words swapped in pairs                            basic       coefficie
 T(5) one cycle longer                                      workload    T(n) is not linear
 coded feedback shifted only when gaps are on               fb_gaps     raw feedback word 3 is the wrong sample
 ``clk_orx`` not sped up                                    fb_gaps     ``DROP_COUNT`` 0 after 25 extra words
-ready rule one ``clk_ctl`` edge stricter than specified    all         ``pkt_in_ready`` high after the reset
+ready rule one ``clk_ctl`` edge stricter than specified    reset_ctl   ``pkt_in_ready`` high at ``clk_ctl`` edge 1
+                                                                       of ``rst_ctl_n`` (and in ``ctl_reset_ready``)
 cut commands not marked at ``rst_tx_n`` assertion          resets      ``CUT`` trailer for a command not cut
 expected residual record word 65 off by one LSB            abort       vector memory word 65 mismatch
 vector memory word 100 expected nonzero after the clear    abort       vector memory word 100 mismatch
@@ -308,6 +317,11 @@ abort_end    ``CONTROL`` = 3 answered ``OK`` 47.04 cycles after it, and the new 
              (``DONE`` while ``BUSY``) and ends with 0x0000000C
 ===========  ================================================================================================
 
+On the RTL of commit d689b0c, before ``pkt_in_ready`` was gated after its register, ``ctl_reset_ready`` fails
+with 38 errors, in pairs of "``pkt_in_ready`` high at ``clk_ctl`` edge 2 of ``rst_ctl_n``" and "a header offered
+after the first ``clk_ctl`` edge of ``rst_ctl_n`` was taken at edge 2", in every case except the hold through
+power-up. ``reset_ctl`` and ``resets_all`` stop at 40 errors of the first kind, and the other twelve runs pass.
+
 Limits
 ~~~~~~
 
@@ -331,5 +345,9 @@ Limits
   its exact cycles.
 * At the first ``clk_tx`` edge of ``rst_tx_n`` the port may register the next coefficient whole or nothing, and
   the bench accepts both. The RTL registers it, so the sweep sees that strobe in reset.
+* ``ctl_reset_ready`` never asserts ``rst_ctl_n`` closer than 6 ps to a ``clk_ctl`` edge, offers the header at one
+  point of each reset's second cycle, and runs with seed 1 at one ``clk_ctl`` phase. Its case through power-up
+  passes on the earlier RTL as well, because every flop starts at zero here. It does not check that a word taken
+  at the first edge of the reset is dropped.
 * In test mode the bench runs only a reset and the clear, and checks nothing at the ports while test mode is on.
   The scan chains are covered by the scan shift simulation.

@@ -112,7 +112,7 @@ step "unit: top smoke" bash tests/unit/top/run_smoke.sh
 # Run the sign-off groups that need only the sources; OPEN or PARTIAL exit 0, FAIL exits 1
 step "signoff lock, design, bench, coverage, mutants" signoff run signoff/grackle_dpd.toml \
   --only lock,design,bench,coverage,mutants --out "$build/signoff/sources"
-step "bench runs outside the sign-off list" bash tb/run.sh status_end abort_end
+step "bench runs outside the sign-off list" bash tb/run.sh status_end abort_end ctl_reset_ready
 step "four-state reset simulation" make xcheck
 step "reset port check on its two cases" check_reset_port_cases
 
