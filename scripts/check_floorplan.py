@@ -32,7 +32,7 @@ PIN_SIDES = [
 ]
 
 CHAINS = 16
-BAND_UM = 28.0
+BAND_UM = 83.0
 CHANNEL_UM = (10.0, 14.0)
 HALO_UM = 1.0
 UTILIZATION = (52.0, 54.0)
@@ -509,8 +509,9 @@ def check_macros(checker, layout):
             if u[0] < l[2] and l[0] < u[2] and u[1] >= l[3]:
                 gap = u[1] - l[3]
                 narrowest = gap if narrowest is None else min(narrowest, gap)
-    checker.check(narrowest is not None and narrowest >= BAND_UM - 0.05,
-                  f"band over the south macros at least {BAND_UM:.0f} um ({narrowest:.1f} um)")
+    # The north macros stand on the row grid, 0.036 um below the core edge
+    checker.check(narrowest is not None and narrowest >= BAND_UM - 0.06,
+                  f"band over the south macros at least {BAND_UM:.0f} um on the row grid ({narrowest:.2f} um)")
 
 
 def check_keepouts(checker, layout, legalized):

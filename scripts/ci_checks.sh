@@ -57,7 +57,8 @@ finish_step() {
   return $status
 }
 
-# Expect the floorplan check to reject a layout with a macro turned and a port moved to the wrong edge
+# Expect the floorplan check to reject a layout with a macro turned, one lowered into the band and a port moved
+# to the wrong edge
 # The damage case reads and writes fixed paths under build/, so it runs in a folder of its own that links
 # its input to this run's global placement.
 check_rejects_bad_floorplan() {
@@ -75,6 +76,7 @@ check_rejects_bad_floorplan() {
   grep -E '^FAIL' "$build/ci/damaged_check.log"
   grep -q '^FAIL  u_gram2.u_macro stands in R0' "$build/ci/damaged_check.log" &&
     grep -q '^FAIL  the u_gram2 column stands clear of u_sub_fb' "$build/ci/damaged_check.log" &&
+    grep -q '^FAIL  band over the south macros at least 83 um' "$build/ci/damaged_check.log" &&
     grep -q '^FAIL  .* pins on their edges' "$build/ci/damaged_check.log"
 }
 

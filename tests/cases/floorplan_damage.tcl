@@ -1,7 +1,7 @@
 # Damaged layout for the floorplan check
 
-# Turn u_gram2 upside down and move it over u_sub_fb, and put coef_strobe on the east edge. The floorplan check
-# must reject the result.
+# Turn u_gram2 upside down and move it over u_sub_fb, lower u_gram3 by four rows into the band, and put
+# coef_strobe on the east edge. The floorplan check must reject the result.
 read_db build/flow/results/asap7/grackle_dpd/base/3_place.odb
 set block [ord::get_db_block]
 
@@ -10,6 +10,11 @@ set sub_fb [$block findInst u_sub_fb.u_macro]
 $gram setPlacementStatus PLACED
 $gram setOrient MX
 $gram setLocation [[$sub_fb getBBox] xMin] [[$gram getBBox] yMin]
+$gram setPlacementStatus FIRM
+
+set gram [$block findInst u_gram3.u_macro]
+$gram setPlacementStatus PLACED
+$gram setLocation [[$gram getBBox] xMin] [expr { [[$gram getBBox] yMin] - 4 * 270 }]
 $gram setPlacementStatus FIRM
 
 set die [$block getDieArea]
