@@ -14,7 +14,7 @@ proc fail { text } {
   exit 1
 }
 
-foreach file [list $database $sdc scripts/corner_libraries.tcl] {
+foreach file [list $database $sdc scripts/corner_libraries.tcl flow/shift_gates.tcl] {
   if { ![file exists $file] } {
     fail "$file not found"
   }
@@ -48,9 +48,42 @@ puts "tt_hold $mode: reading $spef"
 read_spef $spef
 
 # Read the mode's constraints on the built tree
+# In shift mode scan_en holds the clock gates' SE pins at 1, which would leave every register behind a gate
+# unclocked, so SE is held at 0 there instead, as in the flow's shift-mode hold repair.
+if { $mode == "shift" } {
+  source flow/shift_gates.tcl
+  open_clock_gates [ord::get_db_block] "tt_hold $mode"
+}
 set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
+
+# Require both clock edges at every register
+# A pin can list a clock and still see no rising edge of it, as behind a clock gate whose SE is a constant 1, so
+# the arrivals of both edges are required.
+set clocked 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set edges 0
+  foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
+    set arrival [get_property $pin $property]
+    if { [string is double -strict $arrival] && ![string match -nocase *inf* $arrival] } {
+      incr edges
+    }
+  }
+  if { $edges == 4 } {
+    incr clocked
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if { $clocked == 0 } {
+  fail "no register clock pin found"
+}
+if { [llength $unclocked] } {
+  fail "[llength $unclocked] register clock pins without both clock edges, first [lindex $unclocked 0]"
+}
+puts "tt_hold $mode: both clock edges at each of $clocked register clock pins"
 
 # Require parasitics on every net that has loads
 # The tree's dummy loads drive no net and are the only drivers that may stay unannotated.

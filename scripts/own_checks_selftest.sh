@@ -43,6 +43,8 @@ damage() {
 damage clock_tree_damage.tcl "$results/4_cts.odb" "$out/4_cts.odb"
 damage final_damage.tcl "$results/6_final.odb" "$out/6_final.odb"
 damage hold_damage.tcl "$results/6_final.odb" "$out/hold/6_final.odb"
+mkdir -p "$out/unclocked"
+damage unclocked_damage.tcl "$results/6_final.odb" "$out/unclocked/6_final.odb"
 echo "own_checks_selftest: hold_spef_damage.py on a copy of $tt_spef"
 mkdir -p "$out/hold_spef"
 python3 tests/cases/hold_spef_damage.py "$tt_spef" "$out/hold_spef/damaged_tt.spef" > "$out/hold_spef/damage.log" 2>&1 ||
@@ -91,6 +93,9 @@ expect_failure hold_fix_area '^FAIL hold_fix_area: hold-fix cells' -- \
   env CHECK_ODB="$out/6_final.odb" $openroad_script scripts/check_hold_fix_area.tcl
 expect_failure tt_hold '^FAIL tt_hold func: worst hold slack -' -- \
   scripts/check_tt_hold.sh --odb "$out/hold/6_final.odb" --out "$out/hold"
+expect_failure tt_hold_unclocked '^FAIL tt_hold func: 1 register clock pins without both clock edges' \
+  '^FAIL tt_hold shift: 1 register clock pins without both clock edges' -- \
+  scripts/check_tt_hold.sh --odb "$out/unclocked/6_final.odb" --spef "$tt_spef" --out "$out/unclocked"
 expect_failure tt_hold_spef '^FAIL tt_hold func: worst hold slack -' -- \
   scripts/check_tt_hold.sh --odb "$results/6_final.odb" --spef "$out/hold_spef/damaged_tt.spef" --out "$out/hold_spef"
 expect_failure outline '^FAIL  outline .* equals the RTL freeze' -- \
