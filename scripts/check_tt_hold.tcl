@@ -58,13 +58,13 @@ set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
 
-# Require both clock edges at every register
-# A pin can list a clock and still see no rising edge of it, as behind a clock gate whose SE is a constant 1, so
-# the arrivals of both edges are required.
+# Require a clock and both of its edges at every register
+# A pin can list a clock and still see no rising edge of it, as behind a clock gate whose SE is a constant 1, and a
+# pin on no net shows arrivals of zero, so both the clock and the arrivals of both edges are required.
 set clocked 0
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-  set edges 0
+  set edges [expr { [llength [get_property $pin clocks]] > 0 ? 0 : -4 }]
   foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
     set arrival [get_property $pin $property]
     if { [string is double -strict $arrival] && ![string match -nocase *inf* $arrival] } {
