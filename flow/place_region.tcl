@@ -6,7 +6,7 @@
 # so that repair, legalization and the clock tree see no fence.
 set ::engine_region_name engine
 set ::engine_region_pattern {^u_mac_array\.|^u_cg_solver\.}
-set ::engine_region_box {40.0 90.0 226.0 211.0}
+set ::engine_region_box {40.0 90.0 224.0 211.14}
 
 proc engine_region_is_cell { inst } {
   set master [$inst getMaster]
@@ -93,11 +93,30 @@ proc engine_region_create { } {
 
   # Make the region and its group
   set region [odb::dbRegion_create $block $::engine_region_name]
-  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
-    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  set box [odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]]
+  set box_area [expr { ($x1 - $x0) * ($y1 - $y0) }]
   set group [odb::dbGroup_create $region $::engine_region_name]
   set domain [odb::dbPowerDomain_create $block $::engine_region_name]
   $domain setGroup $group
+
+  # Put the macros inside the box in the group too, since the placer counts only a group's own fixed cells as
+  # obstacles in its region. A macro that the box cuts would lose its outer part as an obstacle for every other
+  # cell, so the box must hold each macro whole or not at all.
+  foreach inst [$block getInsts] {
+    set macro [$inst getBBox]
+    if { ![[$inst getMaster] isBlock] || [$macro xMin] >= [$box xMax] || [$macro xMax] <= [$box xMin]
+         || [$macro yMin] >= [$box yMax] || [$macro yMax] <= [$box yMin] } {
+      continue
+    }
+    if { [$macro xMin] < [$box xMin] || [$macro xMax] > [$box xMax] || [$macro yMin] < [$box yMin]
+         || [$macro yMax] > [$box yMax] } {
+      utl::error FLW 3 "Engine region $::engine_region_box cuts [$inst getName]"
+    }
+    $group addInst $inst
+    set box_area [expr { $box_area - double([$macro getDX]) * [$macro getDY] / $dbu / $dbu }]
+    puts "Engine region: [$inst getName] stands in it"
+  }
 
   # Add the engine's cells
   set area 0.0
@@ -107,9 +126,8 @@ proc engine_region_create { } {
     set master [$inst getMaster]
     set area [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   }
-  set box_area [expr { ($x1 - $x0) * ($y1 - $y0) }]
-  puts [format "Engine region %s: %d cells, %.0f um2 in %.0f um2 (%.1f%%)" $::engine_region_box \
-    [llength $members] $area $box_area [expr { 100.0 * $area / $box_area }]]
+  puts [format "Engine region %s: %d cells, %.0f um2 in %.0f um2 beside the macros (%.1f%%)" \
+    $::engine_region_box [llength $members] $area $box_area [expr { 100.0 * $area / $box_area }]]
   if { [llength $members] == 0 } {
     utl::error FLW 1 "Engine region: no cell matches $::engine_region_pattern"
   }
