@@ -943,6 +943,65 @@ class Design:
                     queue.append(root)
         return hits, port_hits, counts, parent
 
+    # Find the nets driven by registers or ports that a net depends on through sensitizable logic
+    def sources(self, start):
+        find = self.netlist.find
+        found = []
+        seen = {start}
+        queue = deque([start])
+        while queue:
+            net = queue.popleft()
+            driver = self.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                found.append(net)
+                continue
+            number, output = driver
+            cell, instance, pins = self.instances[number]
+            if cell.kind != "combinational":
+                found.append(net)
+                continue
+            function = cell.functions[output]
+            known = self.known(number)
+            for pin, source in pins.items():
+                if pin in cell.inputs and not isinstance(source, tuple) and function.sensitive(pin, known):
+                    source = find(source)
+                    if source not in seen and source not in self.constant:
+                        seen.add(source)
+                        queue.append(source)
+        return found
+
+    # Tell whether a register and the registers before it hold nothing but a reset: each has an asynchronous clear
+    # or preset, and its data pins are constant or copy one register of the same kind
+    def reset_chain(self, number, depth=0):
+        cell, instance, pins = self.instances[number]
+        if cell.kind != "sequential" or not cell.asynchronous or depth > 4:
+            return False
+        for pin, bit in pins.items():
+            if pin.split("[")[0] not in cell.data or isinstance(bit, tuple):
+                continue
+            root = self.netlist.find(bit)
+            if root in self.constant:
+                continue
+            sources = self.sources(root)
+            if len(sources) != 1:
+                return False
+            driver = self.drivers.get(sources[0])
+            if driver is None or driver[0] == "port" or not self.reset_chain(driver[0], depth + 1):
+                return False
+        return True
+
+    # Tell whether a register holds nothing but the asserted reset: its data pin copies one register that the reset
+    # forces through an asynchronous clear or preset and that holds a reset alone. Such a register is a stage of
+    # the reset's synchronizer and registers the assertion at a clock edge, and it carries no data that a reset
+    # between edges could cut.
+    def reset_stage(self, parent, net):
+        sources = self.sources(net)
+        if len(sources) != 1 or parent.get(sources[0]) is None:
+            return False
+        _, number, pin, _ = parent[sources[0]]
+        cell = self.instances[number][0]
+        return cell.kind == "sequential" and pin in cell.asynchronous and self.reset_chain(number)
+
     def path(self, parent, net, reset):
         steps = []
         while parent[net] is not None:
@@ -1036,6 +1095,11 @@ def main():
             for number, pin, net in sorted(hits, key=lambda hit: design.instances[hit[0]][1]):
                 instance = design.instances[number][1]
                 ports = ", ".join(sorted({label for label, _ in targets[(number, pin)]}))
+                if design.reset_stage(parent, net):
+                    notes.append(f"note: {reset} reaches {instance}/{pin}, register of {ports}, as a stage of its "
+                                 f"synchronizer that holds the reset alone: {design.path(parent, net, reset)} > "
+                                 f"{instance}/{pin}")
+                    continue
                 print(f"FAIL {reset} reaches {instance}/{pin}, register of {ports}: "
                       f"{design.path(parent, net, reset)} > {instance}/{pin}")
                 reached.setdefault(reset, {})

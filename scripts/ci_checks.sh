@@ -80,22 +80,28 @@ check_rejects_bad_floorplan() {
     grep -q '^FAIL  .* pins on their edges' "$build/ci/damaged_check.log"
 }
 
-# Expect the reset port check to fail on a reset copy cleared by the pin and pass on one taken at a clock edge
+# Expect the reset port check to fail on a port register behind a reset copy cleared by the pin, or behind a data
+# register that the pin clears, and to pass on a copy taken at a clock edge and on a port gated by the edge stage
 check_reset_port_cases() {
-  local log=$build/ci/reset_ports_async.log status
-  python3 scripts/check_reset_ports.py tests/cases/reset_ports_async.v > "$log" 2>&1
-  status=$?
-  grep -E '^(FAIL|PASS)' "$log"
-  if [ $status -ne 1 ]; then
-    echo "the reset port check ended with status $status on tests/cases/reset_ports_async.v, not 1"
-    return 1
-  fi
-  grep -q '^FAIL rst_tx_n reaches u_strobe/D, register of coef_strobe: rst_tx_n > u_copy/RESETN>QN > ' "$log" ||
-    return 1
-  python3 scripts/check_reset_ports.py tests/cases/reset_ports_edge.v > "$build/ci/reset_ports_edge.log" 2>&1
-  status=$?
-  tail -n 1 "$build/ci/reset_ports_edge.log"
-  [ $status -eq 0 ]
+  local name status expected
+  for name in async:1 data_copy:1 edge:0 gated:0; do
+    expected=${name#*:}
+    name=${name%:*}
+    python3 scripts/check_reset_ports.py tests/cases/reset_ports_$name.v > "$build/ci/reset_ports_$name.log" 2>&1
+    status=$?
+    echo "reset_ports_$name.v:"
+    grep -E '^(FAIL|PASS|note)' "$build/ci/reset_ports_$name.log"
+    if [ $status -ne "$expected" ]; then
+      echo "the reset port check ended with status $status on tests/cases/reset_ports_$name.v, not $expected"
+      return 1
+    fi
+  done
+  grep -q '^FAIL rst_tx_n reaches u_strobe/D, register of coef_strobe: rst_tx_n > u_copy/RESETN>QN > ' \
+    "$build/ci/reset_ports_async.log" &&
+    grep -q '^FAIL rst_tx_n reaches u_strobe/D, register of coef_strobe: rst_tx_n > u_valid/RESETN>QN > ' \
+      "$build/ci/reset_ports_data_copy.log" &&
+    grep -q '^note: rst_tx_n reaches u_edge/D, register of coef_strobe, as a stage of its synchronizer' \
+      "$build/ci/reset_ports_gated.log"
 }
 
 # Run the flow through global placement while the checks of the sources run
@@ -116,7 +122,7 @@ step "signoff lock, design, bench, coverage, mutants" signoff run signoff/grackl
   --only lock,design,bench,coverage,mutants --out "$build/signoff/sources"
 step "bench runs outside the sign-off list" bash tb/run.sh status_end abort_end ctl_reset_ready
 step "four-state reset simulation" make xcheck
-step "reset port check on its two cases" check_reset_port_cases
+step "reset port check on its four cases" check_reset_port_cases
 
 # Check the global placement
 if finish_step "flow to global placement" 5; then

@@ -97,7 +97,7 @@ which needs about 49 GB, so give a machine of 48 GB some swap for it.
 | `make early` | `signoff run --early` on the placed database |
 | `make xcheck` | four-state reset simulation in Icarus, of the RTL as Icarus compiles it (with the rewrite in `tests/xcheck/icarus_rewrite.patch`, proven equivalent first) and as Yosys elaborates it |
 | `make scanshift` | shift simulation through every scan chain |
-| `make reset-ports` | traces each reset pin of the synthesized netlist through asynchronous clears and logic, with `test_mode` and `scan_en` low, and fails where one reaches the D input of a register that drives an output port |
+| `make reset-ports` | traces each reset pin of the synthesized netlist through asynchronous clears and logic, with `test_mode` and `scan_en` low, and fails where one reaches the D input of a register that drives an output port, unless that register is a stage of the reset's own synchronizer that holds the reset alone |
 | `make cts`, `make grt`, `make route`, `make finish`, `make gds` | the rest of the flow to GDS; the tree stage also repairs hold in shift mode, and the route stage extracts the routed block and checks its wiring |
 | `make views` | the hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make own-checks` | the project's own checks on the final database (clock trees, SLVT share, hold-fix area, TT hold, outline, M7 reservation, reset and scan simulations) |
@@ -109,7 +109,8 @@ through global placement in the background, the reference model and unit tests,
 The scan stitch runs at the end of global placement, so the floorplan and scan check
 (`make check-floorplan PLACEMENT=global`), the same check on a damaged copy, the scan shift simulation and
 `signoff run --early` then judge that database, and `make reset-ports` judges the synthesized netlist, after the
-same check has failed on `tests/cases/reset_ports_async.v` and passed on `tests/cases/reset_ports_edge.v`. CI
+same check has failed on `tests/cases/reset_ports_async.v` and `reset_ports_data_copy.v` and passed on
+`reset_ports_edge.v` and `reset_ports_gated.v`. CI
 fails on a constraint that names nothing (synthesis stage and `--early`), an unconstrained endpoint (`--early`),
 an illegal macro (floorplan stage and floorplan check) and an unconnected supply pin (floorplan stage and
 floorplan check).
