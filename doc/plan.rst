@@ -143,8 +143,7 @@ more than 10 ps early gets delay buffers (SLVT BUFx4, about 22 ps each) in a cha
 to the net that drives its own. No branch is tried twice, and each pin keeps the branch measured closest to
 20 ps within -10 to 40 ps. A pin up to 10 ps after its latest register stays where it is: moving it up a level
 hangs its long wire on a net that drives a whole region of the tree, and every register below gets later, which
-costs insertion delay and skew (in a tree trial on the placement of run r12, one such move made another SRAM 34 ps later). Hold repair covers the
-hold that a late SRAM clock takes from the paths into it.
+costs insertion delay and skew. Hold repair covers the hold that a late SRAM clock takes from the paths into it.
 Far more hold buffers are needed than the estimate above, most of them on scan inputs where a chain passes from
 one clock-gate branch to another, so the hold-fix area is reported by clock domain after every full run.
 
@@ -153,8 +152,7 @@ it times it. Registers and lockup latches that the builder left on a net that al
 leaf buffer for each group within 30 um, since they are a whole level early. A tree buffer whose wire to a load
 takes more than 40 ps at SS gets a BUFx16f at the centre of its far loads, which is kept only where the latest
 registers below those loads get earlier. An SRAM branch that hangs on a net above the leaves starts at a BUFx4 tap
-beside that net's driver, so its long wire does not load the net. On the placement of run r17 the three steps
-took the clk_tx tree from 361/111 ps to 343/72 ps of insertion and skew.
+beside that net's driver, so its long wire does not load the net.
 
 ``scan_clk`` and ``test_mode`` run from the south edge to the three muxes, and each scan port to the head or
 tail of its chain anywhere in the core. The functional mode holds ``test_mode`` constant and gives ``scan_clk``
@@ -219,6 +217,17 @@ the band between the rows is 208.98 - 84 - 42 = 83.0 um wide wherever a south ma
 splits about evenly between the two halves of the core: 21,790 um2 in the south half and 24,240 um2 in the
 north, where the vector memory stands. The 22,556 um2 of standard cells of run r12 fill 49% of the free area.
 
+The lanes and the solver hold the paths that set the clock, the lane-pair sums and the solver's reduction, and
+they read the Gram memories. Left alone, the global placer spreads them differently with each small change of the
+netlist. The flow therefore keeps them in the north centre while global placement runs, in a region from 40 to
+224 um across and from 90 um to the top of the core, which takes the lanes, the solver and every cell whose loads
+all lie in them (73,891 cells and 10,195 um2 in the 20,524 um2 of the region beside its memories, on the
+netlist of run r21). The global placer honours a region only as a power-domain group, which keeps every
+other cell out of it and counts only the group's own macros as obstacles inside it, so the three memories that
+stand in the region (G1, G2 and the vector memory) join the group, and the region must hold each macro whole. The
+flow removes the region as soon as global placement ends, and repair, legalization and the tree work on the whole
+core.
+
 Routing uses M2 to M7. One M7 track in three is left free over the whole block for buses that cross it, kept by
 obstructions that the flow adds before routing and leaves out of the LEF abstract. Power uses M1 and M2
 follow-pins, M5 and M6 straps over cells and macros, and M8 and M9 straps as the block's supply pins, with M6 to
@@ -245,31 +254,32 @@ latches on the routed netlist.
 
 The flow repairs hold in shift mode in a session of its own after the tree, with the shift constraints alone,
 because the functional constraints time neither the scan inputs against ``scan_clk`` nor the outputs and resets
-in test mode. After detailed routing, the flow writes the routed database first and then extracts and times
+in test mode. In shift mode ``scan_en`` holds every clock gate's SE pin at 1, through which OpenSTA passes no
+rising edge, so every timing session of shift mode holds SE at 0 with the enable free before it reads the
+constraints, and the registers behind the gates are clocked. After detailed routing, the flow writes the routed database first and then extracts and times
 it at both corners, because extraction rebuilds every wire in order and drops the router's patch shapes. Where
 setup still fails, the stage swaps cells on the failing paths to SLVT, which keeps every pin and wire where it
 is, and skips cells whose output has less than the hold margin. It fails when any signal net has no wires.
 
 An ECO on the routed block follows (``flow/route_eco.tcl``), in sessions of its own. It extracts the block and
-times it at the slow, typical and fast corners with the flow constraints. A register whose data still arrive
+times it at the slow, typical and fast corners with the flow constraints. It first repairs slew and load to 5%
+inside their limits on the routed parasitics, since routed slews come out above the placement's estimate. A
+register whose data still arrive
 less than 5 ps before the setup limit gets its clock through an inserted BUFx2 (about 18 ps at SS), when its own
 outputs keep 10 ps of setup slack and its D input 25 ps of hold slack beyond that delay; registers of one leaf
 net share the buffer, and a register still short of the target gets another one behind it. Hold is then
 repaired to 8 ps at the three corners. The block is extracted again, and hold is repaired to the same margin in
 each mode at each corner in a session of its own, with the parasitics read before the constraints: the port
 delays refer to the register whose clock arrives nearest the mean, which the constraints choose from the
-corners loaded, and sign-off times each corner alone. In shift mode ``scan_en`` holds every clock gate's SE
-pin at 1, through which OpenSTA passes no rising edge, so these sessions hold SE at 0 with the enable free
-before they read the constraints, and the registers behind the gates are clocked. No earlier step repairs the
-typical corner, and the clock tree step's shift-mode repair times neither estimated wires as routed nor the
-registers behind the clock gates. Extraction gives each cut layer the platform's via resistance, which the
+corners loaded, and sign-off times each corner alone. No earlier step repairs the typical corner, and the tree
+step's shift-mode repair times estimated wires. Extraction gives each cut layer the platform's via resistance, which the
 technology LEF leaves out. The editing sessions legalize their new cells with every routed
 cell locked, take the wires off the nets that they change, and give those nets new global routes; the last
 session routes them, and the stage fails when the router leaves a violation or a signal net has no wires. The
-router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch, as it did on
-run r19's block; the routing is then tried again with the wires of that pin's net removed, up to four times.
-Each detailed-routing iteration still walks the whole die, so routing took 28 minutes on run r18's block, at a
-peak of 26.7 GB on the doubled gcells. Every repair from placement on
+router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch, and the
+routing is then tried again with the wires of that pin's net removed, up to four times. Each detailed-routing
+iteration still walks the whole die, so the ECO's routing takes a large part of the first routing's time.
+Every repair from placement on
 aims 30 ps past the setup limit, the loss that routing caused in runs r07 and r08, and keeps 20% of slew and
 load in hand, since extraction puts more resistance on long two-pin nets than the estimates do.
 
