@@ -24,7 +24,9 @@ Connections
 Pin map
 -------
 
-Every signal pin is registered right at its pin inside the block. The flow places each group of pins within a
+Every signal pin is registered right at its pin inside the block, except ``pkt_out_ready``, which enables the
+output registers, and ``pkt_in_ready``, which leaves its register through one AND gate with a reset register. The
+flow places each group of pins within a
 fixed span of its edge, so positions can move within that span from one run to the next. Take the exact
 positions from ``grackle_dpd.lef``. The positions below are the pin centres of run r12, measured along the edge
 from the block's south-west corner.

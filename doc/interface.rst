@@ -50,6 +50,8 @@ A transfer on ``pkt_in`` or ``pkt_out`` happens in a ``clk_ctl`` cycle in which 
 ``pkt_out_valid`` stays high and ``pkt_out_data`` stays unchanged until the word is taken. ``pkt_in_ready`` does
 not depend on ``pkt_in_valid`` in the same cycle. ``pkt_out_ready`` is the one input that is not registered at its pin: it
 enables the load of the output registers, because a registered ready would let the fabric take a word twice.
+``pkt_in_ready`` leaves its register through one AND gate with the ``clk_ctl`` edge copy of ``rst_ctl_n``, a
+register as well, so it changes only at ``clk_ctl`` edges.
 
 Packets
 -------
