@@ -283,36 +283,39 @@ Acceptance
 ----------
 
 The requirements accept the block when sign-off passes, TT hold and the hold-fix area share meet their limits,
-and the outline is unchanged from RTL freeze. Run r12, one ``make signoff`` from an empty build folder:
+and the outline is unchanged from RTL freeze. Run r21 built the current sources with one ``make signoff`` from an
+empty build folder (``runs/r21_engine_region.rst``):
 
 ==============================  ==========================================================================
-item                            result in r12
+item                            result in r21
 ==============================  ==========================================================================
 sign-off                        SIGNOFF PASS, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt,
                                 levels, faults, record)
-TT hold, functional mode        +15.0 ps, no violating endpoint (``make own-checks``, ``tt_hold``)
-TT hold, shift mode             +6.4 ps, no violating endpoint
-hold-fix area                   1,059.5 um2, 4.70% of 22,556.0 um2 standard-cell area, limit 10%
+TT hold, functional mode        +15.5 ps, no violating endpoint, a clock and both edges at all 20,497
+                                register clock pins (``make own-checks``, ``tt_hold``)
+TT hold, shift mode             +15.5 ps, no violating endpoint, every register clocked, the clock gates
+                                held open
+hold-fix area                   952.3 um2, 4.22% of 22,552.5 um2 standard-cell area, limit 10%
 outline                         266.652 x 213.300 um, the RTL freeze's outline (``outline``)
 own checks                      8 of 8 passed
 ==============================  ==========================================================================
 
+Release 1.0 (run r12) met the same items: SIGNOFF PASS with 28 checks, TT hold +15.0 and +6.4 ps, hold-fix area
+4.70%, 8 of 8 own checks. The pin positions, port timing and hold-fix table above are r12's; r21's views are
+built by ``make views`` from its build.
+
 Open items
 ----------
 
-The current sources are not signed off, and release 1.0 (run r12) is the block to integrate. The items below are
-open on the current sources. ``signoff/pending`` lists the sign-off misses with their figures.
+Run r21 signed off the current sources, and ``signoff/pending`` is empty. No release was cut from r21, so release
+1.0 (run r12) is still the released block. The items below stay open on the current sources.
 
 ==================================  ==========================================================================
 item                                state
 ==================================  ==========================================================================
-layout of the current RTL           runs r19 and r20 (r19's block after the post-route ECO); every logic
-                                    check of the sign-off passes on it
-setup at SS                         -88.7 ps on 25 endpoints in r20 (r19 -98.7 ps, 76 endpoints), on the
-                                    solver's last reduction stage and the lanes' pair sums; the placement
-                                    already missed by 70.6 ps with ideal clocks
-slew at FF                          one net, 5 pins over the 320 ps limit by at most 0.8 ps (r20)
-hold                                met at every corner in both modes in r20 (worst +1.9 ps)
+placement of the engine             a region keeps the lanes and the solver together during global
+                                    placement; a trial with a slightly different box missed setup by
+                                    119.9 ps at placement, so the margin rests on the box that r21 placed
 four-state reset simulation         Icarus compiles a copy of ``rtl/`` with three constructs rewritten
                                     (``tests/xcheck/icarus_rewrite.patch``), proven equivalent first. Icarus
                                     forms under ```ifdef`` fail the sign-off's design check

@@ -38,25 +38,23 @@ check fail on its damaged copy for a reason other than the one it expects (``run
 Since release 1.0
 -----------------
 
-Nothing after release 1.0 is released, and the current sources are not signed off. ``signoff/pending`` lists
-what the last build of them missed, with its figures.
+Nothing after release 1.0 is released. Run r21 (``make signoff`` at commit b7c6351 from an empty build folder,
+with the sign-off and own checks run again at commit 2512f41, which only empties ``signoff/pending``) signed off
+the current sources, and every own check passed (``runs/r21_engine_region.rst``). ``signoff run --release`` was
+not run on it, so it is not a release.
 
-The RTL changed at the block's ports (commit 29b2dcb). ``STATUS`` changes in one cycle at the end of an
-adaptation and a start is refused until then, an abort executed in the last cycle of the last solve ends the
-adaptation with ``ABORTED``, and the registers that drive output ports take reset copies that assert on a clock
-edge. :doc:`interface` gives the resulting rules. Run r17 found that the clk_ctl port copy sampled the reset
-synchronizer's first stage (sign-off's crossings check), mended in commit 54425aa, which releases
-``pkt_in_ready`` and ``pkt_out_valid`` one ``clk_ctl`` cycle after the rest of the domain
-(``runs/r17_port_resets.rst``).
+The RTL changed at the block's ports. ``STATUS`` changes in one cycle at the end of an adaptation and a start is
+refused until then, an abort executed in the last cycle of the last solve ends the adaptation with ``ABORTED``,
+and the registers that drive output ports take reset copies that assert on a clock edge (commits 29b2dcb and
+54425aa). ``pkt_in_ready`` is low from the first ``clk_ctl`` edge after ``rst_ctl_n`` asserts (commit 36ac55a).
+:doc:`interface` gives the resulting rules.
 
-Run r19 (``make signoff`` at commit b4e91f4) built that RTL: every logic check passed, crossings included, and
-the layout missed setup at SS by 98.7 ps, shift-mode hold at FF by 5.3 ps and the fast corner's slew limit on
-one net by under 1 ps. The flow now ends routing with an ECO stage (useful skew and hold repair in each mode at
-each corner), and run r20 took r19's routed block through it: setup -88.7 ps at SS on 25 endpoints, every hold
-check met, the same slew miss (``runs/r19_route_eco.rst``).
-
-The flow's tree step corrects the built clock tree (commit 16a2a41), and detailed routing runs on gcells twice
-as wide by default, which peaked at 28.5 GB (runs r15 and r17).
+The flow keeps the lanes and the solver in a region of the north centre during global placement, times every
+register behind the clock gates in shift mode, and ends routing with an ECO stage (slew repair, useful skew and
+hold repair in each mode at each corner); :doc:`plan` describes each step. Runs r17 to r20 built the changed RTL
+without the region and missed setup at SS (``runs/r17_port_resets.rst``, ``runs/r19_route_eco.rst``). The flow's tree
+step corrects the built clock tree (commit 16a2a41), and detailed routing runs on gcells twice as wide by
+default, which peaked at 28.4 GB in r21.
 
 A rewrite of three RTL files that lets Icarus compile them was proven equivalent to ``rtl/`` and serves only the
 four-state reset simulation, as a patch applied to a copy (``runs/r13_icarus_rewrite.rst``). CI's global

@@ -31,10 +31,12 @@ run                                 stage reached  WNS (ps)  TNS (ns)  hold (ps)
 :doc:`r17_port_resets` (r18)        sign-off run   -48.6     -0.38     +4.1       0         0    22,563
 :doc:`r19_route_eco`                sign-off run   -98.7     -2.48     +2.0       0         0    22,633
 :doc:`r19_route_eco` (r20)          sign-off run   -88.7     -0.74     +1.9       0         0    22,643
+:doc:`r21_engine_region`            signed off     +30.1     0.00      +8.0       0         0    22,553
 ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 ``signoff.csv`` holds the figures of r12's sign-off run (``signoff run --record`` from ``make signoff``, sources
 of commit 4fa7306). Run r14, the same at commit 9128427, rewrote it unchanged. Run r15 routed r12's global-routed
 block on coarser gcells and did not write it.
 Runs r17 to r20 wrote their figures over it with ``--record``, and each time it was restored to r12's; their
-figures are in their records.
+figures are in their records. Run r21 signed off, and its ``--record`` output is kept as ``r21_signoff.csv``,
+while ``signoff.csv`` stays release 1.0's.
